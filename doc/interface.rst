@@ -344,4 +344,4 @@ The partition's ports are those of one channel and the links to the top. All por
      - 16
      - The partition's 16 chains.
 
-Returns of issued reads leave in issue order, four beats each. Drops may come before, between or after them in any order. ``req_ready`` is 0 while ``brst_n`` is asserted and until the cclk side has acknowledged its reset. ``cfg_enable`` and ``cfg_bank_map`` may change at any time and act on requests that arrive after the change.
+Returns of issued reads leave in issue order, four beats each. Drops may come before, between or after them in any order. ``req_ready`` is 0 while ``brst_n`` is asserted and until the cclk side has acknowledged its reset, unless ``crst_n`` has taken the channel down. ``cfg_enable`` and ``cfg_bank_map`` may change at any time and act on requests that arrive after the change.

@@ -1,0 +1,576 @@
+Specification
+=============
+
+The dequeue batcher (``dqb_top``) turns per-queue credit grants from the router's scheduler into 64-byte reads of the deep buffer, spreads the reads over eight HBM3 pseudo-channels, and hands the returned data to the cell packer in the order in which the reads were issued. It serves 1,024 virtual output queues and eight 32-bit pseudo-channels at 4.8 Gb/s, and it delivers one 512-bit granule per bclk cycle. The router has two HBM3 stacks and carries eight of these blocks.
+
+The block is built in the ASAP7 kit as one top level and eight copies of one hardened channel partition (``dqb_chan``, instances ``u_chan0`` to ``u_chan7``). What you see at the ports and registers is specified in :doc:`interface`. The credit accumulator and bundle former are described cycle by cycle in :doc:`credit`, and the Murphi models that check the tag order and the credit pipeline in :doc:`models`. Figures called estimates below rest on the plan or on the typical-only SRAM views, and the run that measures them replaces them in the run table.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - own cells (estimate)
+     - SRAMs
+   * - top
+     - ``dqb_top``
+     - 1
+     - 18,000
+     - 24
+   * - partition
+     - ``dqb_chan``
+     - 8 (``u_chan0`` to ``u_chan7``)
+     - 24,000 each
+     - 2 each
+
+Top units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``dqb_apb``
+     - pclk
+     - APB slave with the configuration (bank mapping, channel enables, bundle size), status and counters
+   * - ``dqb_cfg_sync``
+     - pclk and bclk
+     - Carries the configuration to bclk as one word by request and acknowledge, and the status back
+   * - ``dqb_credit``
+     - bclk
+     - Grant register, balance pipeline (read, add with forwarding, write), eligibility bitmap of 1,024 bits
+   * - ``dqb_bundle``
+     - bclk
+     - Round-robin pick over eligible queues in two pipelined levels (32 groups of 32), pending map and debit FIFO, head-pointer read and advance, ROB slot allocation, read generation
+   * - ``dqb_dispatch``
+     - bclk
+     - Channel select from the read address, register slices with two-entry skid buffers to each partition
+   * - ``dqb_rob``
+     - bclk
+     - Eight return inputs, write arbitration per bank, done and dropped bits for 1,024 slots, in-order read-out, 512-bit output with a two-entry skid buffer
+
+Partition units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``chan_req``
+     - bclk
+     - Request port, bank number from the configured bank mapping
+   * - ``chan_bank_queues``
+     - bclk
+     - 16 per-bank FIFOs of ``BANK_QUEUE_DEPTH`` entries, each holding a 34-bit address and a 10-bit tag
+   * - ``chan_sched``
+     - bclk
+     - Busy timer per bank (bank cycle of 16 bclk cycles), oldest-ready pick across banks, issue into the tag FIFO and the command FIFO
+   * - ``chan_tag_fifo``
+     - bclk
+     - Issue-order tag FIFO of 32 entries
+   * - ``chan_cmd_fifo``
+     - bclk to cclk
+     - 8-entry flop FIFO with Gray pointers, command port register, at most one command in 4 cclk cycles
+   * - ``chan_ret_fifo``
+     - cclk to bclk
+     - Return port register, 128-entry FIFO with Gray pointers, count of reads outstanding at the controller, discard after a bclk reset
+   * - ``chan_ret_out``
+     - bclk
+     - Reads beats from the return FIFO and attaches tag, beat number and drop flag
+
+``BANK_QUEUE_DEPTH`` is the parameter that moves the partition's size most. It is planned at 4 and may be set from 2 to 6 after the first synthesis to bring the partition nearest 24,000 cells. The chosen value is the module's default, because the top never overrides a partition parameter. A shallower queue lowers the throughput under bank conflicts.
+
+SRAMs, clock gates, clock muxes and synchronizers are used only through their wrappers in ``rtl/common``.
+
+Data flow
+---------
+
+In normal operation a read passes these steps:
+
+#. A grant (queue, amount, valid) enters on the west edge into the grant register. The credit accumulator adds the amount to the queue's 24-bit byte balance. Grants have no ready. One is taken every cycle, grants to one queue on consecutive cycles included.
+#. A queue is eligible when its balance covers one bundle (``bundle_size`` x 64 bytes). The bundle former picks eligible queues in round-robin order, marks each pick pending, reads the queue's head pointer, issues ``bundle_size`` reads at consecutive 64-byte addresses and writes the advanced pointer back. The size is latched at the pick.
+#. The debit of the pick is applied later by the credit pipeline, and that pass clears the pending mark. A pending queue is never picked.
+#. Each read takes the next ROB slot (0 to 1,023 in turn) as its 10-bit tag. The dispatcher sends it to the partition of channel ``addr[8:6]``.
+#. The partition places the read in the queue of its bank. The scheduler issues the oldest read among the banks that are ready, writes its tag into the tag FIFO and its address into the command FIFO, which crosses to cclk and presents it on the channel port.
+#. The controller returns four 128-bit beats per read, in command order. They cross back through the return FIFO, and the partition labels each beat with the tag at the head of the tag FIFO and its beat number.
+#. The ROB writes each beat into its slot and lane. The read-out takes the slots in order, skips dropped ones, and presents one granule per cycle on ``out_data``.
+
+The credit pipeline carries one queue update a cycle and forwards each result that has not reached the balance memory, matched on the full queue number, newest first. Debits wait in a FIFO of picked queues and ride the queue's next grant pass or a free cycle. The pick stages mask a queue until its pending bit is visible, and a change of ``bundle_size`` clears every eligible bit in the cycle it takes effect. These rules, and the per-macro lanes that keep a queue granted every cycle from holding up the debits of other queues, are given in :doc:`credit`.
+
+A dropped read is a ROB slot that completes without data. The partition sends it once with ``ret_drop`` set, the ROB marks the slot done and dropped, and the read-out skips it, so later granules keep their order and the output never waits for a read that will not return.
+
+SRAMs
+-----
+
+The block holds 40 SRAMs, all of them the kit's fake macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - macro
+     - count
+     - words x bits
+     - outline (um)
+     - clocks
+     - contents and address
+   * - ``dqb_credit``
+     - ``fakeregfile_128x64``
+     - 4
+     - 128 x 64
+     - 8.36 x 33.6
+     - both ports on bclk
+     - Two balances a word. Queue q is in macro q[9:8], word q[7:1], half q[0], written by mask.
+   * - ``dqb_bundle``
+     - ``fakeram7_256x34``
+     - 4
+     - 256 x 34
+     - 8.93 x 42.0
+     - bclk
+     - One head pointer a word. Queue q is in macro q[1:0], word q[9:2].
+   * - ``dqb_rob``
+     - ``fakeram_256x128``
+     - 16
+     - 256 x 128
+     - 16.72 x 84.0
+     - bclk
+     - Four bank groups of four lanes. Slot s is in bank group s[1:0], word s[9:2], and beat b of the slot is in lane b.
+   * - ``chan_ret_fifo`` (x8)
+     - ``fakeregfile_128x64``
+     - 2 a partition, 16 in all
+     - 128 x 64
+     - 8.36 x 33.6
+     - write on cclk, read on bclk
+     - One 64-bit half of each beat in each macro. The entry is the FIFO pointer's bits 6:0.
+
+The kit gives these macros one Liberty view each, at the typical corner (0.7 V, 25 C). Their timing arcs carry a 10% derate at both analysis corners, so the 218 ps clock-to-output is timed as 240 ps and the 50 ps setup and hold as 55 ps. Every figure that rests on these views is an estimate. The register file's behaviour on a read in the same cycle as a write to the same word (same clock) is not stated by the kit, so the wrapper and model return the old word, and the credit pipeline forwards around it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - clocks
+   * - ``bclk``
+     - top port, memory-subsystem PLL at HBM pin rate / 4
+     - 833.3 ps
+     - The top, and the request, bank-queue, tag and read-out side of each partition
+   * - ``cclk0`` to ``cclk7`` (``cclk`` at the partition)
+     - top ports, one per channel controller
+     - 833.3 ps nominal
+     - Read side of the command FIFO, write side of the return FIFO, channel port registers
+   * - ``pclk``
+     - top port, SoC control fabric
+     - 10 ns
+     - APB registers
+   * - ``scan_clk``
+     - top and partition port
+     - 10 ns
+     - All flops in mode ``scan``
+
+All functional clocks are asynchronous to each other. A signal crosses between them only through a two-flop synchronizer, as a Gray-coded pointer through a synchronizer, or as a data word held stable under a synchronized qualifier. Every crossing is bounded by a maximum delay of one bclk period (833.3 ps), so that the bits of a Gray pointer reach the synchronizer within one sampling period of each other and a held word is stable before its qualifier is seen.
+
+Each clock passes a clock mux at its root that selects ``scan_clk`` when ``scan_mode`` is 1. bclk is muxed once, at the top's root, and the muxed clock feeds the top's registers and every partition's ``bclk`` pin, so top and partition registers share one balanced tree in both modes. pclk is muxed at the top. Each partition muxes only its own cclk, which enters at its south edge. In a partition's own scan mode ``scan_clk`` is therefore defined on both its ``bclk`` and ``scan_clk`` pins. Clock gates are ICG wrappers whose test enable is ``scan_en``.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - timed clocks
+   * - ``func``
+     - 0 (case analysis)
+     - 0 (case analysis)
+     - bclk, cclk0 to cclk7, pclk
+   * - ``scan``
+     - 1 (case analysis)
+     - free
+     - ``scan_clk`` at 100 MHz on all flops, shift and capture
+
+The partition has 16 chains and the top 24 for its own flops. The top brings the partitions' chains out to its ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - chains of
+   * - 23:0
+     - top
+   * - 39:24
+     - ``u_chan0``
+   * - 55:40
+     - ``u_chan1``
+   * - 71:56
+     - ``u_chan2``
+   * - 87:72
+     - ``u_chan3``
+   * - 103:88
+     - ``u_chan4``
+   * - 119:104
+     - ``u_chan5``
+   * - 135:120
+     - ``u_chan6``
+   * - 151:136
+     - ``u_chan7``
+
+Partition N's bits are 24+16N to 39+16N, and partition chain i is top bit 24+16N+i.
+
+A chain stays inside one clock tree where it can. Where it passes from one tree to another (cclk to bclk in a partition, or pclk to bclk at the top) it passes a lockup latch, which holds the last bit of the launching tree for half a cycle. No chain ends on the first stage of a synchronizer. The reset synchronizer flops and the reset-bypass mux are the only flops that are not scanned. The bypass holds each synchronized reset inactive while ``scan_mode`` is 1, so that the chains alone set every functional flop. Chain lengths are fixed by the scan insertion run.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a reset synchronizer in its domain. Functional flops take the synchronized reset synchronously, because the kit's scan flops have no asynchronous reset, so a reset acts within two edges of its domain's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - what it does alone
+   * - ``brst_n``
+     - bclk, whole block
+     - Clears every bclk flop of the top and of all partitions, distributed to the partitions as a synchronous reset through a pipelined tree. It reaches each partition's cclk side through a synchronizer and acts there on a cclk edge (see the sequence below). Channel port registers and the count of reads outstanding at the controller are not cleared.
+   * - ``crst0_n`` to ``crst7_n``
+     - one channel
+     - Resets that partition's cclk side, port registers and outstanding count included. However short the pulse, the bclk side then takes the channel down (see below). Other channels are not affected.
+   * - ``presetn``
+     - pclk
+     - Returns the APB registers to their defaults. The configuration handshake carries the defaults to bclk and traffic goes on under them. Counters on bclk keep their values.
+
+After ``brst_n`` the block comes up in this order:
+
+#. While ``brst_n`` is asserted, ``out_valid`` and all ``req_ready`` outputs are 0 and grants are ignored and counted.
+#. Each partition's cclk side sees the reset through its synchronizer. A command already presented on the channel port stays presented until the controller takes it, and is counted as outstanding. Then the cclk side resets its FIFO pointers and returns an acknowledge to bclk through a synchronizer.
+#. The partition's bclk side keeps ``req_ready`` at 0 until that acknowledge arrives, unless ``crst_n`` has taken the channel down. This keeps the bclk side from restarting while the cclk pointers still hold old values, which would send stale beats with tag 0.
+#. Before it writes the return FIFO again, the cclk side discards four beats for each read that was outstanding.
+#. After release the top clears its memories in 256 bclk cycles. All balances become 0, and queue q's head pointer becomes ``q << 24``, so each queue reads only the 16 MB region whose address bits 33:24 equal q. The pointer advances in bits 23:6 and wraps inside that region. Until the clear is done ``STATUS.ready`` is 0 and grants are ignored and counted in ``GRANTS_IGNORED``.
+
+A channel reset takes its channel down. The bclk side completes as dropped all tags up to the tag FIFO's write pointer, all bank-queue entries and any request that arrives, and holds both FIFOs in reset until that drain is done and the released ``crst_n`` has been seen on bclk. Only then does the channel come up and issue again. While it is down ``cmd_valid`` is 0, ``rd_valid`` is ignored and ``STATUS.chan_down`` shows the channel.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - refused while
+     - first transfer accepted
+   * - grants
+     - ``brst_n`` asserted or memories clearing (``STATUS.ready`` 0), grants counted
+     - the first cycle with ``STATUS.ready`` 1
+   * - partition request
+     - ``brst_n`` asserted, or waiting for the cclk side's acknowledge unless ``crst_n`` has taken the channel down
+     - the first cycle with ``req_ready`` 1
+   * - channel command
+     - ``crst_n`` asserted or the channel down
+     - the first command after the channel comes up
+   * - channel return
+     - the channel down (beats ignored)
+     - the first beat of a command issued after it came up
+   * - output
+     - ``brst_n`` asserted (``out_valid`` 0)
+     - the first granule of a read issued after the reset
+   * - APB
+     - ``presetn`` asserted (``apb_pready`` 0)
+     - the first pclk cycle after release
+
+At the limits
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - behaviour
+   * - All 1,024 ROB slots in use
+     - No read is issued. Picks wait, and balances keep accumulating.
+   * - Tag FIFO full (32 reads)
+     - The scheduler issues no command. Its occupancy reserves the return space, because 32 reads fill the 128 beats of the return FIFO, so a return never overflows.
+   * - A bank queue full
+     - ``req_ready`` is 0 while the request at the port is for that bank. Later reads to all channels wait in the dispatcher behind it.
+   * - Debit FIFO full (16 picks)
+     - Picks wait.
+   * - Balance at 2^24 - 1
+     - It stays there, the excess credit is lost, and ``STATUS.saturated`` is set until cleared.
+   * - ``out_ready`` held at 0
+     - The ROB fills, then reads stop, then the partitions' queues and FIFOs fill and commands stop. Returns of commands already issued still have their slots. Nothing is lost, and grants still add to balances up to saturation.
+   * - Channel disabled (``chan_enable`` bit 0)
+     - No new command is issued. Reads arriving or waiting in its bank queues are dropped. Commands already issued return and deliver their granules.
+   * - Channel down (``crst_n``)
+     - Reads of the channel in flight, queued or arriving are dropped until it comes up.
+   * - Dropped read
+     - Its slot completes without data, counts once in ``DROPS<N>``, and is skipped at read-out.
+
+Throughput
+----------
+
+One pseudo-channel carries 32 bits at 4.8 Gb/s, which is 19.2 GB/s, or 153.6 GB/s for eight. One 64-byte read per four cclk cycles at 1.2 GHz is also 19.2 GB/s, so the partition's command rate matches its channel. One granule per bclk cycle is 76.8 GB/s, half of the eight channels together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - holds when
+   * - ``cclk_per_read`` (partition)
+     - at most 4.0
+     - Requests spread over at least four banks, so that a bank is ready within its 16-cycle bank cycle.
+   * - ``granules_per_cycle`` (top)
+     - at least 0.99
+     - Reads use at most half of the channel bandwidth, ``bundle_size`` is 2 or more, and the queues that are eligible within one re-pick time have bundles adding up to 8 or more.
+
+Two limits of the credit design set those conditions:
+
+- A queue is picked again only after its debit pass, about 7 cycles after the previous pick (:doc:`credit` gives the exact count). One queue alone therefore gives at most ``bundle_size`` granules per re-pick time, about 0.57 granule per cycle at the default size of 4.
+- Each bundle reads and writes its queue's head pointer in one single-port macro. With ``bundle_size`` 1 and all active queues in one macro (one value of q[1:0]) the output is at most 0.5 granule per cycle. The head pointers are interleaved over the four macros by q[1:0], and the target is stated for ``bundle_size`` of 2 or more.
+
+Grants to one queue in each cycle do not stop reads of other queues. The credit design keeps such a queue in its macro's lane and merges its consecutive grants, so the other lanes keep free cycles for their debits (see :doc:`credit`).
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - conditions
+     - checks
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold, both modes
+   * - FF
+     - 0.77 V, 0 C
+     - hold, both modes
+   * - SRAM views
+     - TT, 0.7 V, 25 C
+     - used at both corners with a 10% derate
+
+Uncertainty is 25 ps for setup and 10 ps for hold. On-chip variation is 5% on cells and nets, applied late on the launch path and early on the capture clock, with the common part of the clock path credited back.
+
+Register to register
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - bclk period
+     - 833.3
+   * - less setup uncertainty
+     - 808.3
+   * - less 5% derate on a full-cycle data path (808.3 x 0.05 / 1.05)
+     - 769.8
+   * - less 5% on about 100 ps of clock branch on each side not shared by launch and capture
+     - 759.8
+
+About 760 ps remain for clock-to-output, logic, wire and setup. The paths that set the cycle are the credit add (balance register, 4:1 forwarding mux, 24-bit add with saturation, write-data register), the two-level round-robin pick, SRAM read data into a register, and the register slices on the long top links.
+
+An SRAM's derated clock-to-output of 240 ps leaves 568 ps of the 808.3 ps for wire and the setup of the register that takes it, so SRAM outputs are always registered before logic. A path into an SRAM pin has 808.3 - 55 = 753.3 ps before derate.
+
+Hold
+^^^^
+
+At FF a DFFHQNx1 flop of the kit has a clock-to-output of about 35 ps (33 ps after the early derate). Against a derated SRAM pin hold of 55 ps plus 10 ps uncertainty, a flop and a macro clocked at the same moment fall about 32 ps short, which is one HB4xp67 (about 35 ps at FF) per input pin. The top has about 2,700 SRAM input pins (ROB 16 x 138, head pointers 4 x 44, balances 4 x 80 with the write masks driven from two flops per macro), and a buffer for each would take about 276 um2, more than the top's hold-buffer budget of about 216 um2. Most of that margin must therefore come without a buffer per pin, from macro clock pins placed early within the skew budget or from hold delay shared ahead of the fanout of the ROB's lane buses. The read-data paths can afford an early macro clock, because they have about 500 ps of slack. A partition's 288 macro input pins need about 29 um2 at worst, well inside its budget.
+
+Return latency
+^^^^^^^^^^^^^^
+
+From the last beat of a read at a partition's south port to ``out_valid``, without contention, the target is 16 bclk cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - port register, FIFO write and pointer update (cclk)
+     - 2
+   * - two-flop synchronizer and phase
+     - 3
+   * - empty compare, read-address register, SRAM read, read-data register
+     - 2
+   * - return register slices to the ROB (farthest partition)
+     - 2
+   * - write arbitration, bank write, done bit
+     - 2
+   * - head check, bank read, lane-select register, output register
+     - 3
+   * - total (target 16)
+     - 14
+
+The two cclk cycles are counted as bclk cycles at the nominal rate, so the total leaves a margin of 2 cycles. It rests on the SRAM estimates.
+
+Ports
+^^^^^
+
+Port budgets count from the mean clock arrival at the port's registers, so insertion delay does not come out of them. The registers of one port must therefore stay close to their mean, within the skew budget of their domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay
+     - left inside (less 25 ps)
+   * - ``ch<N>_cmd_ready``, ``ch<N>_rd_valid``, ``ch<N>_rd_data``
+     - cclk<N>
+     - input 50%, 416.7 ps
+     - 391.7 ps
+   * - ``ch<N>_cmd_valid``, ``ch<N>_cmd_data``
+     - cclk<N>
+     - output 45%, 375.0 ps
+     - 433.3 ps
+   * - ``out_valid``, ``out_data``, ``out_ready``
+     - bclk
+     - output and input 45%, 375.0 ps
+     - 433.3 ps
+   * - ``grant_valid``, ``grant_queue``, ``grant_amount``
+     - bclk
+     - input 40%, 333.3 ps
+     - 475.0 ps
+   * - APB
+     - pclk
+     - 50%, 5 ns
+     - 4.975 ns
+   * - scan ports (mode ``scan``)
+     - ``scan_clk``
+     - 50%, 5 ns
+     - 4.975 ns
+
+Clock trees and cells
+^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - insertion
+     - skew
+   * - cclk in a partition, from its ``cclk`` pin
+     - 350 ps
+     - 80 ps
+   * - bclk in a partition, from its ``bclk`` pin
+     - 350 ps
+     - 80 ps
+   * - bclk over the hierarchy, from the top's root
+     - 595 ps
+     - 100 ps over all registers of the top and the partitions
+
+The top's trunk to the partition pins may take 595 - 350 = 245 ps. The top's registers are balanced to the partitions' leaves, not to their pins, using each partition's clock latency from its timing view, because partition insertion alone (160 to 350 ps) exceeds the 100 ps hierarchy skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - partition
+     - top
+   * - hold buffers, share of standard-cell area
+     - under 8% (about 230 um2 of 2,880 um2)
+     - under 10% (about 216 um2 of 2,160 um2)
+   * - SLVT cells, share of all cells
+     - at most 32% (about 7,700 of 24,000)
+     - at most 32% (about 5,760 of 18,000)
+
+The areas are estimates at 0.12 um2 a cell and are replaced by the synthesized areas.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - derivation
+     - result
+   * - partition cells
+     - 24,000 x 0.12 um2
+     - 2,880 um2
+   * - partition macros
+     - 2 x 8.36 x 33.6 um
+     - 562 um2
+   * - partition area at 52%
+     - 3,442 / 0.52
+     - 6,619 um2
+   * - partition outline at 2:1
+     - width sqrt(2 x 6,619)
+     - 115 x 58 um
+   * - die width
+     - 8 x 115 + 7 x 12, and about 13 um at each end
+     - about 1,030 um
+   * - die height
+     - partition 58, link strip 20, ROB bank 84, output stage and edge 23
+     - about 185 um
+   * - ROB block
+     - 8 mirrored pairs of 2 x 16.72 um
+     - 268 x 84 um and the channels between pairs
+
+The eight partitions stand in a row along the south edge, in channel order from west to east, all in orientation R0, with channels of 12 um between them. Each partition's south edge faces the PHY, and the top's channel ports lie straight below the partition's own. Inside a partition the cclk logic lies along the south edge, and the two return-FIFO macros sit at the south centre, mirrored so that their pins face one shared channel. Bank queues and scheduler fill the north half beside the request and return pins.
+
+North of the row, a strip about 20 um high holds the register slices and repeaters of the request and return links. Above it the ROB's sixteen banks stand in eight mirrored pairs at the centre, under the output pins. The credit accumulator and bundle former, with their eight macros, lie west of the ROB near the grant and APB pins. The dispatcher lies between the bundle former and the centre of the row.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. Each partition leaves a third of its M6 tracks free in horizontal bands at the same height in all eight, for the top's return and grant spine. At the M6 pitch of 64 nm a 58 um partition has 906 tracks, so 302 are kept free. The 20 um strip adds 728 horizontal tracks (416 on M4 and 312 on M6). The spine's repeaters and register slices stand in the 12 um channels.
+
+bclk enters at the centre of the south edge. The top's tree drives the eight partition pins through a balanced trunk and delays its own registers to match the partitions' leaves.
+
+Power and IR drop
+-----------------
+
+The top's grid runs M8 and M9 over the die and joins each partition's M6 straps. IR drop is analysed with feeds at bump sites every 50 um on M9 (about 21 by 4 sites over the die).
+
+.. list-table::
+   :header-rows: 1
+
+   * - share of the 3% per rail
+     - at 0.63 V
+   * - top, bumps to partition pins (2%)
+     - 12.6 mV
+   * - inside a partition (1%)
+     - 6.3 mV
+   * - together
+     - 18.9 mV
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - power each
+     - count
+     - total
+   * - ``fakeram_256x128``
+     - 2.0 mW
+     - 16
+     - 32 mW
+   * - ``fakeram7_256x34``
+     - 1.0 mW
+     - 4
+     - 4 mW
+   * - ``fakeregfile_128x64`` (top)
+     - 1.0 mW
+     - 4
+     - 4 mW
+   * - ``fakeregfile_128x64`` (partitions)
+     - 1.0 mW
+     - 2 a partition
+     - 16 mW
+
+Standard-cell power comes from the activity of the top testbench's workload run.
+
+Verification
+------------
+
+A Python reference model follows this specification and :doc:`interface` at transaction level. Each level has a self-checking testbench. The partition bench reports ``FIGURE cclk_per_read`` from its workload, and the top bench reports ``FIGURE granules_per_cycle`` from a workload in which the channel models serve reads at up to full bandwidth. Every reset is tested alone in mid-traffic, with an access in the first cycle after it ends. The runs that cover each review finding are listed in :doc:`design_review`. What the two Murphi models found, what their writers had to decide, and what the models leave out are given in :doc:`models`.
