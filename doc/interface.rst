@@ -60,7 +60,7 @@ Clocks and resets
    * - ``scan_in[151:0]``, ``scan_out[151:0]``
      - in, out
      - 152
-     - Scan chains. Bits 23:0 are the top's own chains, bits 24+16N to 39+16N those of partition N. ``scan_out`` is 0 in functional operation.
+     - Scan chains. Bits 23:0 are the top's own chains, bits 24+16N to 39+16N those of partition N. ``scan_out`` has no function when ``scan_mode`` is 0.
 
 Grant port (bclk, west edge)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -111,7 +111,7 @@ Granules leave in the order in which their reads were issued (the order of ROB s
 APB port (pclk, west edge)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out, following AMBA APB without ``pprot`` and ``pstrb``. ``apb_pready`` is 1 in every access phase (no wait states). An access to an address not in the register map completes with ``apb_pslverr`` = 1, reads 0 and writes nothing. ``apb_pready`` is 0 while ``presetn`` is asserted.
+``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out, following AMBA APB without ``pprot`` and ``pstrb``. Once the APB side is out of reset, ``apb_pready`` is 1 in every access phase (no wait states). An access to an address not in the register map, or with ``apb_paddr[1:0]`` not 0, completes with ``apb_pslverr`` = 1, reads 0 and writes nothing. A write to a read-only register is ignored without an error. ``apb_pready`` is 0 while ``presetn`` is asserted and for two pclk cycles after its release, while the reset synchronizer releases, so an access started then completes with wait states.
 
 Channel ports (cclk<N>, south edge)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -250,7 +250,7 @@ All functional flip-flops take their reset synchronously from a per-domain synch
    * - ``presetn``
      - Returns the APB registers to their defaults. The defaults reach bclk through the handshake, and traffic goes on under them. Counters on bclk are not cleared.
 
-A transfer in the first cycle after a reset ends is accepted, on every port, as soon as the logic behind the port is out of reset: grants once ``STATUS.ready`` is 1, commands on the channel port once the channel is up, APB accesses in the first pclk cycle after ``presetn`` is released.
+A transfer in the first cycle after a reset ends is accepted, on every port, as soon as the logic behind the port is out of reset: grants once ``STATUS.ready`` is 1, commands on the channel port once the channel is up, APB accesses once ``apb_pready`` is 1 (the third pclk cycle after ``presetn`` is released).
 
 Where requests meet
 ^^^^^^^^^^^^^^^^^^^
@@ -267,7 +267,7 @@ Where requests meet
    * - Grants or debits of the two queues that share a balance word (q and q ^ 1)
      - Each queue's half is written alone. Neither changes the other.
    * - Two partitions return beats to one ROB bank in one cycle
-     - Both are written, in either order. One partition's ``ret_ready`` is 0 for a cycle.
+     - Both are written, in either order. With k partitions on one bank the last write waits k - 1 cycles, and a partition sees ``ret_ready`` at 0 only once the top's input buffer for it is full.
    * - A ROB read-out and a return write to one bank in one cycle
      - The read-out goes first. The write waits a cycle.
    * - A read to a channel that is down or disabled

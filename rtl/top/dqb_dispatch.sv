@@ -1,0 +1,86 @@
+// Channel dispatcher
+
+module dqb_dispatch (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         read_valid,
+  output logic         read_ready,
+  input  logic [33:0]  read_addr,
+  input  logic [9:0]   read_tag,
+  output logic [7:0]   req_valid,
+  input  logic [7:0]   req_ready,
+  output logic [271:0] req_addr,
+  output logic [79:0]  req_tag
+);
+
+  localparam int CHANNELS = 8;
+  localparam int WIDTH    = 44;
+
+  logic             issue_valid;
+  logic             issue_ready;
+  logic [WIDTH-1:0] issue_data;
+  logic [2:0]       issue_channel;
+
+  logic [CHANNELS-1:0] near_valid;
+  logic [CHANNELS-1:0] near_ready;
+  logic [CHANNELS-1:0] link_valid;
+  logic [CHANNELS-1:0] link_ready;
+  logic [WIDTH-1:0]    link_data [CHANNELS];
+  logic [WIDTH-1:0]    far_data [CHANNELS];
+
+  // Register the read port
+  dqb_reg_slice #(
+    .WIDTH (WIDTH)
+  ) u_issue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (read_valid),
+    .in_ready  (read_ready),
+    .in_data   ({read_tag, read_addr}),
+    .out_valid (issue_valid),
+    .out_ready (issue_ready),
+    .out_data  (issue_data)
+  );
+
+  // Select the channel from address bits 8:6
+  assign issue_channel = issue_data[8:6];
+  assign issue_ready   = near_ready[issue_channel];
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_link
+
+    assign near_valid[channel] = issue_valid && (issue_channel == channel);
+
+    // Link slice beside the dispatcher
+    dqb_reg_slice #(
+      .WIDTH (WIDTH)
+    ) u_near (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (near_valid[channel]),
+      .in_ready  (near_ready[channel]),
+      .in_data   (issue_data),
+      .out_valid (link_valid[channel]),
+      .out_ready (link_ready[channel]),
+      .out_data  (link_data[channel])
+    );
+
+    // Link slice beside the partition
+    dqb_reg_slice #(
+      .WIDTH (WIDTH)
+    ) u_far (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (link_valid[channel]),
+      .in_ready  (link_ready[channel]),
+      .in_data   (link_data[channel]),
+      .out_valid (req_valid[channel]),
+      .out_ready (req_ready[channel]),
+      .out_data  (far_data[channel])
+    );
+
+    assign req_addr[34*channel +: 34] = far_data[channel][33:0];
+    assign req_tag[10*channel +: 10]  = far_data[channel][43:34];
+
+  end
+
+endmodule
