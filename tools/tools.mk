@@ -1,0 +1,34 @@
+# Tool commands of the team
+#
+# Synthesis, the router, the simulator and the equivalence checker are named in this folder only. The build calls
+# them through these variables, so a change of tools touches this folder alone.
+
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# Synthesis of one level; the level's settings come in the environment (see tools/synth.tcl)
+SYNTHESIS_RUN = $(SYNTHESIS) tools/synth.tcl
+
+# One router stage: a Tcl script of OpenROAD commands, run to its end with a pinned thread count
+ROUTER_RUN = $(ROUTER) -exit -no_splash -threads $(THREADS)
+
+# A router stage's log must show no constraint that matched nothing
+ROUTER_LOG_CHECK = $(PYTHON) tools/check_log.py
+
+# Reference design of a level for the equivalence check: $(call EQUIVALENCE_REFERENCE,TOP,LIBS,OUT,REMOVED_PORTS,FILES)
+EQUIVALENCE_REFERENCE = $(SYNTHESIS) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) \
+	$(foreach port,$(4),--remove-port $(port)) -o $(3) $(5)
+
+# Equivalence check of one job file, run in the job's own folder
+EQUIVALENCE_RUN = $(EQUIVALENCE) --config
+
+# Versions, for tools/README.rst
+tool-versions:
+	@$(SYNTHESIS) --version
+	@$(ROUTER) --version 2>&1 | tail -n 1
+	@$(SIMULATOR) --version
+	@$(EQUIVALENCE) --version
+
+.PHONY: tool-versions
