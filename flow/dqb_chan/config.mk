@@ -1,0 +1,36 @@
+# Channel partition settings
+
+# Floorplan
+CORE_UTILIZATION = 52
+CORE_ASPECT = 0.5
+CORE_MARGIN = 1.08
+SOUTH_STRIP = 6.48
+MACRO_MASTER = fakeregfile_128x64
+MACRO_HALO = 2.0
+MACRO_CHANNEL = 10.8
+
+# Pins
+PIN_LAYER = M5
+SOUTH_PIN_SPAN = 0.80
+NORTH_PIN_SPAN = 0.90
+
+# Routing layers
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M6
+
+# Spine bands on M6, as fractions of the core height, kept free for the top
+M6_FREE_BANDS = 0.16:0.335 0.665:0.84
+
+# Power grid
+TAP_DISTANCE = 25
+RAIL_PITCH = 0.54
+M5_STRAP_WIDTH = 0.12
+M5_STRAP_SPACING = 0.072
+M5_STRAP_PITCH = 5.4
+M6_STRAP_WIDTH = 0.288
+M6_STRAP_SPACING = 0.096
+M6_STRAP_PITCH = 5.4
+
+# Placement
+PLACE_DENSITY = 0.62
+PLACE_SEED = 1

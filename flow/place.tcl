@@ -1,0 +1,45 @@
+# Global placement stage
+
+source $::env(FLOW_DIR)/open_stage.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Place for timing with the scan flops in
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# Stitch the chains by where the flops landed
+source $::env(FLOW_DIR)/scan_stitch.tcl
+global_connect
+
+# Repair slew and load, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Timing at the slow corner
+set reports $::env(STAGE_OUTPUT)
+report_worst_slack -max -digits 1 > $reports.wns.rpt
+report_tns -digits 1 > $reports.tns.rpt
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports.setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports.hold.rpt
+report_checks -path_delay max -group_path_count 5000 -slack_max 0 -fields {fanout} -digits 1 > $reports.failing.rpt
+report_design_area
+
+# Flow checks
+source $::env(FLOW_DIR)/checks.tcl
+
+# Save the stage
+write_db $::env(STAGE_OUTPUT).odb
+write_def $::env(STAGE_OUTPUT).def
+write_verilog $::env(STAGE_OUTPUT).v
+
+# Abstract for the top, without the spine bands' blockages, which are the top's tracks
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+write_abstract_lef $::env(STAGE_OUTPUT).lef

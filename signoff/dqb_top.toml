@@ -1,0 +1,35 @@
+include = "signoff/dqb_top.limits.toml"
+design = "designs/dqb_top.json"
+
+[files]
+synth = "build/top/1_synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dqb_top.func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/dqb_top.scan.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# The channel partition, hardened; its layout views join once it is routed
+[[macro]]
+name = "dqb_chan"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
