@@ -127,6 +127,13 @@ module dqb_top (
   logic [7:0]   chan_down;
   logic [127:0] drop_count;
 
+  // Picks
+  logic [1023:0] candidate_queues;
+  logic [3:0]    candidate_size;
+  logic          pick_valid;
+  logic [9:0]    pick_queue;
+  logic [3:0]    pick_size;
+
   // Reads
   logic         read_valid;
   logic         read_ready;
@@ -241,7 +248,7 @@ module dqb_top (
     .sts_drop_count        (drop_count)
   );
 
-  // Credit accumulator; its links to the bundle former are joined at integration
+  // Credit accumulator
   dqb_credit u_credit (
     .clk                (bclk_root),
     .rst_n              (rst_leaf[LEAF_CREDIT]),
@@ -249,16 +256,25 @@ module dqb_top (
     .grant_queue        (grant_queue),
     .grant_amount       (grant_amount),
     .cfg_bundle_size    (cfg_bundle_size),
+    .pick_valid         (pick_valid),
+    .pick_queue         (pick_queue),
+    .pick_size          (pick_size),
+    .candidate_queues   (candidate_queues),
+    .candidate_size     (candidate_size),
     .sts_ready          (credit_ready),
     .sts_saturated      (credit_saturated),
     .sts_grants_ignored (grants_ignored)
   );
 
-  // Bundle former; its links to the credit accumulator are joined at integration
+  // Bundle former
   dqb_bundle u_bundle (
-    .clk             (bclk_root),
-    .rst_n           (rst_leaf[LEAF_BUNDLE]),
-    .cfg_bundle_size (cfg_bundle_size),
+    .clk              (bclk_root),
+    .rst_n            (rst_leaf[LEAF_BUNDLE]),
+    .candidate_queues (candidate_queues),
+    .candidate_size   (candidate_size),
+    .pick_valid       (pick_valid),
+    .pick_queue       (pick_queue),
+    .pick_size        (pick_size),
     .read_valid      (read_valid),
     .read_ready      (read_ready),
     .read_addr       (read_addr),
