@@ -218,7 +218,7 @@ Credit and reads
 Each queue q has a byte balance of 24 bits and a head pointer. After ``brst_n`` every balance is 0 and queue q's head pointer is ``q << 24``: queue q owns the 16 MB region whose address bits 33:24 equal q.
 
 - A grant adds its amount to the queue's balance. A balance that would pass 2^24 - 1 stays at 2^24 - 1 and sets ``saturated``. The excess credit is lost.
-- A queue is eligible when its balance is at least ``bundle_size`` x 64 bytes. The bundle former picks eligible queues in round-robin order of queue number and never picks a queue again before the debit of its last pick has been applied.
+- A queue is eligible when its balance is at least ``bundle_size`` x 64 bytes. The bundle former picks eligible queues in round-robin order, over groups of 32 queues and within each group, and never picks a queue again before the debit of its last pick has been applied.
 - A pick issues ``bundle_size`` reads (the size is taken at the pick) at consecutive 64-byte addresses from the head pointer, and lowers the balance by ``bundle_size`` x 64. The head pointer advances by that much. Address bits 23:6 wrap within the queue's region, and bits 33:24 never change.
 - Each read takes the next ROB slot, 0 to 1,023 in turn, as its tag. Reads are not issued while all 1,024 slots are in use.
 - No debit takes a balance below 0. Credit is conserved: once traffic stops, every queue's balance equals the sum of its grants less 64 bytes per read issued to it, unless ``saturated`` was set.

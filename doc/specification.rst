@@ -339,7 +339,9 @@ Two limits of the credit design set those conditions:
 - A queue is picked again only after its debit pass, about 7 cycles after the previous pick (:doc:`credit` gives the exact count). One queue alone therefore gives at most ``bundle_size`` granules per re-pick time, about 0.57 granule per cycle at the default size of 4.
 - Each bundle reads and writes its queue's head pointer in one single-port macro. With ``bundle_size`` 1 and all active queues in one macro (one value of q[1:0]) the output is at most 0.5 granule per cycle. The head pointers are interleaved over the four macros by q[1:0], and the target is stated for ``bundle_size`` of 2 or more.
 
-Grants to one queue in each cycle do not stop reads of other queues. The credit design keeps such a queue in its macro's lane and merges its consecutive grants, so the other lanes keep free cycles for their debits (see :doc:`credit`).
+Grants to one queue in each cycle do not stop reads of other queues. The credit design keeps such a queue in its macro's lane and merges its consecutive grants, so that lane keeps three free cycles in four and the other lanes keep all of theirs for their debits (see :doc:`credit`).
+
+A grant in every cycle to different queues of one balance macro (queues 256m to 256m+255) leaves that macro's lane no free cycle. Debits of the lane's other queues then wait until the grants pause, and picks of queues in that lane stop once its debit queue is full. This is a limit of the design with one write port per macro, and :doc:`credit` gives its measured figures.
 
 Timing budgets
 --------------
