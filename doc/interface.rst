@@ -236,7 +236,7 @@ A read is dropped, completing its ROB slot without data, when its channel is dis
 Resets
 ^^^^^^
 
-All functional flip-flops take their reset synchronously from a per-domain synchronizer, whose assertion is asynchronous, so a reset acts within two edges of its domain's clock.
+All functional flip-flops take their reset synchronously from a per-domain synchronizer, whose assertion is asynchronous, so a reset acts within two edges of its domain's clock. The reset handshake between a partition's bclk and cclk sides assumes that cclk runs at more than a third of the bclk frequency (above about 400 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ All functional flip-flops take their reset synchronously from a per-domain synch
    * - ``brst_n``
      - Clears every bclk flip-flop of the top and of all partitions: balances, head pointers, pending work, ROB, counters. ``out_valid`` goes to 0. Each partition's cclk side sees it through a synchronizer: a command already presented on the channel port stays presented until the controller takes it, and is counted as outstanding. Then the cclk side resets its FIFO pointers and acknowledges. Afterwards it discards the returns (four beats each) of the reads that were outstanding at the controller before it writes the return FIFO again. The bclk side of a partition keeps ``req_ready`` at 0 until that acknowledge arrives, unless ``crst_n`` has taken the channel down. After release the top clears its balance and head-pointer memories in 256 bclk cycles. Until the clear is done the block is in reset: ``STATUS.ready`` is 0 and grants are ignored and counted.
    * - ``crst<N>_n``
-     - Resets channel N's cclk side, port registers and outstanding count included, so ``ch<N>_cmd_valid`` is 0. However short the pulse, the bclk side then takes the channel down: every read in its tag FIFO, its bank queues and every read that arrives complete as dropped, and both FIFOs stay in reset until that drain is done and ``crst<N>_n`` has been released and seen on bclk. Then the channel comes up and issues again. While it is down ``cmd_valid`` is 0, ``rd_valid`` is ignored, and ``STATUS.chan_down`` bit N is 1. Other channels are not affected.
+     - Resets channel N's cclk side, port registers and outstanding count included. ``ch<N>_cmd_valid`` falls as soon as ``crst<N>_n`` is asserted, without waiting for a cclk edge, so the controller never takes a command that the partition no longer counts. However short the pulse, the bclk side then takes the channel down: every read in its tag FIFO, its bank queues and every read that arrives complete as dropped, and both FIFOs stay in reset until that drain is done and ``crst<N>_n`` has been released and seen on bclk. Then the channel comes up and issues again. While it is down ``cmd_valid`` is 0, ``rd_valid`` is ignored, and ``STATUS.chan_down`` bit N is 1. Other channels are not affected. A read whose return the reset cuts short may have delivered some of its beats before its drop. Those beats carry the read's tag, and the ROB discards them when the drop completes the slot. A ``crst<N>_n`` pulse that lies wholly inside a ``brst_n`` pulse is not seen on bclk, which is harmless because the reset handshake follows ``brst_n`` anyway.
    * - ``presetn``
      - Returns the APB registers to their defaults. The defaults reach bclk through the handshake, and traffic goes on under them. Counters on bclk are not cleared.
 
@@ -344,4 +344,4 @@ The partition's ports are those of one channel and the links to the top. All por
      - 16
      - The partition's 16 chains.
 
-Returns of issued reads leave in issue order, four beats each. Drops may come before, between or after them in any order. ``req_ready`` is 0 while ``brst_n`` is asserted and until the cclk side has acknowledged its reset, unless ``crst_n`` has taken the channel down. ``cfg_enable`` and ``cfg_bank_map`` may change at any time and act on requests that arrive after the change.
+Returns of issued reads leave in issue order, four beats each, except a read whose return a channel reset cuts short, which can leave fewer beats and then its drop. Drops may come before, between or after them in any order. ``req_ready`` is 0 while ``brst_n`` is asserted and until the cclk side has acknowledged its reset, unless ``crst_n`` has taken the channel down. ``cfg_enable`` and ``cfg_bank_map`` may change at any time and act on requests that arrive after the change.

@@ -1,0 +1,24 @@
+// Reset synchronizer
+
+module dqb_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic scan_mode,
+  output logic rst_out_n
+);
+
+  logic [1:0] stage;
+
+  // Assert at once, release after two edges
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // Hold reset inactive in scan mode
+  assign rst_out_n = scan_mode ? 1'b1 : stage[1];
+
+endmodule

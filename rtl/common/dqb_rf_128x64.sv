@@ -1,0 +1,27 @@
+// Two-clock register file, 128 x 64
+
+module dqb_rf_128x64 (
+  input  logic        wclk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  input  logic        rclk,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (wclk),
+    .rclk      (rclk),
+    .wen_in    (wen),
+    .ren_in    (ren),
+    .waddr_in  (waddr),
+    .raddr_in  (raddr),
+    .wdata_in  (wdata),
+    .wmask_in  (wmask),
+    .rdata_out (rdata)
+  );
+
+endmodule

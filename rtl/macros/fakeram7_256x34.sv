@@ -1,0 +1,32 @@
+// Simulation model of fakeram7_256x34
+
+module fakeram7_256x34 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [33:0]  wd_in,
+  output logic [33:0]  rd_out
+);
+
+  logic [33:0] mem [256];
+
+  // Write replaces the word, read registers it
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+  end
+
+  // Read data is undefined after a write
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        rd_out <= 'x;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule
