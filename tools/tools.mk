@@ -24,6 +24,9 @@ EQUIVALENCE_REFERENCE = $(SYNTHESIS) ref --top $(1) $(foreach lib,$(2),--lib $(l
 # Equivalence check of one job file, run in the job's own folder
 EQUIVALENCE_RUN = $(EQUIVALENCE) --config
 
+# Testbench runs of one level in the simulator: $(call BENCH_RUN,designs/NAME.json,OUT)
+BENCH_RUN = $(PYTHON) tools/bench.py $(1) --out $(2)
+
 # Versions, for tools/README.rst
 tool-versions:
 	@$(SYNTHESIS) --version
