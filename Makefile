@@ -142,6 +142,88 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 
 synth-top: $(TOP)/1_synth.v
 
+# Timing view of the placed partition for the top: slow corner alone, from constraints without input drivers,
+# which the view would otherwise count into every arc, and with an arrival on the channel reset
+CHAN_VIEW := $(CHAN)/5_place.slow.lib
+
+$(CHAN)/5_place.view.sdc: $(CHAN_SDC) flow/view_constraints.sdc
+	@grep -v '^set_driving_cell' $< | cat - flow/view_constraints.sdc > $@
+
+$(CHAN_VIEW): $(CHAN)/5_place.odb $(CHAN)/5_place.view.sdc flow/timing_view.tcl
+	@echo "timing view: dqb_chan, slow corner"
+	@env $(CHAN_ENV) STAGE_INPUT=$(CHAN)/5_place.odb VIEW_SDC=$(CHAN)/5_place.view.sdc VIEW_LIBRARY=dqb_chan_slow \
+		VIEW_OUTPUT=$@ $(ROUTER_RUN) flow/timing_view.tcl 2>&1 | tee $(CHAN)/5_place.view.log
+
+# Top stages, with the placed partition as a hard block
+TOP_SETTINGS := flow/dqb_top/config.mk
+TOP_STAGE_LIBS := $(TOP_LIBS) $(CHAN_VIEW)
+TOP_STAGE_LEFS := $(TOP_MACRO_LEFS) $(CHAN)/5_place.lef
+TOP_ENV = $(call settings_env,$(TOP_SETTINGS)) DESIGN_TOP=dqb_top SDC_FILE=$(TOP_SDC) \
+	SLOW_LIBS="$(TOP_STAGE_LIBS)" MACRO_LEFS="$(TOP_STAGE_LEFS)" SCAN_CHAINS=24
+TOP_STAGE_SCRIPTS := flow/open_stage.tcl $(TOP_SETTINGS) $(TOP_SDC) $(CHAN_VIEW) $(CHAN)/5_place.lef
+
+$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v $(CHAN_VIEW) FORCE
+	@$(call stamp,$@,$(TOP_LIBS) $(CELL_LEFS),$< $(CHAN)/2_floorplan.plan.json flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/settings.py $(TOP_STAGE_SCRIPTS))
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
+	@echo "floorplan: dqb_top"
+	@$(PYTHON) flow/floorplan.py --settings $(TOP_SETTINGS) --netlist $(TOP)/1_synth.v \
+		--lef $(CELL_LEFS) $(TOP_STAGE_LEFS) --partition-plan $(CHAN)/2_floorplan.plan.json \
+		--tcl $(TOP)/2_floorplan.plan.tcl --plan $(TOP)/2_floorplan.plan.json
+	@env $(TOP_ENV) STAGE_NETLIST=$(TOP)/1_synth.v FLOORPLAN_PLAN=$(TOP)/2_floorplan.plan.tcl \
+		STAGE_OUTPUT=$(TOP)/2_floorplan $(ROUTER_RUN) flow/floorplan.tcl 2>&1 | tee $(TOP)/2_floorplan.log
+	@$(ROUTER_LOG_CHECK) $(TOP)/2_floorplan.log
+
+$(TOP)/3_pins.stamp: $(TOP)/2_floorplan.odb FORCE
+	@$(call stamp,$@,,$< $(TOP)/2_floorplan.plan.json flow/pins.py flow/pins.tcl flow/settings.py $(TOP_STAGE_SCRIPTS))
+
+$(TOP)/3_pins.odb: $(TOP)/3_pins.stamp
+	@echo "pins: dqb_top"
+	@$(PYTHON) flow/pins.py --settings $(TOP_SETTINGS) --def $(TOP)/2_floorplan.def --tcl $(TOP)/3_pins.plan.tcl \
+		--plan $(TOP)/2_floorplan.plan.json --partition-lef $(CHAN)/5_place.lef
+	@env $(TOP_ENV) STAGE_INPUT=$(TOP)/2_floorplan.odb PINS_PLAN=$(TOP)/3_pins.plan.tcl \
+		STAGE_OUTPUT=$(TOP)/3_pins $(ROUTER_RUN) flow/pins.tcl 2>&1 | tee $(TOP)/3_pins.log
+	@$(ROUTER_LOG_CHECK) $(TOP)/3_pins.log
+
+$(TOP)/4_grid.stamp: $(TOP)/3_pins.odb FORCE
+	@$(call stamp,$@,,$< $(TOP)/2_floorplan.plan.json flow/power_grid.py flow/power_grid.tcl $(TOP_STAGE_SCRIPTS))
+
+$(TOP)/4_grid.odb: $(TOP)/4_grid.stamp
+	@echo "taps and power grid: dqb_top"
+	@$(PYTHON) flow/power_grid.py --settings $(TOP_SETTINGS) --plan $(TOP)/2_floorplan.plan.json --tcl $(TOP)/4_grid.plan.tcl
+	@env $(TOP_ENV) STAGE_INPUT=$(TOP)/3_pins.odb GRID_PLAN=$(TOP)/4_grid.plan.tcl \
+		STAGE_OUTPUT=$(TOP)/4_grid $(ROUTER_RUN) flow/power_grid.tcl 2>&1 | tee $(TOP)/4_grid.log
+	@$(ROUTER_LOG_CHECK) $(TOP)/4_grid.log
+
+$(TOP)/5_place.stamp: $(TOP)/4_grid.odb FORCE
+	@$(call stamp,$@,,$< flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/path_summary.py $(TOP_STAGE_SCRIPTS))
+
+$(TOP)/5_place.odb: $(TOP)/5_place.stamp
+	@echo "placement: dqb_top"
+	@env $(TOP_ENV) STAGE_INPUT=$(TOP)/4_grid.odb STAGE_OUTPUT=$(TOP)/5_place \
+		$(ROUTER_RUN) flow/place.tcl 2>&1 | tee $(TOP)/5_place.log
+	@$(ROUTER_LOG_CHECK) $(TOP)/5_place.log
+	@$(PYTHON) flow/path_summary.py $(TOP)/5_place.failing.rpt > $(TOP)/5_place.paths.txt
+	@echo "placement: WNS $$(awk '{print $$NF}' $(TOP)/5_place.wns.rpt) ps, TNS $$(awk '{print $$NF}' $(TOP)/5_place.tns.rpt) ps (slow corner, func)"
+
+$(TOP)/5_place.png: $(TOP)/5_place.odb flow/image.tcl
+	@echo "picture: dqb_top"
+	@QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_STAGE_LEFS)" DEF=$(TOP)/5_place.def IMAGE=$@ \
+		openroad -exit -no_splash flow/image.tcl 2>&1 | tail -n 3
+
+place-top: $(TOP)/5_place.odb $(TOP)/5_place.png
+
+# Placed top against the floorplan and scan targets
+floorplan-check-top: $(TOP)/5_place.odb
+	@$(PYTHON) checks/floorplan_check.py --settings $(TOP_SETTINGS) --plan $(TOP)/2_floorplan.plan.json \
+		--netlist $(TOP)/1_synth.v --lef $(CELL_LEFS) $(TOP_STAGE_LEFS) \
+		--floorplan-def $(TOP)/2_floorplan.def --def $(TOP)/5_place.def --chains 24 \
+		--partition-plan $(CHAN)/2_floorplan.plan.json
+
+# Constraints of the placed top, before routing
+early-top-placed: $(TOP)/5_place.odb
+	@signoff run signoff/dqb_top.toml --early $(TOP)/5_place.def --out $(TOP)/early-placed
+
 ## Checks
 
 # Continuous integration: sign-off's quick groups, the partition's flow and proof, early sign-off, floorplan check
@@ -187,9 +269,12 @@ ci-eq: $(CHAN)/5_place.odb
 model:
 	@model/murphi/run.sh
 
-# Testbenches: rule text from the testbench owners goes here
+# Testbenches in the simulator, every run of both levels
 bench:
-	@echo "bench: no testbench rules yet" >&2
+	@echo "bench: dqb_chan"
+	@$(call BENCH_RUN,designs/dqb_chan.json,build/bench/dqb_chan)
+	@echo "bench: dqb_top"
+	@$(call BENCH_RUN,designs/dqb_top.json,build/bench/dqb_top)
 	@false
 
-.PHONY: synth-chan place-chan synth-top ci ci-signoff early floorplan-check ci-flow ci-eq model bench
+.PHONY: synth-chan place-chan synth-top place-top floorplan-check-top early-top-placed ci ci-signoff early floorplan-check ci-flow ci-eq model bench
