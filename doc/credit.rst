@@ -22,7 +22,7 @@ Memories
      - macro q[1:0], word q[9:2]
      - the 34-bit byte address of the queue's next read. Bits 5:0 are always 0.
 
-After ``brst_n`` both units spend 256 cycles clearing their memories. The balances are written with 0. The head pointer of queue q is written with ``q << 24``, so macro m, word w holds ``{w, m, 24'b0}``. ``sts_ready`` rises after the last clear write. A grant seen while ``sts_ready`` is 0 is dropped and counted in ``sts_grants_ignored``, and the bundle former makes no pick.
+After ``brst_n`` both units spend 256 cycles clearing their memories. The balances are written with 0. The head pointer of queue q is written with ``(q << 24) | (q[6:0] << 6)``, so macro m, word w holds ``{w, m, 11'b0, w[4:0], m, 6'b0}``. ``sts_ready`` rises after the last clear write. A grant seen while ``sts_ready`` is 0 is dropped and counted in ``sts_grants_ignored``, and the bundle former makes no pick.
 
 Balance pipeline
 ----------------

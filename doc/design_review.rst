@@ -62,7 +62,7 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
    * - R10
      - Every queue's head pointer started at 0 after ``brst_n``, so all queues read the same addresses and delivered each other's data.
      - high
-     - Queue q's pointer starts at ``q << 24``. It advances in address bits 23:6 and wraps inside the queue's own 16 MB region, and bits 33:24 never change.
+     - Queue q's pointer starts in its own region at ``(q << 24) | (q[6:0] << 6)``, so that queues starting together also fall on different channels and banks. It advances in address bits 23:6 and wraps inside the queue's own 16 MB region, and bits 33:24 never change.
      - ``top test=workload`` and ``top test=hot_queue`` (planned), with channel models whose data is derived from the address and a reference model that checks each granule's queue and address
    * - R11
      - Grants to one queue in every cycle left no free cycle, so the debit FIFO filled with other queues' debits, picks stopped, and reads of every queue stopped.

@@ -215,7 +215,7 @@ Bank mapping
 Credit and reads
 ^^^^^^^^^^^^^^^^
 
-Each queue q has a byte balance of 24 bits and a head pointer. After ``brst_n`` every balance is 0 and queue q's head pointer is ``q << 24``: queue q owns the 16 MB region whose address bits 33:24 equal q.
+Each queue q has a byte balance of 24 bits and a head pointer. After ``brst_n`` every balance is 0 and queue q's head pointer is ``(q << 24) | (q[6:0] << 6)``: queue q owns the 16 MB region whose address bits 33:24 equal q, and starts at granule q[6:0] of it. The start offset puts queues that start together on different channels (address bits 8:6) and banks.
 
 - A grant adds its amount to the queue's balance. A balance that would pass 2^24 - 1 stays at 2^24 - 1 and sets ``saturated``. The excess credit is lost.
 - A queue is eligible when its balance is at least ``bundle_size`` x 64 bytes. The bundle former picks eligible queues in round-robin order, over groups of 32 queues and within each group, and never picks a queue again before the debit of its last pick has been applied.

@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-Two protocols carry the block's correctness. The tag order decides which granule a returning beat belongs to, and the credit pipeline decides which queue may issue reads. Each is checked by an explicit-state Murphi model in ``model/murphi``. The tag-order model exchanges messages between the units that handle a read, and the credit model follows the balance pipeline cycle by cycle. Both were written from the plan before the RTL, and every rule that their writers had to decide is stated in the specification or in :doc:`interface`.
+Two protocols carry the block's correctness. The tag order decides which granule a returning beat belongs to, and the credit pipeline decides which queue may issue reads. Each is checked by an explicit-state Murphi model in ``model/murphi``. The tag-order model exchanges messages between the units that handle a read, and the credit model follows the balance pipeline cycle by cycle. Both were written from the plan before the RTL. The rules that their writers had to decide are listed with each model.
 
 Running the models
 ------------------
@@ -72,7 +72,7 @@ The two FIFOs that cross between bclk and cclk are modelled with their own write
      - 1 (``brst_n`` or one channel's ``crst_n``), at any step
      - any number
 
-Four slots over two channels and two banks is the smallest size at which reads to one channel leave its banks out of slot order while reads of the other channel are in flight, and at which a channel holds two tags when a reset strikes.
+Four slots let one channel hold two tags, issued out of slot order, and a queued read when a reset strikes, while the other channel still has a read in flight. No smaller size has requests collide in all these places.
 
 Resets
 ^^^^^^
@@ -116,7 +116,7 @@ A run with two resets, which covers ``crst_n`` during the recovery from ``brst_n
 Rules the model fixed
 ^^^^^^^^^^^^^^^^^^^^^
 
-These rules were decided while the model was written. Each is a rule for the RTL, and each is stated in the specification.
+These rules were decided while the model was written. Each is a rule for the RTL that the model assumes or checks.
 
 - The bclk side learns of ``crst_n`` through a reset synchronizer whose assertion is asynchronous, so it stops reading the return FIFO before the cleared cclk write pointer can reach it through the two-flop pointer synchronizer.
 - The cclk side learns of ``brst_n`` the same way, so it stops reading the command FIFO before the cleared bclk write pointer reaches it. Beats that arrive between ``brst_n`` and the pointer reset are dropped and counted.
@@ -138,11 +138,11 @@ Each row gives a rule that the model needs. With the rule removed (the flaw numb
      - what the design does
      - bench run
    * - R6, ``brst_n`` withdraws a presented command (flaw 1)
-     - One read is presented when ``brst_n`` clears the port register at once. The controller takes it anyway, uncounted, and its beat comes back after the acknowledge with no tag waiting (8 steps). Had a request been accepted first, the beat would have been labelled with the new read's tag.
+     - One read is presented when ``brst_n`` clears the port register at once. The controller takes it anyway, uncounted, and its beat comes back after the acknowledge with no tag waiting (7 steps). Had a request been accepted first, the beat would have been labelled with the new read's tag.
      - ``brst_n`` acts on the cclk side on a cclk edge. A presented command completes its handshake and is counted, and only ``crst_n`` resets the port registers and the count.
      - ``chan test=brst_wait``, ``chan test=brst_returns``, ``top test=brst_wait``
    * - R8, a short ``crst_n`` drops only the tags it sees (flaw 2)
-     - With two tags in the tag FIFO and a read in a bank queue, the channel drops the head tag and the queued read and comes up. The second tag stays, its read was lost with the controller's commands, and the ROB waits for it forever (deadlock, 11 steps).
+     - Two tags are in the tag FIFO, issued out of slot order, and two reads wait in bank queues. The channel drops the head tag and the queued reads and comes up. The second tag stays, its read was lost with the cclk side, and the ROB waits for that slot forever (deadlock, 11 steps).
      - Every tag up to the tag FIFO's write pointer and every bank-queue entry is dropped, and both FIFOs stay in reset until the drain is done and ``crst_n`` is released.
      - ``chan test=crst_pulse``, ``top test=crst_pulse``
    * - R12, bclk restarts before the cclk pointers are reset (flaw 3)
@@ -150,23 +150,23 @@ Each row gives a rule that the model needs. With the rule removed (the flaw numb
      - The cclk side acknowledges its pointer reset, and the bclk side keeps ``req_ready`` at 0 and reads nothing until the acknowledge arrives.
      - ``chan test=brst_wait`` with a slow cclk, ``top test=brst_wait``
    * - Controller keeps its commands across ``crst_n`` (flaw 4)
-     - A command taken before ``crst_n`` returns its beat after the channel is up again. The beat arrives with no tag waiting (12 steps).
+     - A command taken before ``crst_n`` returns its beat after the channel is up again. The beat arrives with no tag waiting (11 steps).
      - The interface requires the controller to be reset by the same ``crst_n``.
      -
    * - cclk side leaves ``crst_n`` at its release (flaw 5)
-     - ``crst_n`` is a one-step pulse. The cclk side comes up before the bclk side has seen the reset, finds the bclk write pointer ahead of its own cleared read pointer and presents an entry that it had already sent (8 steps).
+     - ``crst_n`` is a one-step pulse. The cclk side comes up before the bclk side has taken the channel down, finds the bclk write pointer ahead of its own cleared read pointer and reads again the entry that it had presented before the reset (7 steps).
      - The cclk halves of both FIFOs stay in reset until the bclk side has drained and come up after this reset.
      - ``chan test=crst_pulse``
    * - Discard counted as four beats a read (flaw 6)
-     - One beat of a read has returned when ``brst_n`` is taken. The discard counts the whole read, so it also swallows the first beat of the next read, whose second beat is then labelled as beat 0 (17 steps).
+     - One beat of a read has returned when ``brst_n`` is taken. The discard counts the whole read, so it also swallows the first beat of the next read, whose second beat is then labelled as beat 0 (16 steps).
      - The discard counts the beats still owed.
      - ``chan test=brst_returns``
    * - bclk side sees ``crst_n`` through a plain synchronizer (flaw 7)
-     - The bclk side has read one beat. ``crst_n`` clears the cclk write pointer, and before the bclk side sees the reset it finds the pointers unequal and reads an entry that holds nothing (9 steps).
+     - The bclk side has read one beat. ``crst_n`` clears the cclk write pointer, and before the bclk side sees the reset it finds the pointers unequal and reads an entry that holds nothing (8 steps).
      - The bclk side takes ``crst_n`` through a reset synchronizer with asynchronous assertion, so it stops reading before the pointer change arrives.
      -
    * - Drop after some beats of the same read
-     - With a check that a drop finds no beats written, the model fails: ``crst_n`` strikes after beat 0 of the head read has been labelled, and the drain then drops that read (11 steps).
+     - With a check that a drop finds no beats written, the model fails: ``crst_n`` strikes after beat 0 of the head read has been labelled, and the drain then drops that read (10 steps). This check is not in the model.
      - The ROB accepts a drop after some of the read's beats and discards them. The interface states that a read may return fewer than four beats before its drop.
      -
 

@@ -258,7 +258,7 @@ After ``brst_n`` the block comes up in this order:
 #. Each partition's cclk side sees the reset through its synchronizer. A command already presented on the channel port stays presented until the controller takes it, and is counted as outstanding. Then the cclk side resets its FIFO pointers and returns an acknowledge to bclk through a synchronizer.
 #. The partition's bclk side keeps ``req_ready`` at 0 until that acknowledge arrives, unless ``crst_n`` has taken the channel down. This keeps the bclk side from restarting while the cclk pointers still hold old values, which would send stale beats with tag 0.
 #. Before it writes the return FIFO again, the cclk side discards four beats for each read that was outstanding.
-#. After release the top clears its memories in 256 bclk cycles. All balances become 0, and queue q's head pointer becomes ``q << 24``, so each queue reads only the 16 MB region whose address bits 33:24 equal q. The pointer advances in bits 23:6 and wraps inside that region. Until the clear is done ``STATUS.ready`` is 0 and grants are ignored and counted in ``GRANTS_IGNORED``.
+#. After release the top clears its memories in 256 bclk cycles. All balances become 0, and queue q's head pointer becomes ``(q << 24) | (q[6:0] << 6)``, so each queue reads only the 16 MB region whose address bits 33:24 equal q. The pointer advances in bits 23:6 and wraps inside that region. Until the clear is done ``STATUS.ready`` is 0 and grants are ignored and counted in ``GRANTS_IGNORED``.
 
 A channel reset takes its channel down. The bclk side completes as dropped all tags up to the tag FIFO's write pointer, all bank-queue entries and any request that arrives, and holds both FIFOs in reset until that drain is done and the released ``crst_n`` has been seen on bclk. Only then does the channel come up and issue again. While it is down ``cmd_valid`` is 0, ``rd_valid`` is ignored and ``STATUS.chan_down`` shows the channel.
 

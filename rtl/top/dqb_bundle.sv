@@ -20,7 +20,9 @@ module dqb_bundle (
   output logic          sts_ready
 );
 
-  // clear the head pointers after reset: queue q starts at q << 24
+  // Clear the head pointers after reset. Queue q starts in its own region
+  // (bits 33:24 = q) at granule q[6:0], so that queues starting together
+  // fall on different channels and banks.
   logic       clearing;
   logic [7:0] clear_count;
 
@@ -175,7 +177,7 @@ module dqb_bundle (
     assign ram_ce = clearing || ram_write || ram_read;
     assign ram_we = clearing || ram_write;
     assign ram_addr = clearing ? clear_count : (ram_write ? wb_word : p_queue[9:2]);
-    assign ram_wdata = clearing ? {clear_count, 2'(m), 24'd0} : wb_head;
+    assign ram_wdata = clearing ? {clear_count, 2'(m), 11'd0, clear_count[4:0], 2'(m), 6'd0} : wb_head;
 
     dqb_sram_256x34 u_head (
       .clk   (clk),

@@ -351,9 +351,9 @@ module dqb_credit_lane #(
   end
 
   // check that no debit takes a balance below zero
-  no_negative_balance: assert property (@(posedge clk) disable iff (!rst_n) !(b_valid && b_underflow));
+  no_negative_balance: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(b_valid && b_underflow));
 
   // check that a pick always finds a free slot
-  no_slot_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(insert_valid && slots_used == (SLOT_BITS + 1)'(SLOTS)));
+  no_slot_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(insert_valid && slots_used == (SLOT_BITS + 1)'(SLOTS)));
 
 endmodule

@@ -421,8 +421,14 @@ module dqb_rob (
     end
   end
 
+  // Reset the order entries too, so that leave_valid is known before the
+  // first granule is issued
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < GROUPS; entry++) begin
+        order[entry] <= 2'd0;
+      end
+    end else if (issue) begin
       order[order_write] <= head[1:0];
     end
   end
@@ -451,19 +457,19 @@ module dqb_rob (
   // Slot invariants
   for (genvar port = 0; port < PORTS; port++) begin : gen_check_port
     property p_write_once;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
         pop[port] |-> !slot_done[head_tag[port]];
     endproperty
     a_write_once : assert property (p_write_once);
 
     property p_no_overflow;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
         !(pop[port] && (entry_count[port] == 2'd0));
     endproperty
     a_no_overflow : assert property (p_no_overflow);
 
     property p_wait_one;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
         port_blocked[port] |=> pop[port];
     endproperty
     a_wait_one : assert property (p_wait_one);
@@ -471,32 +477,32 @@ module dqb_rob (
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_check_bank
     property p_one_writer;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
         $onehot0(bank_owner[bank]);
     endproperty
     a_one_writer : assert property (p_one_writer);
   end
 
   property p_read_done;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       issue |-> head_done && !head_dropped;
   endproperty
   a_read_done : assert property (p_read_done);
 
   property p_free_released;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       slot_free |-> $past(release_slot);
   endproperty
   a_free_released : assert property (p_free_released);
 
   property p_known_matches;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       head_known_done == slot_done[head];
   endproperty
   a_known_matches : assert property (p_known_matches);
 
   property p_group_reuse;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       capture_valid |-> !group_present[capture_group];
   endproperty
   a_group_reuse : assert property (p_group_reuse);
