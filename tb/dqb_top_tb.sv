@@ -1,0 +1,1192 @@
+// Dequeue batcher top testbench
+`timescale 1ns/1ps
+
+module dqb_top_tb;
+
+  localparam int QUEUES = 1024;
+  localparam int CHANNELS = 8;
+  localparam realtime PCLK_PERIOD = 10.0;
+  localparam int MAX_ERRORS = 20;
+  localparam int RETURN_LATENCY_LIMIT = 16;
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] GRANTS_IGNORED = 12'h008;
+  localparam logic [11:0] DROPS_BASE = 12'h010;
+
+  // Clocks and resets
+  realtime bclk_period = 0.8333;
+  logic bclk = 1'b0;
+  logic pclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic [7:0] cclk;
+  logic brst_n = 1'b0;
+  logic presetn = 1'b0;
+  int   apb_waits_allowed = 0;
+  logic [7:0] crst_n = 8'h00;
+
+  // Ports
+  logic grant_valid = 1'b0;
+  logic [9:0] grant_queue = '0;
+  logic [15:0] grant_amount = '0;
+  logic out_valid;
+  logic out_ready = 1'b1;
+  logic [511:0] out_data;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [151:0] scan_in = '0;
+  logic [151:0] scan_out;
+  logic [7:0] cmd_valid;
+  logic [7:0] cmd_ready;
+  logic [33:0] cmd_data [CHANNELS];
+  logic [7:0] rd_valid;
+  logic [127:0] rd_data [CHANNELS];
+
+  dqb_top dut (
+    .bclk(bclk), .brst_n(brst_n),
+    .cclk0(cclk[0]), .cclk1(cclk[1]), .cclk2(cclk[2]), .cclk3(cclk[3]),
+    .cclk4(cclk[4]), .cclk5(cclk[5]), .cclk6(cclk[6]), .cclk7(cclk[7]),
+    .crst0_n(crst_n[0]), .crst1_n(crst_n[1]), .crst2_n(crst_n[2]), .crst3_n(crst_n[3]),
+    .crst4_n(crst_n[4]), .crst5_n(crst_n[5]), .crst6_n(crst_n[6]), .crst7_n(crst_n[7]),
+    .pclk(pclk), .presetn(presetn),
+    .scan_clk(scan_clk), .scan_mode(scan_mode), .scan_en(scan_en),
+    .scan_in(scan_in), .scan_out(scan_out),
+    .grant_valid(grant_valid), .grant_queue(grant_queue), .grant_amount(grant_amount),
+    .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data),
+    .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr), .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
+    .ch0_cmd_valid(cmd_valid[0]), .ch0_cmd_ready(cmd_ready[0]), .ch0_cmd_data(cmd_data[0]),
+    .ch0_rd_valid(rd_valid[0]), .ch0_rd_data(rd_data[0]),
+    .ch1_cmd_valid(cmd_valid[1]), .ch1_cmd_ready(cmd_ready[1]), .ch1_cmd_data(cmd_data[1]),
+    .ch1_rd_valid(rd_valid[1]), .ch1_rd_data(rd_data[1]),
+    .ch2_cmd_valid(cmd_valid[2]), .ch2_cmd_ready(cmd_ready[2]), .ch2_cmd_data(cmd_data[2]),
+    .ch2_rd_valid(rd_valid[2]), .ch2_rd_data(rd_data[2]),
+    .ch3_cmd_valid(cmd_valid[3]), .ch3_cmd_ready(cmd_ready[3]), .ch3_cmd_data(cmd_data[3]),
+    .ch3_rd_valid(rd_valid[3]), .ch3_rd_data(rd_data[3]),
+    .ch4_cmd_valid(cmd_valid[4]), .ch4_cmd_ready(cmd_ready[4]), .ch4_cmd_data(cmd_data[4]),
+    .ch4_rd_valid(rd_valid[4]), .ch4_rd_data(rd_data[4]),
+    .ch5_cmd_valid(cmd_valid[5]), .ch5_cmd_ready(cmd_ready[5]), .ch5_cmd_data(cmd_data[5]),
+    .ch5_rd_valid(rd_valid[5]), .ch5_rd_data(rd_data[5]),
+    .ch6_cmd_valid(cmd_valid[6]), .ch6_cmd_ready(cmd_ready[6]), .ch6_cmd_data(cmd_data[6]),
+    .ch6_rd_valid(rd_valid[6]), .ch6_rd_data(rd_data[6]),
+    .ch7_cmd_valid(cmd_valid[7]), .ch7_cmd_ready(cmd_ready[7]), .ch7_cmd_data(cmd_data[7]),
+    .ch7_rd_valid(rd_valid[7]), .ch7_rd_data(rd_data[7])
+  );
+
+  // Run state
+  string test = "workload";
+  bit trace = 1'b0;
+  int errors = 0;
+  longint cycle = 0;
+  int bundle_size = 4;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR t=%0t cycle=%0d: %s", $realtime, cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("%s: all checks passed", test);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d errors", test, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Generate clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", bclk_period));
+    forever #(bclk_period / 2.0) bclk = ~bclk;
+  end
+
+  initial begin
+    #3.1;
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  always @(posedge bclk) cycle <= cycle + 1;
+
+  // Address and data rules
+  function automatic logic [33:0] advance(logic [33:0] address);
+    return {address[33:24], address[23:6] + 18'd1, 6'd0};
+  endfunction
+
+  function automatic logic [2:0] channel_of(logic [33:0] address);
+    return address[8:6];
+  endfunction
+
+  function automatic logic [127:0] beat_data(logic [33:0] address, logic [1:0] beat);
+    logic [127:0] data;
+    for (int word = 0; word < 4; word++)
+      data[32 * word +: 32] = {address[33:6], beat, 2'(word)};
+    return data;
+  endfunction
+
+  // Channel controller models
+  int ready_mode [CHANNELS];
+  bit return_hold [CHANNELS];
+  bit return_gaps [CHANNELS];
+  int return_latency [CHANNELS];
+  int outstanding [CHANNELS];
+  realtime last_beat_at [logic [33:0]];
+  realtime channel_up_at [CHANNELS];
+  longint commands_after_up [CHANNELS];
+  bit count_commands_as_error [CHANNELS];
+
+  initial begin
+    for (int n = 0; n < CHANNELS; n++) begin
+      ready_mode[n] = 0;
+      return_hold[n] = 1'b0;
+      return_gaps[n] = 1'b0;
+      return_latency[n] = 20;
+      commands_after_up[n] = 0;
+      count_commands_as_error[n] = 1'b0;
+    end
+  end
+
+  for (genvar n = 0; n < CHANNELS; n++) begin : channel
+    logic clock = 1'b0;
+    logic [33:0] queue_address [$];
+    longint queue_due [$];
+    longint channel_cycle = 0;
+    logic busy = 1'b0;
+    logic [33:0] busy_address;
+    int beat = 0;
+    int quiet = 0;
+    logic waiting = 1'b0;
+    logic [33:0] waiting_data;
+    logic last_beat_sent = 1'b0;
+    logic [33:0] last_beat_address;
+    int reset_edges = 0;
+    logic ready = 1'b0;
+    logic beat_valid = 1'b0;
+    logic [127:0] beat_value = '0;
+
+    assign cmd_ready[n] = ready;
+    assign rd_valid[n] = beat_valid;
+    assign rd_data[n] = beat_value;
+
+    // Run each controller on its own period near 833.3 ps
+    initial begin
+      #(0.11 * (n + 1));
+      forever #((0.8303 + 0.001 * n) / 2.0) clock = ~clock;
+    end
+    assign cclk[n] = clock;
+
+    // Check the port while the channel is in reset
+    always @(posedge clock) begin
+      if (!crst_n[n]) begin
+        reset_edges <= reset_edges + 1;
+        if (reset_edges >= 2 && cmd_valid[n])
+          fail($sformatf("ch%0d_cmd_valid is 1 while crst%0d_n is asserted", n, n));
+      end else begin
+        reset_edges <= 0;
+      end
+    end
+
+    always @(posedge clock or negedge crst_n[n]) begin
+      if (!crst_n[n]) begin
+        queue_address.delete();
+        queue_due.delete();
+        busy <= 1'b0;
+        beat <= 0;
+        quiet <= 0;
+        waiting <= 1'b0;
+        last_beat_sent <= 1'b0;
+        ready <= 1'b0;
+        beat_valid <= 1'b0;
+        beat_value <= '0;
+        outstanding[n] = 0;
+      end else begin
+        channel_cycle <= channel_cycle + 1;
+
+        // Record the edge on which a read's last beat is taken
+        if (last_beat_sent)
+          last_beat_at[last_beat_address] = $realtime;
+        last_beat_sent <= 1'b0;
+
+        // Check and accept commands
+        if (waiting && (!cmd_valid[n] || cmd_data[n] != waiting_data))
+          fail($sformatf("ch%0d command %h withdrawn or changed before it was taken", n, waiting_data));
+        if (cmd_valid[n] && ready) begin
+          if (quiet > 0)
+            fail($sformatf("ch%0d commands closer than four cclk cycles", n));
+          if (cmd_data[n][8:6] != 3'(n) || cmd_data[n][5:0] != 6'd0)
+            fail($sformatf("ch%0d command address %h is not this channel's", n, cmd_data[n]));
+          if (outstanding[n] >= 32)
+            fail($sformatf("ch%0d more than 32 reads outstanding", n));
+          if (count_commands_as_error[n])
+            fail($sformatf("ch%0d command %h issued while the channel is disabled", n, cmd_data[n]));
+          if (trace)
+            $display("trace cycle %0d ch%0d command %h", cycle, n, cmd_data[n]);
+          queue_address.push_back(cmd_data[n]);
+          queue_due.push_back(channel_cycle + return_latency[n]);
+          outstanding[n] = outstanding[n] + 1;
+          if ($realtime > channel_up_at[n])
+            commands_after_up[n] = commands_after_up[n] + 1;
+          quiet <= 3;
+          waiting <= 1'b0;
+        end else begin
+          if (cmd_valid[n] && quiet > 0)
+            fail($sformatf("ch%0d_cmd_valid within three cclk cycles of a transfer", n));
+          if (quiet > 0)
+            quiet <= quiet - 1;
+          waiting <= cmd_valid[n];
+          waiting_data <= cmd_data[n];
+        end
+
+        // Return four beats a read in command order
+        if (busy && (!return_gaps[n] || $urandom_range(0, 3) != 0)) begin
+          beat_valid <= 1'b1;
+          beat_value <= beat_data(busy_address, 2'(beat));
+          if (beat == 3) begin
+            busy <= 1'b0;
+            last_beat_sent <= 1'b1;
+            last_beat_address <= busy_address;
+            outstanding[n] = outstanding[n] - 1;
+          end
+          beat <= beat + 1;
+        end else if (!busy && !return_hold[n] && queue_address.size() > 0 && queue_due[0] <= channel_cycle) begin
+          busy_address = queue_address.pop_front();
+          void'(queue_due.pop_front());
+          busy <= 1'b1;
+          beat_valid <= 1'b1;
+          beat_value <= beat_data(busy_address, 2'd0);
+          beat <= 1;
+        end else begin
+          beat_valid <= 1'b0;
+          beat_value <= {4{32'hDEAD_BEEF}};
+        end
+
+        // Drive the command handshake
+        case (ready_mode[n])
+          0: ready <= 1'b1;
+          1: ready <= 1'($urandom_range(0, 1));
+          default: ready <= 1'b0;
+        endcase
+      end
+    end
+  end
+
+  // APB driver
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic slverr);
+    @(posedge pclk);
+    #0.1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #0.1;
+    apb_penable = 1'b1;
+
+    // Sample just ahead of each edge of the access phase. The first access
+    // after presetn may wait while the APB side leaves reset (Interface,
+    // APB port); any other access must complete without wait states.
+    #(PCLK_PERIOD - 0.3);
+    for (int waits = 0; !apb_pready; waits++) begin
+      if (waits >= apb_waits_allowed) begin
+        fail($sformatf("apb_pready is 0 in the access phase at %h after %0d wait states", address, waits));
+        break;
+      end
+      #(PCLK_PERIOD);
+    end
+    apb_waits_allowed = 0;
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    @(posedge pclk);
+    #0.1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic slverr;
+    apb_access(1'b1, address, wdata, rdata, slverr);
+    if (slverr)
+      fail($sformatf("apb_pslverr on a write of %h to %h", wdata, address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
+    logic slverr;
+    apb_access(1'b0, address, 32'd0, rdata, slverr);
+    if (slverr)
+      fail($sformatf("apb_pslverr on a read of %h", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] rdata;
+    apb_read(address, rdata);
+    if ((rdata & mask) != value)
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, rdata, value, mask));
+  endtask
+
+  task automatic set_bundle_size(input int size);
+    apb_write(CTRL, {16'd0, 8'hFF, 4'd0, 4'(size)});
+    bundle_size = size;
+    repeat (10) @(posedge pclk);
+  endtask
+
+  task automatic wait_ready(input int polls);
+    logic [31:0] status;
+    for (int i = 0; i < polls; i++) begin
+      apb_read(STATUS, status);
+      if (status[0])
+        return;
+    end
+    fail("STATUS.ready stays 0 after reset");
+  endtask
+
+  // Scoreboard
+  longint credit [QUEUES];
+  int granules [QUEUES];
+  int skipped [QUEUES];
+  logic [33:0] next_address [QUEUES];
+  bit saturated_queue [QUEUES];
+  int channel_skipped [CHANNELS];
+  logic [7:0] drop_channels = 8'h00;
+  bit scoreboard_on = 1'b0;
+  bit measure_latency = 1'b0;
+  real worst_latency = 0.0;
+  int latency_samples = 0;
+  longint transfers = 0;
+  longint last_transfer_cycle = 0;
+  bit holding = 1'b0;
+  bit unknown_seen = 1'b0;
+  logic [511:0] held_data;
+  int granules_by_channel_after_up [CHANNELS];
+
+  function automatic void mark_up(input int n);
+    channel_up_at[n] = $realtime;
+    commands_after_up[n] = 0;
+    granules_by_channel_after_up[n] = 0;
+  endfunction
+
+  function automatic void clear_scoreboard();
+    for (int q = 0; q < QUEUES; q++) begin
+      credit[q] = 0;
+      granules[q] = 0;
+      skipped[q] = 0;
+      next_address[q] = {10'(q), 11'd0, 7'(q), 6'd0};
+      saturated_queue[q] = 1'b0;
+    end
+    for (int n = 0; n < CHANNELS; n++) begin
+      channel_skipped[n] = 0;
+      granules_by_channel_after_up[n] = 0;
+    end
+  endfunction
+
+  function automatic void check_granule(logic [511:0] data);
+    logic [33:0] address;
+    logic [33:0] expected;
+    int q;
+    int steps;
+    address = {data[31:4], 6'd0};
+    q = int'(address[33:24]);
+    expected = next_address[q];
+
+    // Reads skipped in a queue's order are drops on a channel allowed to drop
+    steps = 0;
+    while (expected != address && steps < 64 && drop_channels[channel_of(expected)]) begin
+      skipped[q]++;
+      channel_skipped[channel_of(expected)]++;
+      expected = advance(expected);
+      steps++;
+    end
+    if (expected != address) begin
+      fail($sformatf("queue %0d granule of address %h, expected %h", q, address, next_address[q]));
+      return;
+    end
+
+    for (int beat = 0; beat < 4; beat++)
+      if (data[128 * beat +: 128] != beat_data(address, 2'(beat)))
+        fail($sformatf("queue %0d granule %h beat %0d data %h", q, address, beat, data[128 * beat +: 128]));
+
+    if (!saturated_queue[q] && longint'(granules[q] + skipped[q] + 1) * 64 > credit[q])
+      fail($sformatf("queue %0d granule %h beyond its credit of %0d bytes", q, address, credit[q]));
+    granules[q]++;
+    next_address[q] = advance(address);
+    if ($realtime > channel_up_at[channel_of(address)])
+      granules_by_channel_after_up[channel_of(address)]++;
+  endfunction
+
+  // Output monitor
+  always @(posedge bclk) begin
+    if (scoreboard_on) begin
+      if ($isunknown(out_valid) || $isunknown(cmd_valid)) begin
+        if (!unknown_seen)
+          fail($sformatf("control output unknown: out_valid %b, cmd_valid %b", out_valid, cmd_valid));
+        unknown_seen = 1'b1;
+      end else if (unknown_seen) begin
+        $display("control outputs known again at cycle %0d", cycle);
+        unknown_seen = 1'b0;
+      end
+      if (holding && (!out_valid || out_data != held_data))
+        fail("out_data or out_valid changed while out_ready was 0");
+
+      if (out_valid && !holding && measure_latency) begin
+        logic [33:0] address;
+        real latency;
+        address = {out_data[31:4], 6'd0};
+        if (last_beat_at.exists(address)) begin
+          latency = ($realtime - last_beat_at[address]) / bclk_period - 1.0;
+          latency_samples++;
+          if (latency > worst_latency)
+            worst_latency = latency;
+        end else begin
+          fail($sformatf("no last beat recorded for granule %h", address));
+        end
+      end
+
+      if (out_valid && out_ready) begin
+        if (trace)
+          $display("trace cycle %0d granule %h", cycle, {out_data[31:4], 6'd0});
+        check_granule(out_data);
+        transfers++;
+        last_transfer_cycle = cycle;
+      end
+      holding = out_valid && !out_ready;
+      held_data = out_data;
+    end else begin
+      holding = 1'b0;
+    end
+  end
+
+  // Output ready patterns
+  int out_ready_mode = 0;
+  always @(posedge bclk) begin
+    case (out_ready_mode)
+      0: out_ready <= 1'b1;
+      1: out_ready <= 1'($urandom_range(0, 3) != 0);
+      2: out_ready <= (cycle % 64) < 40;
+      default: out_ready <= 1'b0;
+    endcase
+  end
+
+  // Grant driver
+  task automatic tick();
+    @(posedge bclk);
+    #0.05;
+  endtask
+
+  task automatic send_grant(input int q, input int amount);
+    grant_valid = 1'b1;
+    grant_queue = 10'(q);
+    grant_amount = 16'(amount);
+    credit[q] += amount;
+    tick();
+    grant_valid = 1'b0;
+  endtask
+
+  task automatic idle_cycles(input int count);
+    repeat (count) tick();
+  endtask
+
+  task automatic spread_heads(input int first, input int count, input int stride, input int reads_per_step);
+    for (int i = 0; i < count; i++)
+      if (i % 8 != 0)
+        send_grant(first + stride * i, (i % 8) * reads_per_step * 64);
+  endtask
+
+  task automatic measure_rate(input longint start, input int length, input string name, output real rate);
+    longint first;
+    while (cycle < start)
+      tick();
+    first = transfers;
+    repeat (length) tick();
+    rate = real'(transfers - first) / real'(length);
+    $display("FIGURE %s %0.4f", name, rate);
+  endtask
+
+  task automatic wait_quiet(input int idle, input int limit);
+    longint start;
+    bit busy;
+    start = cycle;
+    last_transfer_cycle = cycle;
+    forever begin
+      tick();
+      busy = 1'b0;
+      for (int n = 0; n < CHANNELS; n++)
+        if (outstanding[n] != 0 || cmd_valid[n])
+          busy = 1'b1;
+      if (!busy && !out_valid && cycle - last_transfer_cycle > idle)
+        return;
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic does not drain: out_valid %0d, cmd_valid %b, %0d %0d %0d %0d %0d %0d %0d %0d reads outstanding",
+                       out_valid, cmd_valid, outstanding[0], outstanding[1], outstanding[2], outstanding[3],
+                       outstanding[4], outstanding[5], outstanding[6], outstanding[7]));
+        return;
+      end
+    end
+  endtask
+
+  // Start-up
+  task automatic start_up();
+    clear_scoreboard();
+    for (int n = 0; n < CHANNELS; n++)
+      channel_up_at[n] = 0.0;
+    #20;
+    presetn = 1'b1;
+    crst_n = 8'hFF;
+
+    // Access APB in the first pclk cycle after presetn
+    if (test == "apb") begin
+      logic [31:0] rdata;
+      logic slverr;
+      apb_waits_allowed = 3;
+      apb_access(1'b0, CTRL, 32'd0, rdata, slverr);
+      if (slverr || rdata != 32'h0000_FF04)
+        fail($sformatf("CTRL reads %h in the first pclk cycle after presetn", rdata));
+    end else begin
+      repeat (5) @(posedge pclk);
+    end
+    #7.3;
+    brst_n = 1'b1;
+    tick();
+    scoreboard_on = 1'b1;
+  endtask
+
+  // Check per-queue counts once traffic has stopped
+  function automatic void check_reads_rule(input int size);
+    int reads;
+    int expected;
+    logic [33:0] address;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (saturated_queue[q])
+        continue;
+      expected = size * int'(credit[q] / (size * 64));
+      reads = granules[q] + skipped[q];
+      address = next_address[q];
+      while (reads < expected && drop_channels[channel_of(address)]) begin
+        skipped[q]++;
+        channel_skipped[channel_of(address)]++;
+        reads++;
+        address = advance(address);
+      end
+      if (reads != expected)
+        fail($sformatf("queue %0d: %0d reads (%0d granules), expected %0d from %0d bytes at bundle_size %0d",
+                       q, reads, granules[q], expected, credit[q], size));
+    end
+  endfunction
+
+  function automatic void check_conserved(input int size);
+    longint remaining;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (saturated_queue[q])
+        continue;
+      remaining = credit[q] - longint'(granules[q] + skipped[q]) * 64;
+      if (remaining < 0 || remaining >= size * 64)
+        fail($sformatf("queue %0d: %0d reads against %0d bytes leave %0d at bundle_size %0d",
+                       q, granules[q] + skipped[q], credit[q], remaining, size));
+    end
+  endfunction
+
+  task automatic check_drops(input string what);
+    logic [31:0] count;
+    for (int n = 0; n < CHANNELS; n++) begin
+      apb_read(DROPS_BASE + 12'(4 * n), count);
+      if (count[15:0] != 16'(channel_skipped[n]))
+        fail($sformatf("%s: DROPS%0d is %0d, %0d reads of channel %0d gave no granule",
+                       what, n, count[15:0], channel_skipped[n], n));
+      if (count[31:16] != 16'd0)
+        fail($sformatf("%s: DROPS%0d upper bits %h", what, n, count[31:16]));
+    end
+  endtask
+
+  task automatic check_status_idle(input string what);
+    apb_expect(STATUS, 32'hFFFF_FFFF, 32'h0000_0001, what);
+    if (scan_out != '0)
+      fail("scan_out is not 0 in functional operation");
+  endtask
+
+  // Model vectors
+  logic [47:0] grant_words [0:4095];
+  logic [31:0] read_words [0:1028];
+  longint stream_start;
+  int phase;
+
+  task automatic load_case(input string name);
+    for (int i = 0; i < 4096; i++)
+      grant_words[i] = '1;
+    for (int i = 0; i < 1029; i++)
+      read_words[i] = '0;
+    $readmemh({"tests/cases/", name, "_grants.hex"}, grant_words);
+    $readmemh({"tests/cases/", name, "_reads.hex"}, read_words);
+    if (grant_words[0] == '1 || read_words[0] < 1 || read_words[0] > 8) begin
+      fail($sformatf("case %s is missing or unreadable in tests/cases", name));
+      finish_run();
+    end
+    $display("%s: case loaded, bundle_size %0d", name, read_words[0]);
+  endtask
+
+  task automatic play_case();
+    stream_start = cycle;
+    phase = 0;
+    for (int i = 0; i < 4096; i++) begin
+      if (grant_words[i] == '1)
+        break;
+      if (grant_words[i][47:32] == 16'hFFFF) begin
+        wait_quiet(100, 40000);
+        stream_start = cycle;
+        phase++;
+      end else begin
+        idle_cycles(int'(grant_words[i][47:32]));
+      end
+      send_grant(int'(grant_words[i][25:16]), int'(grant_words[i][15:0]));
+    end
+  endtask
+
+  function automatic void check_case_reads();
+    for (int q = 0; q < QUEUES; q++)
+      if (granules[q] + skipped[q] != int'(read_words[5 + q]))
+        fail($sformatf("queue %0d: %0d reads, the model gives %0d", q, granules[q] + skipped[q], read_words[5 + q]));
+  endfunction
+
+  task automatic run_case(input string name, input string figure, input real floor);
+    real rate;
+    real bound;
+    load_case(name);
+    set_bundle_size(int'(read_words[0]));
+    bound = real'(read_words[4]) / 1000.0;
+    fork
+      play_case();
+      begin
+        if (read_words[3] != 0) begin
+          tick();
+          while (phase != int'(read_words[1]))
+            tick();
+          measure_rate(stream_start + longint'(read_words[2]), int'(read_words[3]), figure, rate);
+          $display("%s: %0.4f granule per cycle, model bound %0.3f", name, rate, bound);
+          if (rate < floor * bound)
+            fail($sformatf("%s: %0.4f granule per cycle is below %0.2f of the bound %0.3f", name, rate, floor, bound));
+        end
+      end
+    join
+    wait_quiet(400, 40000);
+    check_case_reads();
+    check_reads_rule(bundle_size);
+    check_drops(name);
+    check_status_idle(name);
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    run_case("workload", "granules_per_cycle", 0.99);
+  endtask
+
+  task automatic run_grant_every_cycle();
+    // The floor only shows that debits are not starved by grants
+    run_case("grant_every_cycle", "grant_every_cycle_granules_per_cycle", 0.5);
+  endtask
+
+  task automatic run_forwarding();
+    out_ready_mode = 1;
+    for (int n = 0; n < CHANNELS; n += 2)
+      ready_mode[n] = 1;
+    run_case("forwarding", "", 0.0);
+  endtask
+
+  task automatic run_single_queue();
+    run_case("single_queue", "single_queue_granules_per_cycle", 0.95);
+  endtask
+
+  task automatic run_same_macro();
+    run_case("same_macro", "same_macro_granules_per_cycle", 0.95);
+  endtask
+
+  task automatic run_apb();
+    logic [11:0] unmapped [4] = '{12'h00C, 12'h030, 12'h100, 12'hFFC};
+    logic [31:0] rdata;
+    logic slverr;
+    int sent;
+    int ignored;
+
+    // Count grants while the memories clear
+    sent = 0;
+    idle_cycles(16);
+    for (int i = 0; i < 120; i++) begin
+      send_grant(700, 64);
+      sent++;
+    end
+    wait_ready(40);
+    repeat (10) @(posedge pclk);
+    apb_read(GRANTS_IGNORED, rdata);
+    ignored = int'(rdata);
+    $display("apb: %0d of %0d grants ignored while the memories cleared", ignored, sent);
+    if (ignored > sent || ignored < 1)
+      fail($sformatf("GRANTS_IGNORED is %0d after %0d grants sent from cycle 16", ignored, sent));
+    credit[700] -= 64 * ignored;
+
+    // Register defaults
+    apb_expect(CTRL, 32'hFFFF_FFFF, 32'h0000_FF04, "CTRL default");
+    apb_expect(STATUS, 32'hFFFF_FFFF, 32'h0000_0001, "STATUS after reset");
+    for (int n = 0; n < CHANNELS; n++)
+      apb_expect(DROPS_BASE + 12'(4 * n), 32'hFFFF_FFFF, 32'd0, "DROPS after reset");
+
+    // Clamp bundle_size and mask unnamed fields
+    apb_write(CTRL, 32'h0000_FF00);
+    apb_expect(CTRL, 32'hFFFF_FFFF, 32'h0000_FF01, "bundle_size 0 is stored as 1");
+    apb_write(CTRL, 32'h0000_FF0B);
+    apb_expect(CTRL, 32'hFFFF_FFFF, 32'h0000_FF08, "bundle_size 11 is stored as 8");
+    apb_write(CTRL, 32'hFFFF_FFFF);
+    apb_expect(CTRL, 32'hFFFF_FFFF, 32'h0003_FF08, "CTRL with every bit written");
+    apb_write(CTRL, 32'h0001_5A03);
+    apb_expect(CTRL, 32'hFFFF_FFFF, 32'h0001_5A03, "CTRL fields");
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      logic [11:0] address;
+      address = unmapped[i];
+      apb_access(1'b1, address, 32'hFFFF_FFFF, rdata, slverr);
+      if (!slverr)
+        fail($sformatf("write to unmapped %h completes without apb_pslverr", address));
+      apb_access(1'b0, address, 32'd0, rdata, slverr);
+      if (!slverr || rdata != 32'd0)
+        fail($sformatf("read of unmapped %h gives %h with apb_pslverr %0d", address, rdata, slverr));
+    end
+    apb_expect(CTRL, 32'hFFFF_FFFF, 32'h0001_5A03, "CTRL after unmapped writes");
+
+    // Read-only registers ignore writes
+    apb_access(1'b1, GRANTS_IGNORED, 32'h1234_5678, rdata, slverr);
+    apb_expect(GRANTS_IGNORED, 32'hFFFF_FFFF, 32'(ignored), "GRANTS_IGNORED after a write");
+    apb_access(1'b1, DROPS_BASE + 12'd8, 32'h0000_FFFF, rdata, slverr);
+    apb_expect(DROPS_BASE + 12'd8, 32'hFFFF_FFFF, 32'd0, "DROPS2 after a write");
+    apb_access(1'b1, STATUS, 32'hFFFF_FFFD, rdata, slverr);
+    apb_expect(STATUS, 32'hFFFF_FFFF, 32'h0000_0001, "STATUS after a write of its read-only bits");
+
+    // Measure the return latency one read at a time
+    apb_write(CTRL, 32'h0000_FF01);
+    bundle_size = 1;
+    repeat (10) @(posedge pclk);
+    wait_quiet(100, 20000);
+    measure_latency = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      send_grant(300, 64);
+      idle_cycles(200);
+    end
+    measure_latency = 1'b0;
+    $display("FIGURE return_latency_cycles %0.1f", worst_latency);
+    if (latency_samples < 16)
+      fail($sformatf("return latency measured on %0d reads only", latency_samples));
+    if (worst_latency > RETURN_LATENCY_LIMIT)
+      fail($sformatf("return latency %0.1f cycles is above %0d", worst_latency, RETURN_LATENCY_LIMIT));
+
+    // Traffic under output back-pressure and a busy controller
+    for (int n = 0; n < CHANNELS; n++) begin
+      ready_mode[n] = n % 2;
+      return_gaps[n] = n >= 4;
+    end
+    set_bundle_size(2);
+    out_ready_mode = 2;
+    spread_heads(64, 24, 1, 2);
+    for (int round = 0; round < 6; round++)
+      for (int i = 0; i < 24; i++)
+        send_grant(64 + i, 96 + 32 * (i % 5));
+    idle_cycles(300);
+    out_ready_mode = 3;
+    idle_cycles(150);
+    out_ready_mode = 1;
+    wait_quiet(400, 40000);
+    out_ready_mode = 0;
+
+    // Count reads against credit at the last bundle_size
+    check_conserved(2);
+    if (granules[300] != 16)
+      fail($sformatf("queue 300: %0d granules from 16 single-read grants", granules[300]));
+    check_drops("apb");
+    check_status_idle("apb");
+  endtask
+
+  task automatic run_hot_queue();
+    real rate;
+    longint start;
+
+    // Queue 0 granted every cycle while queues 1 to 40 hold 64 KB each
+    spread_heads(1, 40, 1, 4);
+    wait_quiet(100, 20000);
+    for (int q = 1; q <= 40; q++) begin
+      send_grant(q, 32768);
+      send_grant(q, 32768);
+    end
+    start = cycle;
+    fork
+      for (int i = 0; i < 2400; i++)
+        send_grant(0, 64);
+      measure_rate(start + 300, 2000, "hot_queue_granules_per_cycle", rate);
+    join
+    if (rate < 0.95)
+      fail($sformatf("output %0.4f granule per cycle with one hot queue, expected about 1", rate));
+    if (granules[0] == 0)
+      fail("queue 0 delivered no granule while granted every cycle");
+
+    // At bundle_size 1 merged grants leave the lane three debit cycles in four
+    set_bundle_size(1);
+    start = cycle;
+    fork
+      for (int i = 0; i < 2400; i++)
+        send_grant(0, 64);
+      measure_rate(start + 300, 2000, "hot_queue_size1_granules_per_cycle", rate);
+    join
+    if (rate < 0.7)
+      fail($sformatf("output %0.4f granule per cycle with one hot queue at bundle_size 1, expected about 0.75", rate));
+
+    // Queues 1 to 40 still hold credit, so only order and data are checked here
+    check_status_idle("hot_queue");
+  endtask
+
+  task automatic run_brst_wait();
+    logic [31:0] rdata;
+    int sent;
+    int ignored;
+    longint start;
+
+    // Traffic to be cut by the reset
+    spread_heads(1, 40, 1, 4);
+    for (int round = 0; round < 4; round++)
+      for (int q = 1; q <= 40; q++)
+        send_grant(q, 1024);
+
+    // Saturate one balance, then clear the sticky bit
+    for (int i = 0; i < 257; i++)
+      send_grant(1000, 16'hFFFF);
+    saturated_queue[1000] = 1'b1;
+
+    // A status read may give a copy up to 8 pclk cycles old
+    repeat (10) @(posedge pclk);
+    apb_expect(STATUS, 32'h0000_0003, 32'h0000_0003, "STATUS.saturated after 257 grants of 65535");
+    apb_write(STATUS, 32'h0000_0002);
+    repeat (10) @(posedge pclk);
+    apb_expect(STATUS, 32'h0000_0003, 32'h0000_0001, "STATUS.saturated after a write of 1");
+
+    // Hold returns and then a command on channel 3 through the reset and the memory clear
+    return_hold[3] = 1'b1;
+    return_hold[5] = 1'b1;
+    start = cycle;
+    while (outstanding[3] < 8 && cycle - start < 4000)
+      tick();
+    ready_mode[3] = 2;
+    start = cycle;
+    while (!cmd_valid[3] && cycle - start < 4000)
+      tick();
+    if (!cmd_valid[3])
+      fail("no command waits on channel 3");
+
+    // Assert the reset between two beats of a read on channel 5
+    return_hold[5] = 1'b0;
+    return_gaps[5] = 1'b1;
+    start = cycle;
+    while (!(channel[5].busy && channel[5].beat == 2) && cycle - start < 400)
+      tick();
+    if (!(channel[5].busy && channel[5].beat == 2))
+      fail("no read of channel 5 is between its beats");
+    brst_n = 1'b0;
+    $display("brst_wait: reset asserted with %0d and %0d reads outstanding on channels 3 and 5",
+             outstanding[3], outstanding[5]);
+    idle_cycles(3);
+    scoreboard_on = 1'b0;
+    idle_cycles(5);
+    clear_scoreboard();
+    scoreboard_on = 1'b1;
+    brst_n = 1'b1;
+
+    // Grant every cycle through the memory clear
+    fork
+      begin
+        idle_cycles(16);
+        sent = 0;
+        for (int i = 0; i < 400; i++) begin
+          send_grant(700, 64);
+          sent++;
+        end
+      end
+      begin
+        idle_cycles(100);
+        return_hold[3] = 1'b0;
+        idle_cycles(256 + 20);
+        ready_mode[3] = 0;
+      end
+      begin
+        idle_cycles(8);
+        for (int i = 0; i < 248; i++) begin
+          tick();
+          if (out_valid)
+            fail("out_valid during the memory clear after brst_n");
+        end
+      end
+    join
+    wait_ready(10);
+    repeat (10) @(posedge pclk);
+    apb_read(GRANTS_IGNORED, rdata);
+    ignored = int'(rdata);
+    $display("brst_wait: %0d of %0d grants ignored while the memories cleared", ignored, sent);
+    if (ignored < 200 || ignored > 300)
+      fail($sformatf("GRANTS_IGNORED is %0d after a reset with grants from cycle 16", ignored));
+    credit[700] -= 64 * ignored;
+
+    // Traffic after the reset on queues never used before it
+    spread_heads(600, 32, 1, 4);
+    for (int round = 0; round < 4; round++)
+      for (int i = 0; i < 32; i++)
+        send_grant(600 + i, 256 + 64 * (i % 3));
+    wait_quiet(400, 40000);
+    check_reads_rule(4);
+    check_drops("brst_wait");
+    check_status_idle("brst_wait");
+  endtask
+
+  task automatic run_crst_pulse();
+    longint start;
+    logic [31:0] status;
+    bit seen_down;
+
+    set_bundle_size(2);
+    for (int n = 0; n < CHANNELS; n++)
+      return_gaps[n] = n % 3 == 1;
+    ready_mode[1] = 1;
+    ready_mode[5] = 1;
+
+    // Fill channel 4 to 32 reads outstanding
+    return_hold[4] = 1'b1;
+    spread_heads(128, 32, 1, 2);
+    for (int round = 0; round < 4; round++)
+      for (int i = 0; i < 32; i++)
+        send_grant(128 + i, 512);
+    start = cycle;
+    while (outstanding[4] < 32 && cycle - start < 6000)
+      tick();
+    $display("crst_pulse: %0d reads outstanding on channel 4", outstanding[4]);
+    if (outstanding[4] != 32)
+      fail($sformatf("channel 4 reached %0d reads outstanding, expected 32", outstanding[4]));
+
+    // One-cycle channel reset, then traffic on through the drain
+    drop_channels[4] = 1'b1;
+    @(posedge cclk[4]);
+    #0.05;
+    crst_n[4] = 1'b0;
+    @(posedge cclk[4]);
+    #0.05;
+    crst_n[4] = 1'b1;
+    return_hold[4] = 1'b0;
+    fork
+      for (int round = 0; round < 4; round++)
+        for (int i = 0; i < 32; i++)
+          send_grant(128 + i, 320);
+      begin
+        seen_down = 1'b0;
+        for (int i = 0; i < 60; i++) begin
+          apb_read(STATUS, status);
+          seen_down |= status[12];
+          if (!status[12] && i > 0)
+            break;
+        end
+        if (status[12])
+          fail("channel 4 stays down after a one-cycle crst4_n pulse");
+        mark_up(4);
+        $display("crst_pulse: channel 4 up again at cycle %0d, down seen %0d", cycle, seen_down);
+      end
+    join
+    wait_quiet(400, 40000);
+    if (commands_after_up[4] == 0 || granules_by_channel_after_up[4] == 0)
+      fail("channel 4 serves no read after it came up");
+
+    // Long channel reset between two beats of a read, under traffic
+    drop_channels[6] = 1'b1;
+    return_gaps[6] = 1'b1;
+    fork
+      for (int round = 0; round < 3; round++)
+        for (int i = 0; i < 32; i++)
+          send_grant(128 + i, 384);
+      begin
+        start = cycle;
+        while (!(channel[6].busy && channel[6].beat == 2) && cycle - start < 2000)
+          tick();
+        if (!(channel[6].busy && channel[6].beat == 2))
+          fail("no read of channel 6 is between its beats");
+        crst_n[6] = 1'b0;
+        repeat (10) @(posedge pclk);
+        apb_expect(STATUS, 32'h0000_FF01, 32'h0000_4001, "STATUS.chan_down during crst6_n");
+        repeat (20) @(posedge pclk);
+        crst_n[6] = 1'b1;
+        for (int i = 0; i < 60; i++) begin
+          apb_read(STATUS, status);
+          if (!status[14])
+            break;
+        end
+        if (status[14])
+          fail("channel 6 stays down after crst6_n");
+        mark_up(6);
+      end
+    join
+    wait_quiet(400, 40000);
+    if (granules_by_channel_after_up[6] == 0)
+      fail("channel 6 serves no read after it came up");
+
+    // Disable channel 2, then enable it under traffic
+    drop_channels[2] = 1'b1;
+    apb_write(CTRL, 32'h0000_FB02);
+    repeat (16) @(posedge pclk);
+    count_commands_as_error[2] = 1'b1;
+    for (int round = 0; round < 3; round++)
+      for (int i = 0; i < 32; i++)
+        send_grant(128 + i, 256);
+    idle_cycles(500);
+    apb_expect(STATUS, 32'h0000_FF01, 32'h0000_0001, "STATUS with channel 2 disabled");
+    count_commands_as_error[2] = 1'b0;
+    apb_write(CTRL, 32'h0000_FF02);
+    repeat (10) @(posedge pclk);
+    mark_up(2);
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < 32; i++)
+        send_grant(128 + i, 256);
+    wait_quiet(400, 40000);
+    if (granules_by_channel_after_up[2] == 0)
+      fail("channel 2 serves no read after it is enabled again");
+
+    check_reads_rule(2);
+    check_drops("crst_pulse");
+    for (int n = 0; n < CHANNELS; n++)
+      $display("crst_pulse: channel %0d %0d reads dropped", n, channel_skipped[n]);
+    if (channel_skipped[4] < 32)
+      fail($sformatf("only %0d reads of channel 4 dropped, 32 were outstanding", channel_skipped[4]));
+    check_status_idle("crst_pulse");
+  endtask
+
+  task automatic run_bundle_change();
+    logic [31:0] rdata;
+    logic slverr;
+
+    // Stall every channel so that picks stop, then make queues eligible at size 1
+    set_bundle_size(1);
+    for (int n = 0; n < CHANNELS; n++)
+      ready_mode[n] = 2;
+    send_grant(900, 16384);
+    idle_cycles(600);
+    for (int q = 320; q < 352; q++)
+      send_grant(q, 100);
+    idle_cycles(100);
+
+    // Change to size 4 while those eligible bits stand, then release the channels
+    apb_write(CTRL, 32'h0000_FF04);
+    repeat (12) @(posedge pclk);
+    for (int n = 0; n < CHANNELS; n++)
+      ready_mode[n] = n % 2;
+    out_ready_mode = 1;
+    wait_quiet(400, 40000);
+
+    // Size changes and presetn while low queues of lanes 0 and 1 are granted
+    fork
+      begin
+        for (int i = 0; i < 2400; i++) begin
+          case (i % 4)
+            0: send_grant((i / 4) % 3, 64);
+            1: send_grant(512 + (i * 7) % 64, 100 + (i * 13) % 160);
+            2: send_grant(256 + (i / 4) % 3, 128);
+            default: idle_cycles(1);
+          endcase
+        end
+      end
+      begin
+        idle_cycles(300);
+        apb_write(CTRL, 32'h0000_FF01);
+        idle_cycles(300);
+        apb_write(CTRL, 32'h0000_FF03);
+        apb_write(CTRL, 32'h0000_FF02);
+        apb_expect(CTRL, 32'hFFFF_FFFF, 32'h0000_FF02, "the last CTRL write wins");
+        idle_cycles(300);
+        apb_write(CTRL, 32'h0003_FF08);
+        idle_cycles(300);
+
+        // Return CTRL to its defaults with presetn under traffic
+        @(posedge pclk);
+        #1.3;
+        presetn = 1'b0;
+        repeat (3) @(posedge pclk);
+        #0.2;
+        if (apb_pready)
+          fail("apb_pready is 1 while presetn is asserted");
+        #1.1;
+        presetn = 1'b1;
+        apb_waits_allowed = 3;
+        apb_access(1'b0, CTRL, 32'd0, rdata, slverr);
+        if (slverr || rdata != 32'h0000_FF04)
+          fail($sformatf("CTRL reads %h in the first pclk cycle after presetn", rdata));
+        repeat (10) @(posedge pclk);
+        apb_expect(STATUS, 32'h0000_0001, 32'h0000_0001, "STATUS after presetn");
+        idle_cycles(200);
+        apb_write(CTRL, 32'h0000_FF01);
+      end
+    join
+    bundle_size = 1;
+    wait_quiet(400, 40000);
+
+    // Every grant of the lane-0 and lane-1 queues is read at size 1
+    check_conserved(1);
+
+    // Change the size with no grant after it, so only the sweep finds the queues
+    set_bundle_size(8);
+    for (int q = 640; q < 672; q++)
+      send_grant(q, 300);
+    wait_quiet(200, 20000);
+    for (int q = 640; q < 672; q++)
+      if (granules[q] != 0)
+        fail($sformatf("queue %0d read %0d times with 300 bytes at bundle_size 8", q, granules[q]));
+    set_bundle_size(2);
+    wait_quiet(400, 20000);
+    check_conserved(2);
+    check_drops("bundle_change");
+    check_status_idle("bundle_change");
+  endtask
+
+  // Watchdog
+  initial begin
+    #40000;
+    fail("watchdog: the run did not finish in 40 us");
+    finish_run();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    trace = $test$plusargs("trace");
+    $display("%s: bclk %0.4f ns", test, bclk_period);
+    start_up();
+    if (test != "apb")
+      wait_ready(40);
+    case (test)
+      "workload": run_workload();
+      "grant_every_cycle": run_grant_every_cycle();
+      "forwarding": run_forwarding();
+      "single_queue": run_single_queue();
+      "same_macro": run_same_macro();
+      "apb": run_apb();
+      "hot_queue": run_hot_queue();
+      "brst_wait": run_brst_wait();
+      "crst_pulse": run_crst_pulse();
+      "bundle_change": run_bundle_change();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
