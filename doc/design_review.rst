@@ -35,7 +35,7 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
      - Head pointers are interleaved over the four macros by q[1:0]. The throughput target is stated for ``bundle_size`` of 2 or more, and the limit is stated in the specification.
      - ``top test=same_macro`` (planned) measures the limit, ``top test=workload`` (planned) the target
    * - R5
-     - One hot queue is picked again only after its debit, about every 6 to 7 cycles, so one queue at ``bundle_size`` 4 gives at most 0.57 to 0.67 granule per cycle.
+     - One hot queue is picked again only after its debit, about every 6 to 7 cycles, so one queue at ``bundle_size`` 4 gives at most 0.57 to 0.67 granule per cycle. As built the re-pick time is 8 cycles, and one queue at size 4 gives 0.5.
      - medium
      - None in the design, because the bound follows from allowing one debit in flight per queue. The specification states the condition: eligible queues whose bundles add up to 8 or more within the re-pick time.
      - ``top test=single_queue`` (planned) measures the rate against the bound

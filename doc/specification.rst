@@ -336,7 +336,7 @@ One pseudo-channel carries 32 bits at 4.8 Gb/s, which is 19.2 GB/s, or 153.6 GB/
 
 Two limits of the credit design set those conditions:
 
-- A queue is picked again only after its debit pass, about 7 cycles after the previous pick (:doc:`credit` gives the exact count). One queue alone therefore gives at most ``bundle_size`` granules per re-pick time, about 0.57 granule per cycle at the default size of 4.
+- A queue is picked again only after its debit pass, 8 cycles after the previous pick at the earliest (:doc:`credit`). One queue alone therefore gives at most ``bundle_size`` granules per 8 cycles, 0.5 granule per cycle at the default size of 4 (0.500 in the top bench's ``test=single_queue`` run), so one granule a cycle needs eligible queues whose bundles add up to 8 or more in that time.
 - Each bundle reads and writes its queue's head pointer in one single-port macro. With ``bundle_size`` 1 and all active queues in one macro (one value of q[1:0]) the output is at most 0.5 granule per cycle. The head pointers are interleaved over the four macros by q[1:0], and the target is stated for ``bundle_size`` of 2 or more.
 
 Grants to one queue in each cycle do not stop reads of other queues. The credit design keeps such a queue in its macro's lane and merges its consecutive grants, so that lane keeps three free cycles in four and the other lanes keep all of theirs for their debits (see :doc:`credit`).
