@@ -244,9 +244,9 @@ All functional flip-flops take their reset synchronously from a per-domain synch
    * - reset
      - what it does alone
    * - ``brst_n``
-     - Clears every bclk flip-flop of the top and of all partitions: balances, head pointers, pending work, ROB, counters. ``out_valid`` goes to 0. Each partition's cclk side sees it through a synchronizer: a command already presented on the channel port stays presented until the controller takes it, and is counted as outstanding. Then the cclk side resets its FIFO pointers and acknowledges. Afterwards it discards the returns (four beats each) of the reads that were outstanding at the controller before it writes the return FIFO again. The bclk side of a partition keeps ``req_ready`` at 0 until that acknowledge arrives, unless ``crst_n`` has taken the channel down. After release the top clears its balance and head-pointer memories in 256 bclk cycles. Until the clear is done the block is in reset: ``STATUS.ready`` is 0 and grants are ignored and counted.
+     - Clears every bclk flip-flop of the top and of all partitions: balances, head pointers, pending work, ROB, counters. ``out_valid`` goes to 0. Each partition's cclk side sees it through a synchronizer: a command already presented on the channel port stays presented until the controller takes it, and is counted as outstanding. Then the cclk side resets its FIFO pointers and acknowledges. From the moment it sees the reset it discards every beat still owed for the reads that were outstanding at the controller (four beats a read, less those already received), and only then writes the return FIFO again. The bclk side of a partition keeps ``req_ready`` at 0 until that acknowledge arrives, unless ``crst_n`` has taken the channel down. After release the top clears its balance and head-pointer memories in 256 bclk cycles. Until the clear is done the block is in reset: ``STATUS.ready`` is 0 and grants are ignored and counted.
    * - ``crst<N>_n``
-     - Resets channel N's cclk side, port registers and outstanding count included. ``ch<N>_cmd_valid`` falls as soon as ``crst<N>_n`` is asserted, without waiting for a cclk edge, so the controller never takes a command that the partition no longer counts. However short the pulse, the bclk side then takes the channel down: every read in its tag FIFO, its bank queues and every read that arrives complete as dropped, and both FIFOs stay in reset until that drain is done and ``crst<N>_n`` has been released and seen on bclk. Then the channel comes up and issues again. While it is down ``cmd_valid`` is 0, ``rd_valid`` is ignored, and ``STATUS.chan_down`` bit N is 1. Other channels are not affected. A read whose return the reset cuts short may have delivered some of its beats before its drop. Those beats carry the read's tag, and the ROB discards them when the drop completes the slot. A ``crst<N>_n`` pulse that lies wholly inside a ``brst_n`` pulse is not seen on bclk, which is harmless because the reset handshake follows ``brst_n`` anyway.
+     - Resets channel N's cclk side, port registers and outstanding count included, and must also reset the channel's controller, so that no command issued before the reset returns after it. The cclk side stays in reset from the assertion until the bclk side has drained and come up again after that same reset. ``ch<N>_cmd_valid`` falls as soon as ``crst<N>_n`` is asserted, without waiting for a cclk edge, so the controller never takes a command that the partition no longer counts. However short the pulse, the bclk side then takes the channel down: every read in its tag FIFO, its bank queues and every read that arrives complete as dropped, and both FIFOs stay in reset until that drain is done and ``crst<N>_n`` has been released and seen on bclk. Then the channel comes up and issues again. While it is down ``cmd_valid`` is 0, ``rd_valid`` is ignored, and ``STATUS.chan_down`` bit N is 1. Other channels are not affected. A read whose return the reset cuts short may have delivered some of its beats before its drop. Those beats carry the read's tag, and the ROB discards them when the drop completes the slot. A ``crst<N>_n`` pulse that lies wholly inside a ``brst_n`` pulse is not seen on bclk, which is harmless because the reset handshake follows ``brst_n`` anyway.
    * - ``presetn``
      - Returns the APB registers to their defaults. The defaults reach bclk through the handshake, and traffic goes on under them. Counters on bclk are not cleared.
 

@@ -21,15 +21,15 @@ A model may list known-bad variants in lines of the form ``-- flaw N fails "mess
    * - ``tag_order``
      - 2,802,714
      - 12,310,521
-     - 172 s
+     - 163 s
      - no error, 7 flaw variants fail as listed
    * - ``credit``
      - 7,401,652
      - 22,155,588
-     - 136 s
-     - no error
+     - 161 s
+     - no error, 7 flaw variants fail as listed
 
-About two thirds of the tag-order time is the liveness check, which runs mostly on one thread after the states have been explored.
+About two thirds of the tag-order time is the liveness check, which runs mostly on one thread after the states have been explored. With the flaw variants, which run on one thread, ``make model`` takes about 20 minutes in all.
 
 Tag-order model
 ---------------
