@@ -2,6 +2,8 @@
 
 include tools/tools.mk
 
+.DELETE_ON_ERROR:
+
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 PYTHON ?= python3
@@ -146,8 +148,8 @@ synth-top: $(TOP)/1_synth.v
 # which the view would otherwise count into every arc, and with an arrival on the channel reset
 CHAN_VIEW := $(CHAN)/5_place.slow.lib
 
-$(CHAN)/5_place.view.sdc: $(CHAN_SDC) flow/view_constraints.sdc
-	@grep -v '^set_driving_cell' $< | cat - flow/view_constraints.sdc > $@
+$(CHAN)/5_place.view.sdc: $(CHAN_SDC) constraints/dqb_chan.view.sdc
+	@grep -v '^set_driving_cell' $< | cat - constraints/dqb_chan.view.sdc > $@
 
 $(CHAN_VIEW): $(CHAN)/5_place.odb $(CHAN)/5_place.view.sdc flow/timing_view.tcl
 	@echo "timing view: dqb_chan, slow corner"
@@ -217,8 +219,7 @@ place-top: $(TOP)/5_place.odb $(TOP)/5_place.png
 floorplan-check-top: $(TOP)/5_place.odb
 	@$(PYTHON) checks/floorplan_check.py --settings $(TOP_SETTINGS) --plan $(TOP)/2_floorplan.plan.json \
 		--netlist $(TOP)/1_synth.v --lef $(CELL_LEFS) $(TOP_STAGE_LEFS) \
-		--floorplan-def $(TOP)/2_floorplan.def --def $(TOP)/5_place.def --chains 24 \
-		--partition-plan $(CHAN)/2_floorplan.plan.json
+		--floorplan-def $(TOP)/2_floorplan.def --def $(TOP)/5_place.def --chains 24
 
 # Constraints of the placed top, before routing
 early-top-placed: $(TOP)/5_place.odb
@@ -227,7 +228,7 @@ early-top-placed: $(TOP)/5_place.odb
 ## Checks
 
 # Continuous integration: sign-off's quick groups, the partition's flow and proof, early sign-off, floorplan check
-ci: ci-signoff ci-flow ci-eq early floorplan-check
+ci: ci-signoff model-test bench ci-flow ci-eq early floorplan-check
 
 ci-signoff:
 	@signoff run signoff/dqb_chan.toml --only lock,design,bench
@@ -263,18 +264,25 @@ ci-eq: $(CHAN)/5_place.odb
 	@echo "equivalence: placed dqb_chan against its RTL"
 	@cd $(CHAN_EQ) && $(EQUIVALENCE_RUN) job.yaml 2>&1 | tee run.log
 
-## Other engineers' rules
+## Models and testbenches
 
-# Model checks: rule text from the model's owners
+# Murphi models of tag order and of the credit pipeline, outside CI (about 20 minutes)
 model:
 	@model/murphi/run.sh
 
-# Testbenches in the simulator, every run of both levels
+# Reference model's own tests
+model-test:
+	@$(PYTHON) -m pytest -q model
+
+# Vectors that the top testbench reads, written by the reference model
+cases:
+	@$(PYTHON) model/make_cases.py
+
+# Testbenches in the four-state simulator, every run of both levels
 bench:
 	@echo "bench: dqb_chan"
 	@$(call BENCH_RUN,designs/dqb_chan.json,build/bench/dqb_chan)
 	@echo "bench: dqb_top"
 	@$(call BENCH_RUN,designs/dqb_top.json,build/bench/dqb_top)
-	@false
 
-.PHONY: synth-chan place-chan synth-top place-top floorplan-check-top early-top-placed ci ci-signoff early floorplan-check ci-flow ci-eq model bench
+.PHONY: synth-chan place-chan synth-top place-top floorplan-check-top early-top-placed ci ci-signoff early floorplan-check ci-flow ci-eq model model-test cases bench

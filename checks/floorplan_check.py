@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan targets of the placed channel partition."""
+"""Floorplan and scan targets of a placed level: the channel partition or the top."""
 
 import argparse
 import json
@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-from settings import read_lef_sizes, read_netlist_instances, read_settings  # noqa: E402
+from settings import read_lef_pins, read_lef_sizes, read_netlist_instances, read_settings  # noqa: E402
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOLERANCE_PCT = 2.0
@@ -78,28 +78,7 @@ def base_and_bit(name):
     return (match.group(1), int(match.group(2))) if match else (name, -1)
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--plan", required=True)
-    parser.add_argument("--netlist", required=True, help="synthesized netlist")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--floorplan-def", required=True)
-    parser.add_argument("--def", dest="placed_def", required=True)
-    parser.add_argument("--interface", default="doc/interface.rst")
-    parser.add_argument("--chains", type=int, required=True)
-    options = parser.parse_args()
-
-    settings = read_settings(options.settings)
-    plan = json.loads(Path(options.plan).read_text())
-    sizes = read_lef_sizes(options.lef)
-    failures = []
-
-    def check(condition, text):
-        print(f"floorplan check: {'pass' if condition else 'FAIL'} {text}")
-        if not condition:
-            failures.append(text)
-
+def check_partition(options, settings, plan, sizes, check):
     # Starting utilization at the floorplan, from the synthesized cells
     floorplan = Def(options.floorplan_def)
     rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)", Path(options.floorplan_def).read_text(), re.M)
@@ -192,8 +171,156 @@ def main():
     blocked = [(float(y0) / placed.units, float(y1) / placed.units) for layer, _, y0, _, y1 in placed.blockages if layer == "M6"]
     covered = all(any(abs(low - y0) < 0.01 and abs(high - y1) < 0.01 for y0, y1 in blocked) for low, high in bands)
     check(covered, "each band has its M6 routing blockage")
+    return placed
 
-    # Scan chains from scan_in to scan_out, through repair buffers
+
+def pin_edge(die, x, y):
+    """The die edge that a pin stands on."""
+    distances = {"south": abs(y - die[1]), "north": abs(y - die[3]), "west": abs(x - die[0]), "east": abs(x - die[2])}
+    return min(distances, key=distances.get)
+
+
+def check_top(options, settings, plan, sizes, check):
+    floorplan = Def(options.floorplan_def)
+    placed = Def(options.placed_def)
+    check(placed.die == floorplan.die, "outline unchanged since the floorplan")
+    width = placed.die[2] - placed.die[0]
+    height = placed.die[3] - placed.die[1]
+
+    # Partitions: a row on the south edge in channel order, all R0, channels of at most 12 um
+    partition_master = settings["PARTITION_MASTER"]
+    block_width, block_height, _ = sizes[partition_master]
+    blocks = sorted((name for name, entry in placed.components.items() if entry[0] == partition_master),
+                    key=lambda name: placed.components[name][1])
+    check(len(blocks) == int(settings["PARTITIONS"]), f"{len(blocks)} partitions placed")
+    check(blocks == sorted(blocks, key=lambda name: int(re.sub(r"\D", "", name))),
+          "partitions in channel order, west to east: " + " ".join(blocks))
+    check(all(placed.components[name][3] in ("N", "R0") for name in blocks), "every partition in R0")
+    rows = {placed.components[name][2] for name in blocks}
+    check(len(rows) == 1 and min(rows) < 0.05 * height, f"partitions on one row along the south edge, at {min(rows):.2f} um")
+    channels = [placed.components[east][1] - placed.components[west][1] - block_width for west, east in zip(blocks, blocks[1:])]
+    check(channels and max(channels) <= float(settings["PARTITION_CHANNEL"]) + 1e-6 and min(channels) > 0,
+          f"channels between partitions of {min(channels):.3f} to {max(channels):.3f} um")
+    check(abs(width - (2 * placed.components[blocks[0]][1] + len(blocks) * block_width + sum(channels))) < 0.01,
+          f"die {width:.3f} x {height:.3f} um, from the row of partitions and its end margins")
+
+    # Channel ports straight below their partition's pins, in the controller's order
+    partition_lef = next(path for path in options.lef if f"MACRO {partition_master}\n" in Path(path).read_text(errors="replace"))
+    partition_pins = read_lef_pins(partition_lef, partition_master)
+    south_bases = interface_south_order(options.interface)
+    misplaced, disorder = [], 0
+    for number, name in enumerate(blocks):
+        origin = placed.components[name][1]
+        order = []
+        for pin, (layer, x, y) in partition_pins.items():
+            base, bit = base_and_bit(pin)
+            if base not in south_bases:
+                continue
+            top_base = {"cclk": f"cclk{number}", "crst_n": f"crst{number}_n"}.get(base, f"ch{number}_{base}")
+            top_name = top_base if bit < 0 else f"{top_base}[{bit}]"
+            top_x, top_y, _ = placed.pins.get(top_name, (None, None, None))
+            if top_x is None or abs(top_x - (origin + x)) > 0.001 or pin_edge(placed.die, top_x, top_y) != "south":
+                misplaced.append(top_name)
+            else:
+                order.append((south_bases.index(base), bit, top_x))
+        xs = [x for _, _, x in sorted(order)]
+        disorder += xs != sorted(xs)
+    check(not misplaced, "every channel port straight below its partition's pin" +
+          (f": {', '.join(misplaced[:5])}" if misplaced else ""))
+    check(not disorder, "channel ports in the controller's order, west to east")
+
+    # Other pins by edge
+    wanted = {"out_": "north", "grant_": "west", "apb_": "west", "pclk": "west", "presetn": "west",
+              "scan_": "east", "bclk": "south", "brst_n": "south"}
+    wrong = []
+    for name, (x, y, layer) in placed.pins.items():
+        edge = next((side for prefix, side in wanted.items() if name.startswith(prefix)), None)
+        if edge and pin_edge(placed.die, x, y) != edge:
+            wrong.append(f"{name} on the {pin_edge(placed.die, x, y)} edge")
+    check(not wrong, "output north, grants and APB west, scan east, bclk south" + (f": {', '.join(wrong[:5])}" if wrong else ""))
+    centre = (placed.die[0] + placed.die[2]) / 2
+    check(all(abs(placed.pins[name][0] - centre) < 0.01 * width for name in ("bclk", "brst_n")),
+          "bclk and brst_n at the centre of the south edge")
+
+    # ROB banks in mirrored pairs at the centre, under the output pins
+    rob_master = settings["ROB_MASTER"]
+    banks = sorted((entry[1], name) for name, entry in placed.components.items() if entry[0] == rob_master)
+    bank_width = sizes[rob_master][0]
+    pairs = [banks[index:index + 2] for index in range(0, len(banks), 2)]
+    mirrored = all(len(pair) == 2 and {placed.components[pair[0][1]][3], placed.components[pair[1][1]][3]} in ({"N", "FN"}, {"R0", "MY"})
+                   and pair[1][0] - pair[0][0] - bank_width < 0.06 for pair in pairs)
+    check(len(banks) == 16 and mirrored, f"{len(banks)} ROB banks in back-to-back mirrored pairs, pins facing the channels")
+    rob_left, rob_right = banks[0][0], banks[-1][0] + bank_width
+    check(abs((rob_left + rob_right) / 2 - centre) < 0.01 * width, f"ROB centred at {(rob_left + rob_right) / 2:.1f} um")
+    outputs = [x for name, (x, y, layer) in placed.pins.items() if name.startswith("out_")]
+    check(outputs and rob_left <= min(outputs) and max(outputs) <= rob_right, "output pins over the ROB")
+
+    # Credit and head-pointer macros west of the ROB, pins facing a shared channel in each pair
+    west = sorted((entry[1], name) for name, entry in placed.components.items()
+                  if entry[0] in settings["WEST_MACRO_MASTERS"].split())
+    facing = all(placed.components[first][3] in ("FN", "MY") and placed.components[second][3] in ("N", "R0")
+                 for (_, first), (_, second) in zip(west[0::2], west[1::2]))
+    check(len(west) == 8 and facing and max(x for x, _ in west) < rob_left,
+          f"{len(west)} credit and head-pointer macros west of the ROB, in pairs facing a shared channel")
+
+    # Keep-out around every macro and partition
+    halo = float(settings["MACRO_HALO"])
+    boxes = [(entry[1], entry[2], entry[1] + sizes[entry[0]][0], entry[2] + sizes[entry[0]][1])
+             for entry in placed.components.values() if sizes.get(entry[0], (0, 0, ""))[2] == "BLOCK"]
+    intruders = 0
+    for name, (master, x, y, _) in placed.components.items():
+        if x is None or master not in sizes or sizes[master][2] == "BLOCK":
+            continue
+        cell_width, cell_height, _ = sizes[master]
+        intruders += any(x < box[2] + halo - 1e-3 and x + cell_width > box[0] - halo + 1e-3 and
+                         y < box[3] + halo - 1e-3 and y + cell_height > box[1] - halo + 1e-3 for box in boxes)
+    check(not intruders, f"keep-out of {halo} um around macros and partitions ({intruders} cells inside)")
+    unplaced = [name for name, entry in placed.components.items() if entry[1] is None]
+    check(not unplaced, f"every instance placed ({len(unplaced)} not)")
+
+    # Utilization of the rows that the macros and keep-outs leave
+    core = plan["core"]
+    cells = sum(sizes[entry[0]][0] * sizes[entry[0]][1] for entry in placed.components.values()
+                if entry[0] in sizes and sizes[entry[0]][2] != "BLOCK")
+    rows = sum(float(count) * 0.054 * 0.27 for count in
+               re.findall(r"^ROW\s+\S+\s+\S+\s+-?\d+\s+-?\d+\s+\S+\s+DO\s+(\d+)\s+BY\s+1", Path(options.placed_def).read_text(), re.M))
+    check(rows > 0, f"standard cells {cells:.0f} um2 in {rows:.0f} um2 of rows ({100 * cells / max(rows, 1):.1f}%), "
+          f"core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um")
+
+    # Routing layers: signals up to M7, M8 and M9 for supply only, and M6 over a partition only in its bands
+    top = settings["MAX_ROUTING_LAYER"]
+    check(top == "M7", f"signal routing up to {top}")
+    high = [name for name, (_, _, layer) in placed.pins.items() if layer and LAYERS.index(layer) > LAYERS.index("M7")]
+    check(not high, "no signal pin above M7")
+    supply_layers = {layer for layer, _, _ in placed.special}
+    check({"M8", "M9"} <= supply_layers, "supply mesh on M8 and M9")
+    over = 0
+    for layer, wire_width, points in placed.special:
+        # Vias to the partition's own M6 straps stand there by design; they come with no width
+        if layer != "M6" or wire_width == 0:
+            continue
+        ys = [float(y) / placed.units for _, y in points if y != "*"]
+        xs = [float(x) / placed.units for x, _ in points if x != "*"]
+        for name in blocks:
+            _, x0, y0, _ = placed.components[name]
+            if xs and ys and min(xs) < x0 + block_width and max(xs) > x0 and min(ys) < y0 + block_height and max(ys) > y0:
+                over += 1
+    check(over == 0, f"no top M6 supply strap over a partition ({over} found)")
+    blocked = [tuple(float(value) / placed.units for value in box[1:]) for box in placed.blockages if box[0] == "M6"]
+    bands = plan["m6_free_bands"]
+    uncovered = 0
+    for name in blocks:
+        _, x0, y0, _ = placed.components[name]
+        edges = sorted([y0, y0 + block_height] + [value for band in bands for value in band])
+        for low, high in zip(edges[0::2], edges[1::2]):
+            uncovered += not any(abs(box[0] - x0) < 0.01 and abs(box[1] - low) < 0.01 and abs(box[3] - high) < 0.01
+                                 for box in blocked)
+    check(uncovered == 0, f"M6 over each partition blocked outside its spine bands ({uncovered} gaps)")
+    return placed
+
+
+def check_chains(placed, expected, check):
+    """Scan chains from scan_in to scan_out, through repair buffers."""
     masters = {name: entry[0] for name, entry in placed.components.items()}
     output_of = {}
     for net, terms in placed.nets.items():
@@ -236,8 +363,37 @@ def main():
         if reached and length:
             chains += 1
     scan_flops = [name for name, entry in placed.components.items() if entry[0].startswith("SDFH")]
-    check(chains == options.chains, f"{chains} scan chains from scan_in to scan_out, {options.chains} planned")
+    check(chains == expected, f"{chains} scan chains from scan_in to scan_out, {expected} planned")
     check(len(on_chain) == len(scan_flops), f"{len(on_chain)} of {len(scan_flops)} scan flops on a chain")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--floorplan-def", required=True)
+    parser.add_argument("--def", dest="placed_def", required=True)
+    parser.add_argument("--interface", default="doc/interface.rst")
+    parser.add_argument("--chains", type=int, required=True)
+    options = parser.parse_args()
+
+    settings = read_settings(options.settings)
+    plan = json.loads(Path(options.plan).read_text())
+    sizes = read_lef_sizes(options.lef)
+    failures = []
+
+    def check(condition, text):
+        print(f"floorplan check: {'pass' if condition else 'FAIL'} {text}")
+        if not condition:
+            failures.append(text)
+
+    if settings.get("LEVEL") == "top":
+        placed = check_top(options, settings, plan, sizes, check)
+    else:
+        placed = check_partition(options, settings, plan, sizes, check)
+    check_chains(placed, options.chains, check)
 
     if failures:
         sys.exit(f"floorplan check: {len(failures)} failed")

@@ -59,9 +59,16 @@ set grant_inputs [get_ports {grant_valid grant_queue[*] grant_amount[*]}]
 set_input_delay {*}$outside -max [expr {0.40 * $bclk_period}] $grant_inputs
 set_input_delay {*}$outside -min 0 $grant_inputs
 
+# Every partition holds its scan outputs at 0 by its own scan_mode gate in this mode, and its timing view has no
+# arc to them
+set_case_analysis 0 [get_pins {u_chan*/scan_out[*]}]
+
 # Scan data ports on bclk, idle in this mode
 set_input_delay {*}$outside -max [expr {0.50 * $bclk_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# Functional mode: the tester holds the scan inputs at 0, and with scan_en at 0 no flop takes them. The scan pins
+# stand on the east edge, up to a die width from their chains' first flops, so their wires are timed in scan mode.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {0.50 * $bclk_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
@@ -88,6 +95,9 @@ foreach channel $channels {
     set_max_delay -ignore_clock_latency $cclk_period -from [get_ports crst${channel}_n]
     # Hold of an asynchronous channel reset is covered by the partition's synchronizers
     set_false_path -hold -from [get_ports crst${channel}_n]
+    # Give the reset an arrival on its channel clock, so that the partition's timing view sees a clocked path into
+    # its synchronizer check; the bound above decides the path
+    set_input_delay -clock cclk$channel 0 [get_ports crst${channel}_n]
 }
 
 # Crossings between bclk and pclk

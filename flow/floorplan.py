@@ -1,19 +1,218 @@
 #!/usr/bin/env python3
-"""Partition floorplan: outline from the synthesized area, FIFO macros at the south centre."""
+"""Floorplans: a partition sized from its synthesized area, or the top built around the partitions' real outline."""
 
 import argparse
 import json
 import math
+import re
 import sys
 from pathlib import Path
 
-from settings import read_lef_sizes, read_netlist_instances, read_settings, snap
+from settings import read_lef_sizes, read_netlist_instances, read_settings, snap, snap_down, snap_up
 
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
 M4_PITCH = 0.048
 M6_PITCH = 0.064
 M6_OFFSET = 0.016
+# Blocks and SRAMs go on a grid that keeps their M3, M4 and M5 pins on the top's tracks
+BLOCK_GRID = 0.432
+
+
+def index_of(name):
+    """The first generate index in an instance name, such as 5 in u_rob.gen_bank[5].u_bank.u_macro."""
+    match = re.search(r"\[(\d+)\]|(\d+)$", name)
+    if not match:
+        sys.exit(f"floorplan: no index in {name}")
+    return int(match.group(1) or match.group(2))
+
+
+def partition_plan(settings, cell_area, macros):
+    # Size the core for the starting utilization at the planned aspect
+    macro_area = sum(width * height for _, _, width, height in macros)
+    utilization = float(settings["CORE_UTILIZATION"]) / 100.0
+    aspect = float(settings["CORE_ASPECT"])
+    core_area = (cell_area + macro_area) / utilization
+    core_height = math.ceil(math.sqrt(core_area * aspect) / ROW_HEIGHT) * ROW_HEIGHT
+    core_width = math.ceil(core_area / core_height / SITE_WIDTH) * SITE_WIDTH
+    margin = float(settings["CORE_MARGIN"])
+    die_width = core_width + 2 * margin
+    die_height = core_height + 2 * margin
+
+    # Mirror the FIFO macros about the centre line so both pin edges face the shared channel
+    placed = []
+    fifo = sorted(entry for entry in macros if entry[1] == settings["MACRO_MASTER"])
+    if len(fifo) != 2:
+        sys.exit(f"floorplan: expected two {settings['MACRO_MASTER']} macros, found {len(fifo)}")
+    channel = float(settings["MACRO_CHANNEL"])
+    centre = margin + core_width / 2
+    bottom = math.ceil((margin + float(settings["SOUTH_STRIP"])) / M4_PITCH) * M4_PITCH
+    for (name, master, width, height), orientation, left in (
+            (fifo[0], "MY", centre - channel / 2 - fifo[0][2]),
+            (fifo[1], "R0", centre + channel / 2)):
+        placed.append({"name": name, "master": master, "orientation": orientation,
+                       "x": round(snap(left, SITE_WIDTH), 4), "y": round(bottom, 4),
+                       "width": width, "height": height})
+    if len(macros) != len(fifo):
+        sys.exit("floorplan: macros other than the return FIFO have no place in this plan")
+
+    # Spine bands on M6, snapped to its tracks
+    bands = []
+    for band in settings["M6_FREE_BANDS"].split():
+        low, high = (float(value) for value in band.split(":"))
+        bands.append([round(snap(margin + low * core_height, M6_PITCH, M6_OFFSET), 4),
+                      round(snap(margin + high * core_height, M6_PITCH, M6_OFFSET), 4)])
+
+    return {
+        "die": [0.0, 0.0, round(die_width, 4), round(die_height, 4)],
+        "core": [margin, margin, round(margin + core_width, 4), round(margin + core_height, 4)],
+        "macros": placed,
+        "macro_halo_um": float(settings["MACRO_HALO"]),
+        "m6_free_bands": bands,
+    }
+
+
+def mirrored_pair(first, second, left, bottom, channel, facing):
+    """Two macros side by side, mirrored so that their pin edges face each other (facing) or face away."""
+    orientations = ("MY", "R0") if facing else ("R0", "MY")
+    placed = []
+    for (name, master, width, height), orientation in zip((first, second), orientations):
+        left = snap_up(left, SITE_WIDTH)
+        placed.append({"name": name, "master": master, "orientation": orientation,
+                       "x": round(left, 4), "y": round(bottom, 4), "width": width, "height": height})
+        left += width + channel
+    return placed, left - channel
+
+
+def top_plan(settings, macros, sizes, partition):
+    margin = float(settings["CORE_MARGIN"])
+    by_master = {}
+    for entry in macros:
+        by_master.setdefault(entry[1], []).append(entry)
+    for entries in by_master.values():
+        entries.sort(key=lambda entry: index_of(entry[0]))
+
+    # Partitions in a row on the south edge, in channel order, on a pitch that keeps their pins on the top's tracks
+    blocks = by_master.pop(settings["PARTITION_MASTER"], [])
+    if len(blocks) != int(settings["PARTITIONS"]):
+        sys.exit(f"floorplan: expected {settings['PARTITIONS']} partitions, found {len(blocks)}")
+    block_width, block_height, _ = sizes[settings["PARTITION_MASTER"]]
+    pitch = snap_down(block_width + float(settings["PARTITION_CHANNEL"]), BLOCK_GRID)
+    west = snap_up(float(settings["END_MARGIN"]), BLOCK_GRID)
+    block_y = float(settings["PARTITION_Y"])
+    die_width = 2 * west + (len(blocks) - 1) * pitch + block_width
+    partitions = []
+    for number, (name, master, width, height) in enumerate(blocks):
+        partitions.append({"name": name, "master": master, "orientation": "R0",
+                           "x": round(west + number * pitch, 4), "y": block_y, "width": width, "height": height})
+
+    # Link strip above the row, then the SRAMs on one baseline
+    macro_y = snap_up(block_y + block_height + float(settings["LINK_STRIP"]), BLOCK_GRID)
+
+    # ROB banks in mirrored pairs at the centre, pins facing the channels between pairs. Lane b of every group
+    # lies under out_data bits 128*b to 128*b+127, so the pairs go west to east by lane.
+    banks = by_master.pop(settings["ROB_MASTER"], [])
+    lanes = int(settings["ROB_LANES"])
+    groups = len(banks) // lanes
+    if groups * lanes != len(banks) or groups % 2:
+        sys.exit(f"floorplan: {len(banks)} ROB banks do not form pairs of {lanes} lanes")
+    bank_width, bank_height, _ = sizes[settings["ROB_MASTER"]]
+    rob_channel = snap_up(float(settings["ROB_CHANNEL"]), SITE_WIDTH)
+    pairs = len(banks) // 2
+    rob_width = pairs * 2 * bank_width + (pairs - 1) * rob_channel
+    left = snap(die_width / 2 - rob_width / 2, BLOCK_GRID)
+    rob_left = left
+    placed = []
+    for pair in range(pairs):
+        lane = pair // (groups // 2)
+        first_group = 2 * (pair % (groups // 2))
+        members = [banks[lanes * group + lane] for group in (first_group, first_group + 1)]
+        pair_macros, right = mirrored_pair(members[0], members[1], left, macro_y, 0.0, facing=False)
+        placed += pair_macros
+        left = right + rob_channel
+    rob_right = left - rob_channel
+    die_height = snap_up(macro_y + bank_height + float(settings["OUTPUT_STRIP"]) - 2 * margin, ROW_HEIGHT) + 2 * margin
+
+    # Credit and head-pointer macros west of the ROB, in pairs whose pins face a shared channel
+    left = snap_up(float(settings["WEST_MACRO_X"]), BLOCK_GRID)
+    for master in settings["WEST_MACRO_MASTERS"].split():
+        entries = by_master.pop(master, [])
+        if len(entries) % 2:
+            sys.exit(f"floorplan: an odd number of {master} macros")
+        for first, second in zip(entries[0::2], entries[1::2]):
+            pair_macros, right = mirrored_pair(first, second, left, macro_y,
+                                               snap_up(float(settings["WEST_PAIR_CHANNEL"]), SITE_WIDTH), facing=True)
+            placed += pair_macros
+            left = snap_up(right + float(settings["WEST_PAIR_GAP"]), BLOCK_GRID)
+    west_right = left - float(settings["WEST_PAIR_GAP"])
+    if west_right > rob_left - float(settings["DISPATCH_ROOM"]):
+        sys.exit(f"floorplan: the credit and head-pointer macros reach {west_right:.1f} um, too near the ROB")
+    if by_master:
+        sys.exit(f"floorplan: macros without a place in this plan: {' '.join(sorted(by_master))}")
+
+    # Each channel's link slices in the strip above its partition
+    halo = float(settings["MACRO_HALO"])
+    regions = []
+    for number, entry in enumerate(partitions):
+        regions.append({"name": f"link{number}",
+                        "box": [entry["x"], round(block_y + block_height + halo, 4),
+                                round(entry["x"] + entry["width"], 4), round(macro_y - halo, 4)],
+                        "units": [unit.format(n=number) for unit in settings["LINK_UNITS"].split()]})
+
+    # Spine bands of every partition, from the partition's own plan
+    bands = [[block_y + low, block_y + high] for low, high in partition["m6_free_bands"]]
+    return {
+        "die": [0.0, 0.0, round(die_width, 4), round(die_height, 4)],
+        "core": [margin, margin, round(die_width - margin, 4), round(die_height - margin, 4)],
+        "macros": partitions + placed,
+        "macro_halo_um": float(settings["MACRO_HALO"]),
+        "partitions": [entry["name"] for entry in partitions],
+        "partition_channel_um": round(pitch - block_width, 4),
+        "m6_free_bands": bands,
+        "rob": [round(rob_left, 4), round(macro_y, 4), round(rob_right, 4), round(macro_y + bank_height, 4)],
+        "link_strip": [round(block_y + block_height, 4), round(macro_y, 4)],
+        "regions": regions,
+    }
+
+
+def partition_obstructions(plan, settings):
+    """The top's routing blockages over each partition: its own layers, and M6 outside the spine bands."""
+    lines = ["", "# Partitions own M1 to M6; the top crosses them on M6 only in the spine bands"]
+    pin_access = float(settings["PARTITION_PIN_ACCESS"])
+    partitions = [entry for entry in plan["macros"] if entry["name"] in plan["partitions"]]
+    for entry in partitions:
+        x0, y0 = entry["x"], entry["y"]
+        x1, y1 = x0 + entry["width"], y0 + entry["height"]
+        for layer in settings["PARTITION_BLOCKED_LAYERS"].split():
+            inset = pin_access if layer == settings["PIN_LAYER"] else 0.0
+            lines.append(f"create_obstruction -layer {layer} -region {{{x0:.3f} {y0 + inset:.3f} {x1:.3f} {y1 - inset:.3f}}}")
+        low = y0
+        for band_low, band_high in sorted(plan["m6_free_bands"]):
+            lines.append(f"create_obstruction -layer M6 -region {{{x0:.3f} {low:.3f} {x1:.3f} {band_low:.3f}}}")
+            low = band_high
+        lines.append(f"create_obstruction -layer M6 -region {{{x0:.3f} {low:.3f} {x1:.3f} {y1:.3f}}}")
+    return lines
+
+
+def link_regions(plan):
+    """Regions that hold each channel's link slices; the scan swap keeps a flop's group. Names in the database
+    escape their brackets."""
+    lines = ["", "# Link slices beside their partitions", "set block [ord::get_db_block]",
+             "set units [odb::dbBlock_getDefUnits $block]"]
+    for region in plan["regions"]:
+        x0, y0, x1, y1 = region["box"]
+        lines += [
+            f"set region [odb::dbRegion_create $block {region['name']}]",
+            f"odb::dbBox_create $region [expr {{round({x0} * $units)}}] [expr {{round({y0} * $units)}}] "
+            f"[expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}]",
+            f"set group [odb::dbGroup_create $region {region['name']}]",
+            "foreach inst [$block getInsts] {",
+            "    set name [string map {\\\\ {}} [$inst getName]]",
+        ]
+        condition = " || ".join(f"[string equal -length {len(unit) + 1} {{{unit}.}} $name]" for unit in region["units"])
+        lines += [f"    if {{{condition}}} {{", "        $group addInst $inst", "    }", "}",
+                  f"puts \"floorplan: [llength [$group getInsts]] cells in region {region['name']}\""]
+    return lines
 
 
 def main():
@@ -21,6 +220,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--partition-plan", help="floorplan plan of the partition, for the top")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--plan", required=True)
     options = parser.parse_args()
@@ -48,64 +248,35 @@ def main():
     print(f"floorplan: {len(instances) - len(macros)} cells of {cell_area:.1f} um2, "
           f"{len(macros)} macros of {macro_area:.1f} um2")
 
-    # Size the core for the starting utilization at the planned aspect
-    utilization = float(settings["CORE_UTILIZATION"]) / 100.0
-    aspect = float(settings["CORE_ASPECT"])
-    core_area = (cell_area + macro_area) / utilization
-    core_height = math.ceil(math.sqrt(core_area * aspect) / ROW_HEIGHT) * ROW_HEIGHT
-    core_width = math.ceil(core_area / core_height / SITE_WIDTH) * SITE_WIDTH
-    margin = float(settings["CORE_MARGIN"])
-    die_width = core_width + 2 * margin
-    die_height = core_height + 2 * margin
-    achieved = 100.0 * (cell_area + macro_area) / (core_width * core_height)
-    print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um, "
+    if settings.get("LEVEL") == "top":
+        if not options.partition_plan:
+            sys.exit("floorplan: the top needs the partition's plan")
+        partition = json.loads(Path(options.partition_plan).read_text())
+        plan = top_plan(settings, macros, sizes, partition)
+    else:
+        plan = partition_plan(settings, cell_area, macros)
+    core = plan["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    achieved = 100.0 * (cell_area + macro_area) / core_area
+    plan.update({"cell_area_um2": round(cell_area, 3), "macro_area_um2": round(macro_area, 3),
+                 "utilization_pct": round(achieved, 2)})
+    die = plan["die"]
+    print(f"floorplan: die {die[2]:.3f} x {die[3]:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
           f"utilization {achieved:.1f}%")
-
-    # Mirror the FIFO macros about the centre line so both pin edges face the shared channel
-    placed = []
-    fifo = sorted(entry for entry in macros if entry[1] == settings["MACRO_MASTER"])
-    if len(fifo) != 2:
-        sys.exit(f"floorplan: expected two {settings['MACRO_MASTER']} macros, found {len(fifo)}")
-    channel = float(settings["MACRO_CHANNEL"])
-    centre = margin + core_width / 2
-    bottom = math.ceil((margin + float(settings["SOUTH_STRIP"])) / M4_PITCH) * M4_PITCH
-    for (name, master, width, height), orientation, left in (
-            (fifo[0], "MY", centre - channel / 2 - fifo[0][2]),
-            (fifo[1], "R0", centre + channel / 2)):
-        placed.append({"name": name, "master": master, "orientation": orientation,
-                       "x": round(snap(left, SITE_WIDTH), 4), "y": round(bottom, 4),
-                       "width": width, "height": height})
-    if len(macros) != len(fifo):
-        sys.exit("floorplan: macros other than the return FIFO have no place in this plan")
-
-    # Spine bands on M6, snapped to its tracks
-    bands = []
-    for band in settings["M6_FREE_BANDS"].split():
-        low, high = (float(value) for value in band.split(":"))
-        bands.append([round(snap(margin + low * core_height, M6_PITCH, M6_OFFSET), 4),
-                      round(snap(margin + high * core_height, M6_PITCH, M6_OFFSET), 4)])
 
     # Write the router's commands
     lines = [
         "# Outline and macros, written by flow/floorplan.py",
-        f"initialize_floorplan -site asap7sc7p5t -die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
-        f"-core_area {{{margin:.3f} {margin:.3f} {margin + core_width:.3f} {margin + core_height:.3f}}}",
+        f"initialize_floorplan -site asap7sc7p5t -die_area {{0 0 {die[2]:.3f} {die[3]:.3f}}} "
+        f"-core_area {{{core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}}}",
     ]
-    for macro in placed:
+    for macro in plan["macros"]:
         lines.append(f"place_macro -macro_name {{{macro['name']}}} -location {{{macro['x']:.3f} {macro['y']:.3f}}} "
                      f"-orientation {macro['orientation']} -exact")
+    if "partitions" in plan:
+        lines += partition_obstructions(plan, settings)
+        lines += link_regions(plan)
     Path(options.tcl).write_text("\n".join(lines) + "\n")
-
-    plan = {
-        "die": [0.0, 0.0, round(die_width, 4), round(die_height, 4)],
-        "core": [margin, margin, round(margin + core_width, 4), round(margin + core_height, 4)],
-        "cell_area_um2": round(cell_area, 3),
-        "macro_area_um2": round(macro_area, 3),
-        "utilization_pct": round(achieved, 2),
-        "macros": placed,
-        "macro_halo_um": float(settings["MACRO_HALO"]),
-        "m6_free_bands": bands,
-    }
     Path(options.plan).write_text(json.dumps(plan, indent=2) + "\n")
 
 

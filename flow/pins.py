@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
-"""Partition pins: the channel port on the south edge in the controller's order, the links to the top on the north."""
+"""Pins of a level. A partition has its channel port on the south edge in the controller's order and its links to
+the top on the north. The top puts each channel port straight below its partition's pins."""
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
 
-from settings import read_def_pins, read_settings
+from settings import read_def_pins, read_lef_pins, read_settings, snap
 
-TRACK_PITCH = {"M5": 0.048, "M3": 0.036}
-TRACK_OFFSET = {"M5": 0.012, "M3": 0.009}
+TRACK_PITCH = {"M5": 0.048, "M3": 0.036, "M4": 0.048}
+TRACK_OFFSET = {"M5": 0.012, "M3": 0.009, "M4": 0.012}
 
 # Edge order from west to east; bus bits go from bit 0 up
 SOUTH = ["cclk", "crst_n", "cmd_valid", "cmd_ready", "cmd_data", "rd_valid", "rd_data"]
@@ -19,6 +21,14 @@ NORTH = ["scan_clk", "scan_mode", "scan_en", "scan_in", "scan_out",
          "bclk", "brst_n",
          "ret_valid", "ret_ready", "ret_data", "ret_tag", "ret_beat", "ret_drop",
          "sts_down", "sts_drop_count"]
+
+# Top edges; a channel's pins take the partition's names with the channel's prefix
+CHANNEL_PORTS = {"cclk": "cclk{n}", "crst_n": "crst{n}_n"}
+TOP_NORTH = ["out_data", "out_valid", "out_ready"]
+TOP_WEST = ["apb_prdata", "apb_pready", "apb_pslverr", "apb_pwdata", "apb_paddr", "apb_pwrite", "apb_penable",
+            "apb_psel", "presetn", "pclk", "grant_amount", "grant_queue", "grant_valid"]
+TOP_EAST = ["scan_clk", "scan_mode", "scan_en", "scan_in", "scan_out"]
+TOP_SOUTH_CENTRE = ["bclk", "brst_n"]
 
 
 def split_name(name):
@@ -49,11 +59,75 @@ def spread(names, die, span, layer, y):
     return [(name, first + step * position, y) for position, name in enumerate(names)]
 
 
+def spread_between(names, low, high, layer, fixed, vertical_edge):
+    """Pins evenly over low to high along one edge, on the layer's tracks, the first name nearest low."""
+    pitch = TRACK_PITCH[layer]
+    offset = TRACK_OFFSET[layer]
+    step = int((high - low) / max(1, len(names) - 1) / pitch) * pitch
+    if step < 2 * pitch:
+        sys.exit(f"pins: {len(names)} pins do not fit between {low:.1f} and {high:.1f} um")
+    first = snap((low + high - step * (len(names) - 1)) / 2, pitch, offset)
+    placed = []
+    for position, name in enumerate(names):
+        along = first + step * position
+        placed.append((name, fixed, along) if vertical_edge else (name, along, fixed))
+    return placed
+
+
+def top_pins(settings, ports, die, plan, partition_lef):
+    """South: channel ports under their partitions and bclk at the centre. North: the output over the ROB.
+    West: APB and grants. East: scan."""
+    layer = settings["PIN_LAYER"]
+    side_layer = settings["SIDE_PIN_LAYER"]
+    names = {f"{base}[{index}]" if index >= 0 else base for base, index in ports}
+    placed = []
+
+    # Each channel port straight below its partition's own pin, in the partition's order
+    partition_pins = read_lef_pins(partition_lef, settings["PARTITION_MASTER"])
+    blocks = {entry["name"]: entry for entry in plan["macros"] if entry["name"] in plan["partitions"]}
+    for number, instance in enumerate(plan["partitions"]):
+        block = blocks[instance]
+        for pin in order_edge([split_name(name) for name in partition_pins], SOUTH, "partition south"):
+            base, index = split_name(pin)
+            top_base = CHANNEL_PORTS.get(base, "ch{n}_" + base).format(n=number)
+            top_name = top_base if index < 0 else f"{top_base}[{index}]"
+            if top_name not in names:
+                sys.exit(f"pins: no top port {top_name} for {instance}/{pin}")
+            pin_layer, x, _ = partition_pins[pin]
+            if pin_layer != layer:
+                sys.exit(f"pins: {instance}/{pin} is on {pin_layer}, not {layer}")
+            placed.append((top_name, round(block["x"] + x, 4), die[1]))
+
+    # Clock and reset at the centre of the south edge, in the channel between the middle partitions
+    centre = (die[0] + die[2]) / 2
+    south_centre = order_edge(ports, TOP_SOUTH_CENTRE, "south")
+    placed += spread_between(south_centre, centre - 0.5, centre + 0.5, layer, die[1], False)
+
+    # Output over the ROB, bit 0 at the west, so that each lane's bits lie over its banks
+    rob = plan["rob"]
+    placed += spread_between(order_edge(ports, TOP_NORTH, "north"), rob[0], rob[2], layer, die[3], False)
+
+    # APB and grants on the west edge, grants lowest, beside the credit macros
+    span = float(settings["EDGE_PIN_SPAN"])
+    low, high = plan["link_strip"][1], die[3] - (1 - span) * (die[3] - plan["link_strip"][1])
+    sides = spread_between(order_edge(ports, TOP_WEST, "west")[::-1], low, high, side_layer, die[0], True)
+
+    # Scan on the east edge
+    low, high = die[1] + (1 - span) * (die[3] - die[1]) / 2, die[3] - (1 - span) * (die[3] - die[1]) / 2
+    sides += spread_between(order_edge(ports, TOP_EAST, "east"), low, high, side_layer, die[2], True)
+
+    layers = {name: layer for name, _, _ in placed}
+    layers.update({name: side_layer for name, _, _ in sides})
+    return placed + sides, layers
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--plan", help="floorplan plan, for the top")
+    parser.add_argument("--partition-lef", help="abstract of the partition, for the top")
     options = parser.parse_args()
 
     settings = read_settings(options.settings)
@@ -61,21 +135,34 @@ def main():
     ports = [split_name(name) for name, _ in pins]
 
     # Put every port on its edge
-    south = order_edge(ports, SOUTH, "south")
-    north = order_edge(ports, NORTH, "north")
-    left_over = sorted({name for name, _ in pins} - set(south) - set(north))
+    if settings.get("LEVEL") == "top":
+        if not options.plan or not options.partition_lef:
+            sys.exit("pins: the top needs the floorplan plan and the partition's LEF")
+        plan = json.loads(Path(options.plan).read_text())
+        placed, layers = top_pins(settings, ports, die, plan, options.partition_lef)
+    else:
+        south = order_edge(ports, SOUTH, "south")
+        north = order_edge(ports, NORTH, "north")
+        layer = settings["PIN_LAYER"]
+        placed = spread(south, die, float(settings["SOUTH_PIN_SPAN"]), layer, die[1])
+        placed += spread(north, die, float(settings["NORTH_PIN_SPAN"]), layer, die[3])
+        layers = {name: layer for name, _, _ in placed}
+    left_over = sorted({name for name, _ in pins} - {name for name, _, _ in placed})
     if left_over:
         sys.exit(f"pins: ports without an edge: {' '.join(left_over)}")
+    if len({name for name, _, _ in placed}) != len(placed):
+        sys.exit("pins: a port placed twice")
 
-    layer = settings["PIN_LAYER"]
-    placed = spread(south, die, float(settings["SOUTH_PIN_SPAN"]), layer, die[1])
-    placed += spread(north, die, float(settings["NORTH_PIN_SPAN"]), layer, die[3])
     lines = ["# Pin places, written by flow/pins.py"]
     for name, x, y in placed:
-        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {layers[name]} -location {{{x:.3f} {y:.3f}}} "
                      f"-force_to_die_boundary")
     Path(options.tcl).write_text("\n".join(lines) + "\n")
-    print(f"pins: {len(south)} on the south edge, {len(north)} on the north edge")
+    edges = {}
+    for name, x, y in placed:
+        edge = "south" if y == die[1] else "north" if y == die[3] else "west" if x == die[0] else "east"
+        edges[edge] = edges.get(edge, 0) + 1
+    print("pins: " + ", ".join(f"{count} on the {edge} edge" for edge, count in edges.items()))
 
 
 if __name__ == "__main__":

@@ -15,6 +15,12 @@ global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Repair setup where the level asks for it, then legalize again
+if {[info exists ::env(PLACE_REPAIR_TIMING)] && $::env(PLACE_REPAIR_TIMING)} {
+    repair_timing -setup
+    detailed_placement
+}
 check_placement
 estimate_parasitics -placement
 
@@ -36,10 +42,12 @@ write_def $::env(STAGE_OUTPUT).def
 write_verilog $::env(STAGE_OUTPUT).v
 
 # Abstract for the top, without the spine bands' blockages, which are the top's tracks
-set block [ord::get_db_block]
-foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
-        odb::dbObstruction_destroy $obstruction
+if {$::env(LEVEL) eq "partition"} {
+    set block [ord::get_db_block]
+    foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+            odb::dbObstruction_destroy $obstruction
+        }
     }
+    write_abstract_lef $::env(STAGE_OUTPUT).lef
 }
-write_abstract_lef $::env(STAGE_OUTPUT).lef

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Partition power grid: rails on M1 and M2, straps on M5 and M6, with the M6 spine bands left free."""
+"""Power grids. A partition has rails on M1 and M2 and straps on M5 and M6, with the M6 spine bands left free.
+The top adds M7 to M9, joins the partitions' M6 straps from M7 and keeps its own M6 straps off the partitions."""
 
 import argparse
 import json
@@ -8,15 +9,7 @@ from pathlib import Path
 from settings import read_settings
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--plan", required=True)
-    parser.add_argument("--tcl", required=True)
-    options = parser.parse_args()
-
-    settings = read_settings(options.settings)
-    plan = json.loads(Path(options.plan).read_text())
+def partition_grid(settings, plan):
     core = plan["core"]
     bands = sorted(plan["m6_free_bands"])
     width = float(settings["M6_STRAP_WIDTH"])
@@ -74,8 +67,98 @@ def main():
     ]
     for band_low, band_high in bands:
         lines.append(f"create_obstruction -layer M6 -region {{{core[0]:.3f} {band_low:.3f} {core[2]:.3f} {band_high:.3f}}}")
-    Path(options.tcl).write_text("\n".join(lines) + "\n")
     print(f"power grid: {total} M6 strap pairs outside {len(bands)} spine bands")
+    return lines
+
+
+def stripe(settings, grid, layer, offset, count=None, pitch=None):
+    """One add_pdn_stripe line from the level's LAYER_STRAP_* settings."""
+    pitch = pitch or float(settings[f"{layer}_STRAP_PITCH"])
+    line = (f"add_pdn_stripe -grid {grid} -layer {layer} -width {settings[f'{layer}_STRAP_WIDTH']} "
+            f"-spacing {settings[f'{layer}_STRAP_SPACING']} -pitch {pitch:.3f} -offset {offset:.3f}")
+    if count is not None:
+        line += f" -number_of_straps {count}"
+    return line
+
+
+def top_grid(settings, plan):
+    core = plan["core"]
+    blocks = sorted((entry for entry in plan["macros"] if entry["name"] in plan["partitions"]), key=lambda entry: entry["x"])
+    block_top = max(entry["y"] + entry["height"] for entry in blocks)
+
+    # Put an M5 pair at the centre of every channel between partitions, so the short rows there reach the grid;
+    # the partition pitch is a whole number of M5 strap pitches
+    partition_pitch = blocks[1]["x"] - blocks[0]["x"]
+    m5_pitch = partition_pitch / round(partition_pitch / float(settings["M5_STRAP_PITCH"]))
+    m5_pair = 2 * float(settings["M5_STRAP_WIDTH"]) + float(settings["M5_STRAP_SPACING"])
+    channel_centre = (blocks[0]["x"] + blocks[0]["width"] + blocks[1]["x"]) / 2
+    m5_offset = (channel_centre - m5_pair / 2 - core[0]) % m5_pitch
+
+    # Keep the top's M6 straps north of the partition row; over a partition M6 belongs to it and to the spine
+    m6_low = block_top + plan["macro_halo_um"] - core[1]
+    m6_pitch = float(settings["M6_STRAP_PITCH"])
+    m6_count = int((core[3] - core[1] - m6_low) // m6_pitch)
+
+    lines = [
+        "# Power grid, written by flow/power_grid.py",
+        "",
+        "# Supplies",
+        "add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power",
+        "add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground",
+        "global_connect",
+        "set_voltage_domain -name CORE -power VDD -ground VSS",
+        "",
+        "# Rails, cell straps on M5 and M6, and the upper mesh that carries the supply from the bumps on M9",
+        "define_pdn_grid -name core -voltage_domains CORE -pins M9",
+        f"add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch {settings['RAIL_PITCH']} -offset 0 -followpins",
+        f"add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch {settings['RAIL_PITCH']} -offset 0 -followpins",
+        stripe(settings, "core", "M5", m5_offset, pitch=m5_pitch),
+        stripe(settings, "core", "M6", m6_low, count=m6_count),
+        stripe(settings, "core", "M7", m5_offset),
+        stripe(settings, "core", "M8", float(settings["M8_STRAP_OFFSET"])),
+        stripe(settings, "core", "M9", float(settings["M9_STRAP_OFFSET"])),
+        "add_pdn_connect -grid core -layers {M1 M2}",
+        "add_pdn_connect -grid core -layers {M2 M5}",
+        "add_pdn_connect -grid core -layers {M5 M6}",
+        "# Space the V6 cuts and the V8 cuts apart, as the kit's rules ask between wide straps",
+        f"add_pdn_connect -grid core -layers {{M6 M7}} -cut_pitch {settings['M6_M7_CUT_PITCH']}",
+        "add_pdn_connect -grid core -layers {M7 M8}",
+        f"add_pdn_connect -grid core -layers {{M8 M9}} -cut_pitch {settings['M8_M9_CUT_PITCH']}",
+        "",
+        "# Partitions: their M6 strap pins meet the top's M7 straps",
+        f"define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {{{settings['PARTITION_MASTER']}}}",
+        f"add_pdn_connect -grid partitions -layers {{M6 M7}} -cut_pitch {settings['M6_M7_CUT_PITCH']}",
+        "",
+        "# SRAMs: straps of their own on M5 over the M4 supply pins, joined to the top's M6 straps. The grid's halo",
+        "# stays inside the rows' keep-out, so the first rail beyond it still meets a core strap",
+        f"define_pdn_grid -name srams -voltage_domains CORE -macro -cells {{{settings['SRAM_MASTERS']}}} "
+        f"-halo {settings['SRAM_GRID_HALO']}",
+        f"add_pdn_stripe -grid srams -layer M5 -width {settings['M5_STRAP_WIDTH']} -spacing {settings['M5_STRAP_SPACING']} "
+        f"-pitch {settings['SRAM_M5_STRAP_PITCH']} -offset {settings['SRAM_M5_STRAP_OFFSET']}",
+        "add_pdn_connect -grid srams -layers {M4 M5}",
+        "add_pdn_connect -grid srams -layers {M5 M6}",
+        "",
+        "pdngen",
+    ]
+    print(f"power grid: M5 pairs every {m5_pitch:.3f} um, one in each partition channel; "
+          f"{m6_count} M6 pairs north of the partitions")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--tcl", required=True)
+    options = parser.parse_args()
+
+    settings = read_settings(options.settings)
+    plan = json.loads(Path(options.plan).read_text())
+    if settings.get("LEVEL") == "top":
+        lines = top_grid(settings, plan)
+    else:
+        lines = partition_grid(settings, plan)
+    Path(options.tcl).write_text("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":

@@ -19,8 +19,9 @@ foreach inst [$block getInsts] {
         error "scan swap: no scan flop for $master"
     }
 
-    # Note the connections, then rebuild the flop under its own name
+    # Note the connections and group, then rebuild the flop under its own name
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -32,6 +33,9 @@ foreach inst [$block getInsts] {
     }
     [$scan_flop findITerm SE] connect $scan_enable
     [$scan_flop findITerm SI] connect [dict get $nets QN]
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
     incr swapped
 }
 puts "scan swap: $swapped flops now scan flops"

@@ -1,5 +1,6 @@
 """Flow settings and kit views shared by the layout scripts."""
 
+import math
 import re
 from pathlib import Path
 
@@ -68,3 +69,44 @@ def read_def_pins(path):
 def snap(value, grid, offset=0.0):
     """Nearest point of a grid with the given offset."""
     return round((value - offset) / grid) * grid + offset
+
+
+def read_lef_pins(path, macro):
+    """Layer and centre of the first shape of every signal pin of one macro in a LEF file."""
+    pins = {}
+    inside = False
+    name = None
+    layer = None
+    for line in Path(path).read_text(errors="replace").splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            inside = words[1] == macro
+        elif not inside:
+            continue
+        elif words[0] == "PIN":
+            name = words[1]
+            layer = None
+        elif name and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+            name = None
+        elif name and words[0] == "LAYER":
+            layer = words[1].rstrip(";")
+        elif name and words[0] == "RECT" and name not in pins:
+            x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            pins[name] = (layer, (x0 + x1) / 2, (y0 + y1) / 2)
+        elif words[0] == "END" and len(words) > 1 and words[1] == name:
+            name = None
+        elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+            break
+    return pins
+
+
+def snap_up(value, grid):
+    """Smallest multiple of a grid at or above the value."""
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def snap_down(value, grid):
+    """Largest multiple of a grid at or below the value."""
+    return math.floor(value / grid + 1e-9) * grid

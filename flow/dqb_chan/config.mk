@@ -1,5 +1,7 @@
 # Channel partition settings
 
+LEVEL = partition
+
 # Floorplan
 CORE_UTILIZATION = 52
 CORE_ASPECT = 0.5
