@@ -1,0 +1,41 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps setup uncertainty, in mode ``func``, against the 833.3 ps bclk and cclk periods. Figures before routing come from placement-based parasitics. Cell area counts standard cells, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - chan-p1
+     - dqb_chan
+     - ad1d33c (working tree)
+     - global placement
+     - -757.9
+     - -240,355
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`chan-p1`
+   * - chan-p2
+     - dqb_chan
+     - 7c7f861
+     - global placement
+     - +41.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,976
+     - :doc:`chan-p1`
