@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements and the plan alone. Each finding below was shown with a concrete failing case, and the plan was changed before the RTL was written. Changes to the architecture made later were reviewed the same way and are listed after R9.
 
-Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is ``dqb_chan_tb``, so ``top test=workload`` is the top testbench run with ``+test=workload``. Runs marked (planned) are not yet in the testbenches. The Murphi models are described in :doc:`models`.
+Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is ``dqb_chan_tb``, so ``top test=workload`` is the top testbench run with ``+test=workload``. Checks marked (planned) are not yet written. The Murphi models are described in :doc:`models`.
 
 .. list-table::
    :header-rows: 1
@@ -17,43 +17,43 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
    * - R1
      - A grant arrives in every cycle (64 bytes, round robin over eight queues, ``bundle_size`` 1). Every pass of the balance pipeline carries a grant, so no debit is ever applied, no read is issued, ``out_valid`` stays 0 and the balances saturate. In general the output was limited to ``bundle_size`` times the share of cycles without a grant.
      - high
-     - A pick issues its reads at once and marks the queue pending. The debit rides the queue's next grant pass, or takes a free cycle from a 16-entry FIFO of picked queues. An entry whose debit was already applied is discarded without a cycle.
-     - credit model, ``top test=grant_every_cycle`` (planned)
+     - A pick issues its reads at once and marks the queue pending. The debit rides the queue's next grant pass, or takes a free cycle from the debit queue of the queue's balance lane. As built, the debit queue is searched by queue number, so a debit that a grant pass has taken is removed at once and never uses a cycle of its own.
+     - credit model, ``top test=grant_every_cycle``
    * - R2
      - Grants of q5 +100, q9 +50 and q5 +30 arrive on consecutive cycles. The second pass of q5 reads the balance before the first has written it, and the forwarding register then holds q9, so q5 ends at 30 instead of 130. A debit followed two cycles later by a grant to the same queue is lost the same way.
      - high
      - The add stage forwards from all three younger passes whose writes have not reached the memory, matched on the full queue number, newest first. A read of the register file in the cycle of a write to the same word returns the old word.
-     - credit model (same-queue passes 1, 2 and 3 cycles apart), ``top test=forwarding`` (planned)
+     - credit model (same-queue passes 1, 2 and 3 cycles apart), ``top test=forwarding``
    * - R3
      - The second level of the pick still sees a queue's eligible bit in the cycle after it was cleared and picks the queue twice. A grant's write-back that read the balance before the debit sets the bit again. Two bundles are read against one bundle's credit and the balance wraps below 0.
      - high
      - A 1,024-bit pending map masks the pick. Only the debit pass clears it, and a grant's write-back never re-arms a pending queue. The pick also masks the queues held in its own stage registers. An assertion checks that no debit takes a balance below 0.
-     - credit model, assertion in RTL and both benches, ``top test=single_queue`` (planned)
+     - credit model, assertion in RTL and both benches, ``top test=single_queue``
    * - R4
      - Head pointers are in single-port macros and every bundle reads and writes one. With ``bundle_size`` 1 and every active queue in one macro the output is 0.5 granule per cycle.
      - medium
      - Head pointers are interleaved over the four macros by q[1:0]. The throughput target is stated for ``bundle_size`` of 2 or more, and the limit is stated in the specification.
-     - ``top test=same_macro`` (planned) measures the limit, ``top test=workload`` (planned) the target
+     - ``top test=same_macro`` measures the limit, ``top test=workload`` the target
    * - R5
      - One hot queue is picked again only after its debit, about every 6 to 7 cycles, so one queue at ``bundle_size`` 4 gives at most 0.57 to 0.67 granule per cycle. As built the re-pick time is 8 cycles, and one queue at size 4 gives 0.5.
      - medium
      - None in the design, because the bound follows from allowing one debit in flight per queue. The specification states the condition: eligible queues whose bundles add up to 8 or more within the re-pick time.
-     - ``top test=single_queue`` (planned) measures the rate against the bound
+     - ``top test=single_queue`` measures the rate against the bound
    * - R6
      - ``brst_n`` cleared the cclk port registers asynchronously. A command presented with ``cmd_valid`` 1 is withdrawn just before the controller's edge, which may still take it while the outstanding count misses it. Its beats are then labelled with the first new tag, every later granule of the channel is shifted, and the return FIFO can overflow.
      - high
-     - ``brst_n`` reaches the cclk side only through a synchronizer and acts on a cclk edge. A presented command completes its handshake and is counted, and then the FIFO pointers are reset. Port registers and the outstanding count are reset only by ``crst_n``, and the discard counts four beats a read.
-     - ``chan test=brst_wait``, ``chan test=brst_returns``, ``top test=brst_wait`` (all planned), each checking every later granule
+     - ``brst_n`` reaches the cclk side only through a synchronizer and acts on a cclk edge. A presented command completes its handshake and is counted, and then the FIFO pointers are reset. Port registers and the outstanding count are reset only by ``crst_n``, and the discard counts the beats still owed for the reads outstanding at the controller.
+     - ``chan test=brst_wait``, ``chan test=brst_returns``, ``top test=brst_wait``, each checking every later granule
    * - R7
      - A change of ``bundle_size``, by APB or by ``presetn`` returning the default, acts on eligible bits set under the old size. Going from 1 to 4, queue 7 with 100 bytes is picked for 256 bytes before the sweep reaches it, and the balance wraps.
      - high
      - Every eligible bit is cleared in the cycle the new size takes effect. The size is latched with each pick, and each queue is evaluated again at its next pass or by the sweep.
-     - ``top test=bundle_change`` (planned), by APB and by ``presetn``, checking that credit is conserved
+     - ``top test=bundle_change``, by APB and by ``presetn``, checking that credit is conserved
    * - R8
      - A one-cycle ``crst4_n`` pulse with 32 tags in the tag FIFO is seen on bclk for about three cycles, so three tags are dropped and 29 stale ones stay. The next return is written to a stale slot, the new slot never completes, and the output stops.
      - high
      - On any channel reset the bclk side drops every tag up to the tag FIFO's write pointer and every queued or arriving request, and holds both FIFOs in reset until the drain is done and ``crst_n`` is released.
-     - tag-order model with a channel reset, ``chan test=crst_pulse`` and ``top test=crst_pulse`` (planned), each with a request in the first cycle after the channel comes up
+     - tag-order model with a channel reset, ``chan test=crst_pulse`` and ``top test=crst_pulse``, each with a request in the first cycle after the channel comes up
    * - R9
      - The top's tree was to balance its own registers to the partition pins. Partition leaves then lag the top's registers by a partition's insertion (160 to 350 ps), beyond the 100 ps skew on bclk over the hierarchy. A bclk scan mux in each partition would also put top and partition registers on different trees in scan mode.
      - high
@@ -63,17 +63,22 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
      - Every queue's head pointer started at 0 after ``brst_n``, so all queues read the same addresses and delivered each other's data.
      - high
      - Queue q's pointer starts in its own region at ``(q << 24) | (q[6:0] << 6)``, so that queues starting together also fall on different channels and banks. It advances in address bits 23:6 and wraps inside the queue's own 16 MB region, and bits 33:24 never change.
-     - ``top test=workload`` and ``top test=hot_queue`` (planned), with channel models whose data is derived from the address and a reference model that checks each granule's queue and address
+     - ``top test=workload`` and ``top test=hot_queue``, with channel models whose data is derived from the address and a reference model that checks each granule's queue and address
    * - R11
      - Grants to one queue in every cycle left no free cycle, so the debit FIFO filled with other queues' debits, picks stopped, and reads of every queue stopped.
      - high
      - Fixed in the credit design by balance lanes per macro, each with its own debit FIFO, and by merging consecutive grants to one queue, as given in :doc:`credit`.
-     - credit model, ``top test=hot_queue`` (planned)
+     - credit model, ``top test=hot_queue``
    * - R12
      - After ``brst_n`` a partition's bclk side could restart before its cclk side had reset the FIFO pointers. Stale beats were then read out with tag 0.
      - high
      - The cclk side acknowledges its pointer reset through a synchronizer, and the bclk side keeps ``req_ready`` at 0 until the acknowledge arrives, unless ``crst_n`` has taken the channel down.
-     - tag-order model, ``chan test=brst_wait`` with a slow cclk and ``top test=brst_wait`` (planned), each with a request in the first cycle ``req_ready`` is 1
+     - tag-order model, ``chan test=brst_wait`` with a slow cclk and ``top test=brst_wait``, each with a request in the first cycle ``req_ready`` is 1
+   * - R13
+     - Grants in every cycle to different queues of one balance macro (queues 256m to 256m+255) leave that macro's lane no free cycle. Debits of the lane's other queues wait, its debit queue fills and picks of queues in that lane stop until the grants pause.
+     - medium
+     - None in the design: each lane has one write port a cycle, and a grant never waits. The specification states the limit, and :doc:`credit` gives its measured rate.
+     - ``top test=grant_every_cycle`` drives grants into one lane every cycle while other queues of the lane hold credit, and checks credit and order; no run holds the rate to a figure
 
 The review also recomputed these figures and found no fault:
 
