@@ -23,6 +23,8 @@
     "rtl/chan/dqb_chan.sv",
     "rtl/top/dqb_reset_tree.sv",
     "rtl/top/dqb_reg_slice.sv",
+    "rtl/top/dqb_link.sv",
+    "rtl/top/dqb_pipe.sv",
     "rtl/top/dqb_apb.sv",
     "rtl/top/dqb_cfg_sync.sv",
     "rtl/top/dqb_credit_lane.sv",

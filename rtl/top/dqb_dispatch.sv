@@ -3,6 +3,7 @@
 module dqb_dispatch (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [7:0]   link_rst_n,
   input  logic         read_valid,
   output logic         read_ready,
   input  logic [33:0]  read_addr,
@@ -16,6 +17,11 @@ module dqb_dispatch (
   localparam int CHANNELS = 8;
   localparam int WIDTH    = 44;
 
+  // Slices between the near and far ends, one per 250 um beyond the first,
+  // for the dispatcher placed west of the reorder buffer (channel 7 in the
+  // top two bits)
+  localparam logic [15:0] MIDDLE_STAGES = {2'd2, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0, 2'd0};
+
   logic             issue_valid;
   logic             issue_ready;
   logic [WIDTH-1:0] issue_data;
@@ -26,6 +32,9 @@ module dqb_dispatch (
   logic [CHANNELS-1:0] link_valid;
   logic [CHANNELS-1:0] link_ready;
   logic [WIDTH-1:0]    link_data [CHANNELS];
+  logic [CHANNELS-1:0] span_valid;
+  logic [CHANNELS-1:0] span_ready;
+  logic [WIDTH-1:0]    span_data [CHANNELS];
   logic [WIDTH-1:0]    far_data [CHANNELS];
 
   // Register the read port
@@ -64,15 +73,36 @@ module dqb_dispatch (
       .out_data  (link_data[channel])
     );
 
+    // Slices along the strip, reset from the partition's own leaf
+    if (MIDDLE_STAGES[2*channel +: 2] != 2'd0) begin : gen_middle
+      dqb_link #(
+        .WIDTH  (WIDTH),
+        .STAGES (int'(MIDDLE_STAGES[2*channel +: 2]))
+      ) u_mid (
+        .clk       (clk),
+        .rst_n     (link_rst_n[channel]),
+        .in_valid  (link_valid[channel]),
+        .in_ready  (link_ready[channel]),
+        .in_data   (link_data[channel]),
+        .out_valid (span_valid[channel]),
+        .out_ready (span_ready[channel]),
+        .out_data  (span_data[channel])
+      );
+    end else begin : gen_direct
+      assign span_valid[channel] = link_valid[channel];
+      assign link_ready[channel] = span_ready[channel];
+      assign span_data[channel]  = link_data[channel];
+    end
+
     // Link slice beside the partition
     dqb_reg_slice #(
       .WIDTH (WIDTH)
     ) u_far (
       .clk       (clk),
-      .rst_n     (rst_n),
-      .in_valid  (link_valid[channel]),
-      .in_ready  (link_ready[channel]),
-      .in_data   (link_data[channel]),
+      .rst_n     (link_rst_n[channel]),
+      .in_valid  (span_valid[channel]),
+      .in_ready  (span_ready[channel]),
+      .in_data   (span_data[channel]),
       .out_valid (req_valid[channel]),
       .out_ready (req_ready[channel]),
       .out_data  (far_data[channel])

@@ -21,17 +21,17 @@ module dqb_rob (
   localparam int LANES  = 4;
   localparam int BANKS  = GROUPS * LANES;
   localparam int SLOTS  = 1024;
-  localparam int DEPTH  = 3;
+  localparam int DEPTH  = 2;
 
   // Input buffers, one per port
   logic [1:0]         entry_count [PORTS];
-  logic [PORTS-1:0]   entry_full;
   logic [PORTS-1:0]   push;
   logic [PORTS-1:0]   pop;
   logic [127:0]       entry_data [PORTS][DEPTH];
   logic [9:0]         entry_tag [PORTS][DEPTH];
   logic [DEPTH-1:0]   entry_drop [PORTS];
-  logic [BANKS-1:0]   entry_bank [PORTS][DEPTH];
+  logic [BANKS-1:0]   request_head [PORTS];
+  logic [BANKS-1:0]   request_second [PORTS];
 
   // Buffer heads
   logic [127:0]       head_data [PORTS];
@@ -40,18 +40,20 @@ module dqb_rob (
 
   // Arbitration
   logic [BANKS-1:0]   port_request [PORTS];
-  logic [PORTS-1:0]   bank_request [BANKS];
   logic [PORTS-1:0]   bank_grant [BANKS];
   logic [PORTS-1:0]   bank_owner [BANKS];
+  logic [BANKS-1:0]   owner_valid;
   logic [PORTS-1:0]   bank_priority [BANKS];
   logic [PORTS-1:0]   port_granted;
-  logic [PORTS-1:0]   port_blocked;
+  logic [PORTS-1:0]   port_pop;
+  logic [GROUPS-1:0]  head_group;
 
   // Bank ports
+  logic [GROUPS-1:0]  read_here [LANES];
+  logic [7:0]         read_lane_word [LANES];
   logic [BANKS-1:0]   bank_read;
-  logic [BANKS-1:0]   bank_write;
-  logic [7:0]         bank_word [BANKS];
-  logic [127:0]       bank_wdata [BANKS];
+  logic [7:0]         steer_word [BANKS];
+  logic [BANKS-1:0]   steer_drop;
   logic [127:0]       bank_rdata [BANKS];
 
   // Slot completion, one set per group and cycle
@@ -64,6 +66,9 @@ module dqb_rob (
   // Head check
   logic [9:0]         head;
   logic [9:0]         head_next;
+  logic [7:0]         lookup_word [GROUPS];
+  logic [GROUPS-1:0]  lookup_done;
+  logic [GROUPS-1:0]  lookup_dropped;
   logic               head_known_done;
   logic               head_known_dropped;
   logic               head_set;
@@ -81,7 +86,6 @@ module dqb_rob (
   // Read-out pipeline
   logic               read_valid;
   logic [1:0]         read_group;
-  logic [7:0]         read_word;
   logic               capture_valid;
   logic [1:0]         capture_group;
   logic [GROUPS-1:0]  group_busy;
@@ -91,22 +95,35 @@ module dqb_rob (
   logic [1:0]         order [GROUPS];
   logic [1:0]         order_write;
   logic [1:0]         order_read;
-  logic [1:0]         leave_group;
+  logic [GROUPS-1:0]  leave_select [LANES];
+  logic [GROUPS-1:0]  oldest_group;
+  logic [GROUPS-1:0]  second_group;
+  logic [LANES-1:0]   leave_lane;
   logic               leave_valid;
-  logic               leave_ready;
   logic               leave;
-  logic [511:0]       leave_data;
+  logic               free_pending;
+
+  // Output entries
+  logic [1:0]         output_valid;
+  logic               output_write;
+  logic [LANES-1:0]   output_write_lane;
+  logic               output_read;
+  logic [LANES-1:0]   output_read_lane;
+  logic [127:0]       output_data [2][LANES];
+  logic               take;
 
   // Buffer each port's returns. Ready depends on flops only, and entries
   // shift toward the head so the head needs no read mux.
   for (genvar port = 0; port < PORTS; port++) begin : gen_buffer
     logic [1:0]       lane;
     logic [BANKS-1:0] bank_select;
-    logic             head_valid;
-    logic             second_valid;
+    logic             load_head;
+    logic             load_second;
 
-    assign entry_full[port] = (entry_count[port] == 2'(DEPTH));
-    assign push[port]       = ret_valid[port] && !entry_full[port];
+    // Pop the entry granted last cycle, so a full buffer still takes one
+    assign pop[port]       = port_pop[port];
+    assign ret_ready[port] = (entry_count[port] != 2'(DEPTH)) || pop[port];
+    assign push[port]      = ret_valid[port] && ret_ready[port];
 
     // A drop claims lane 3 of its group to mark the slot
     assign lane        = ret_drop[port] ? 2'd3 : ret_beat[2*port +: 2];
@@ -138,12 +155,10 @@ module dqb_rob (
           entry_data[port][index] <= ret_data[128*port +: 128];
           entry_tag[port][index]  <= ret_tag[10*port +: 10];
           entry_drop[port][index] <= ret_drop[port];
-          entry_bank[port][index] <= bank_select;
         end else if (load_next) begin
           entry_data[port][index] <= entry_data[port][NEXT];
           entry_tag[port][index]  <= entry_tag[port][NEXT];
           entry_drop[port][index] <= entry_drop[port][NEXT];
-          entry_bank[port][index] <= entry_bank[port][NEXT];
         end
       end
     end
@@ -152,74 +167,127 @@ module dqb_rob (
     assign head_tag[port]  = entry_tag[port][0];
     assign head_drop[port] = entry_drop[port][0];
 
-    // Request for the entry that heads the buffer after this cycle
-    assign head_valid         = entry_count[port] != 2'd0;
-    assign second_valid       = entry_count[port] >= 2'd2;
-    assign port_request[port] = pop[port]
-                              ? (second_valid ? entry_bank[port][1] : '0)
-                              : (head_valid && !port_granted[port] ? entry_bank[port][0] : '0);
-  end
+    // Keep the bank requests of both entries in their own registers, zero
+    // where the entry is empty, so a request is one mux from a flop
+    assign load_head   = push[port] && (entry_count[port] - 2'(pop[port]) == 2'd0);
+    assign load_second = push[port] && (entry_count[port] - 2'(pop[port]) == 2'd1);
 
-  assign ret_ready = ~entry_full;
-
-  // Hold a granted write whose group is being read out
-  for (genvar port = 0; port < PORTS; port++) begin : gen_pop
-    assign port_blocked[port] = port_granted[port] && read_valid && (head_tag[port][1:0] == read_group);
-    assign pop[port]          = port_granted[port] && !port_blocked[port];
-  end
-
-  // Arbitrate each bank round robin; the grant is registered and writes next
-  // cycle. A grant held by a read-out keeps the bank, so that write goes
-  // exactly one cycle later.
-  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_arbiter
-    logic [PORTS-1:0] masked;
-    logic [PORTS-1:0] candidates;
-    logic             hold;
-
-    assign hold = bank_read[bank] && (|bank_owner[bank]);
-
-    for (genvar port = 0; port < PORTS; port++) begin : gen_request
-      assign bank_request[bank][port] = port_request[port][bank] && !hold;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        request_head[port]   <= '0;
+        request_second[port] <= '0;
+      end else begin
+        if (load_head) begin
+          request_head[port] <= bank_select;
+        end else if (pop[port]) begin
+          request_head[port] <= request_second[port];
+        end
+        if (load_second) begin
+          request_second[port] <= bank_select;
+        end else if (pop[port]) begin
+          request_second[port] <= '0;
+        end
+      end
     end
 
-    assign masked           = bank_request[bank] & bank_priority[bank];
-    assign candidates       = (|masked) ? masked : bank_request[bank];
+    // Request for the entry that heads the buffer after this cycle's pop
+    assign port_request[port] = port_granted[port] ? request_second[port] : request_head[port];
+  end
+
+  // Decode the head's group
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_head_group
+    assign head_group[group] = (head[1:0] == 2'(group));
+  end
+
+  // Arbitrate each bank round robin from registered state. A write lands in
+  // the bank's write register the cycle after its grant and reaches the macro
+  // the cycle after that, or one later if a read-out takes the bank. A bank
+  // granted last cycle is skipped, because a read-out issued now would hold
+  // that write in its register, and the arbiter then needs nothing from the
+  // head check.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_arbiter
+    logic             open;
+    logic [PORTS-1:0] requests;
+    logic [PORTS-1:0] masked;
+    logic [PORTS-1:0] candidates;
+
+    assign open = !owner_valid[bank];
+
+    for (genvar port = 0; port < PORTS; port++) begin : gen_request
+      assign requests[port] = port_request[port][bank] && open;
+    end
+
+    assign masked           = requests & bank_priority[bank];
+    assign candidates       = (|masked) ? masked : requests;
     assign bank_grant[bank] = candidates & (~candidates + PORTS'(1));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_owner[bank]    <= '0;
+        owner_valid[bank]   <= 1'b0;
         bank_priority[bank] <= '1;
       end else begin
-        if (!hold) begin
-          bank_owner[bank] <= bank_grant[bank];
-        end
-        if (|bank_request[bank]) begin
+        bank_owner[bank]  <= bank_grant[bank];
+        owner_valid[bank] <= |requests;
+        if (|requests) begin
           bank_priority[bank] <= ~((bank_grant[bank] << 1) - PORTS'(1));
         end
       end
     end
   end
 
-  // Collect each port's grant
+  // Register each port's grant, which pops its head next cycle. The pop copy
+  // drives the buffer's load enables, the other one only the next request.
   for (genvar port = 0; port < PORTS; port++) begin : gen_granted
-    logic [BANKS-1:0] owned;
-    for (genvar bank = 0; bank < BANKS; bank++) begin : gen_owned
-      assign owned[bank] = bank_owner[bank][port];
+    logic [BANKS-1:0] won;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : gen_won
+      assign won[bank] = bank_grant[bank][port];
     end
-    assign port_granted[port] = |owned;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        port_granted[port] <= 1'b0;
+        port_pop[port]     <= 1'b0;
+      end else begin
+        port_granted[port] <= |won;
+        port_pop[port]     <= |won;
+      end
+    end
   end
 
-  // Steer buffer heads to the banks
+  // Register the read-out's bank address once per lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_read_lane
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_here[lane] <= '0;
+      end else begin
+        read_here[lane] <= issue ? head_group : '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        read_lane_word[lane] <= head[9:2];
+      end
+    end
+  end
+
+  // Steer buffer heads into each bank's write register
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
-    logic [PORTS-1:0] data_hit;
+    localparam int GROUP = bank / LANES;
+    localparam int LANE  = bank % LANES;
+    logic [PORTS-1:0] drop_terms;
     logic [7:0]       word_terms [PORTS];
     logic [127:0]     data_terms [PORTS];
     logic [7:0]       word_or;
     logic [127:0]     data_or;
+    logic             write_valid;
+    logic [7:0]       write_word;
+    logic [127:0]     write_data;
 
-    for (genvar port = 0; port < PORTS; port++) begin : gen_hit
-      assign data_hit[port]   = bank_owner[bank][port] && !head_drop[port];
+    for (genvar port = 0; port < PORTS; port++) begin : gen_term
+      assign drop_terms[port] = bank_owner[bank][port] && head_drop[port];
       assign word_terms[port] = bank_owner[bank][port] ? head_tag[port][9:2] : 8'd0;
       assign data_terms[port] = bank_owner[bank][port] ? head_data[port] : 128'd0;
     end
@@ -233,44 +301,64 @@ module dqb_rob (
       end
     end
 
-    // Read-out takes the bank first
-    assign bank_read[bank]  = read_valid && (read_group == 2'(bank / LANES));
-    assign bank_write[bank] = (|data_hit) && !bank_read[bank];
-    assign bank_word[bank]  = bank_read[bank] ? read_word : word_or;
-    assign bank_wdata[bank] = data_or;
+    assign steer_word[bank] = word_or;
+    assign steer_drop[bank] = |drop_terms;
 
-    dqb_sram_256x128 u_bank (
-      .clk   (clk),
-      .ce    (bank_read[bank] || bank_write[bank]),
-      .we    (bank_write[bank]),
-      .addr  (bank_word[bank]),
-      .wdata (bank_wdata[bank]),
-      .rdata (bank_rdata[bank])
-    );
-  end
-
-  // Complete slots from lane 3, which takes the last beat or the drop
-  for (genvar group = 0; group < GROUPS; group++) begin : gen_set
-    localparam int LAST = LANES * group + LANES - 1;
-    logic [7:0]       word_terms [PORTS];
-    logic [PORTS-1:0] drop_terms;
-    logic [7:0]       word_or;
-
-    for (genvar port = 0; port < PORTS; port++) begin : gen_term
-      assign word_terms[port] = bank_owner[LAST][port] ? head_tag[port][9:2] : 8'd0;
-      assign drop_terms[port] = bank_owner[LAST][port] && head_drop[port];
-    end
-
-    always_comb begin
-      word_or = 8'd0;
-      for (int port = 0; port < PORTS; port++) begin
-        word_or = word_or | word_terms[port];
+    // A drop writes nothing. A write that meets a read-out waits one cycle,
+    // since no group is read in two cycles running.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_valid <= 1'b0;
+      end else if (owner_valid[bank]) begin
+        write_valid <= !steer_drop[bank];
+      end else if (!bank_read[bank]) begin
+        write_valid <= 1'b0;
       end
     end
 
-    assign set_valid[group] = (|bank_owner[LAST]) && !bank_read[LAST];
-    assign set_word[group]  = word_or;
-    assign set_drop[group]  = |drop_terms;
+    always_ff @(posedge clk) begin
+      if (owner_valid[bank]) begin
+        write_word <= word_or;
+        write_data <= data_or;
+      end
+    end
+
+    // Read-out takes the bank first
+    assign bank_read[bank] = read_here[LANE][GROUP];
+
+    dqb_sram_256x128 u_bank (
+      .clk   (clk),
+      .ce    (bank_read[bank] || write_valid),
+      .we    (!bank_read[bank] && write_valid),
+      .addr  (bank_read[bank] ? read_lane_word[LANE] : write_word),
+      .wdata (write_data),
+      .rdata (bank_rdata[bank])
+    );
+
+    property p_write_taken;
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+        owner_valid[bank] |-> !(write_valid && bank_read[bank]);
+    endproperty
+    a_write_taken : assert property (p_write_taken);
+  end
+
+  // Complete slots from lane 3, which takes the last beat or the drop, one
+  // cycle after the steering and no later than its bank write
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_set
+    localparam int LAST = LANES * group + LANES - 1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        set_valid[group] <= 1'b0;
+      end else begin
+        set_valid[group] <= owner_valid[LAST];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      set_word[group] <= steer_word[LAST];
+      set_drop[group] <= steer_drop[LAST];
+    end
   end
 
   // Check the head slot from a flag registered one cycle ahead, with this cycle's completion bypassed
@@ -283,8 +371,23 @@ module dqb_rob (
 
   // Look up the following slot while the head is decided
   assign next_set     = set_valid[head_next[1:0]] && (set_word[head_next[1:0]] == head_next[9:2]);
-  assign next_done    = slot_done[head_next] || next_set;
-  assign next_dropped = slot_dropped[head_next] || (next_set && set_drop[head_next[1:0]]);
+  assign next_done    = lookup_done[head_next[1:0]] || next_set;
+  assign next_dropped = lookup_dropped[head_next[1:0]] || (next_set && set_drop[head_next[1:0]]);
+
+  // Read the following slot's flags through one word pointer per group, so
+  // each copy drives a quarter of the lookup
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_lookup
+    assign lookup_done[group]    = slot_done[{lookup_word[group], 2'(group)}];
+    assign lookup_dropped[group] = slot_dropped[{lookup_word[group], 2'(group)}];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lookup_word[group] <= 8'd0;
+      end else if (release_slot) begin
+        lookup_word[group] <= head_next[9:2] + 8'(head_next[1:0] == 2'd3);
+      end
+    end
+  end
 
   // Advance the head
   always_ff @(posedge clk) begin
@@ -305,14 +408,18 @@ module dqb_rob (
   end
 
   // Clear a released slot a cycle later, off the decision path; the slot is
-  // not issued again for many cycles, so the delay is safe
+  // not issued again for many cycles, so the delay is safe. The release
+  // reaches the bundle former through two registers, because it lies about
+  // 500 um west.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_valid <= 1'b0;
-      slot_free   <= 1'b0;
+      clear_valid  <= 1'b0;
+      free_pending <= 1'b0;
+      slot_free    <= 1'b0;
     end else begin
-      clear_valid <= release_slot;
-      slot_free   <= release_slot;
+      clear_valid  <= release_slot;
+      free_pending <= release_slot;
+      slot_free    <= free_pending;
     end
   end
 
@@ -344,7 +451,7 @@ module dqb_rob (
     end
   end
 
-  // Read the group's four banks
+  // Follow the read through the banks to the capture registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid    <= 1'b0;
@@ -358,7 +465,6 @@ module dqb_rob (
   always_ff @(posedge clk) begin
     if (issue) begin
       read_group <= head[1:0];
-      read_word  <= head[9:2];
     end
   end
 
@@ -384,7 +490,7 @@ module dqb_rob (
     assign group_data[group] = captured;
   end
 
-  // Track groups from issue until their granule leaves the lane registers.
+  // Track groups from issue until their granule leaves the capture registers.
   // A group holds at most one granule, so four groups give four granules in flight.
   for (genvar group = 0; group < GROUPS; group++) begin : gen_busy
     always_ff @(posedge clk) begin
@@ -394,12 +500,12 @@ module dqb_rob (
       end else begin
         if (issue && (head[1:0] == 2'(group))) begin
           group_busy[group] <= 1'b1;
-        end else if (leave && (leave_group == 2'(group))) begin
+        end else if (leave && leave_select[0][group]) begin
           group_busy[group] <= 1'b0;
         end
         if (capture_valid && (capture_group == 2'(group))) begin
           group_present[group] <= 1'b1;
-        end else if (leave && (leave_group == 2'(group))) begin
+        end else if (leave && leave_select[0][group]) begin
           group_present[group] <= 1'b0;
         end
       end
@@ -421,8 +527,8 @@ module dqb_rob (
     end
   end
 
-  // Reset the order entries too, so that leave_valid is known before the
-  // first granule is issued
+  // Reset the order entries too, so that the leave select is known before
+  // the first granule is issued
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int entry = 0; entry < GROUPS; entry++) begin
@@ -433,26 +539,82 @@ module dqb_rob (
     end
   end
 
-  // Select the oldest group's granule
-  assign leave_group = order[order_read];
-  assign leave_valid = group_present[leave_group];
-  assign leave       = leave_valid && leave_ready;
+  // Register the oldest group as a select, one copy per lane, with its own
+  // leave decision so that no lane waits on another's wires. An entry
+  // written in this cycle is seen a cycle late, which is harmless because its
+  // granule is captured three cycles after issue and no other group is
+  // present while the order queue holds only that entry.
+  assign oldest_group = GROUPS'(1) << order[order_read];
+  assign second_group = GROUPS'(1) << order[order_read + 2'd1];
 
-  assign leave_data = group_data[leave_group];
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_leave_select
+    assign leave_lane[lane] = (|(group_present & leave_select[lane])) && !output_valid[output_write];
 
-  // Output register and skid entry
-  dqb_reg_slice #(
-    .WIDTH (512)
-  ) u_output (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (leave_valid),
-    .in_ready  (leave_ready),
-    .in_data   (leave_data),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_data  (out_data)
-  );
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        leave_select[lane] <= 4'b0001;
+      end else begin
+        leave_select[lane] <= leave_lane[lane] ? second_group : oldest_group;
+      end
+    end
+  end
+
+  assign leave_valid = |(group_present & leave_select[0]);
+  assign leave       = leave_valid && !output_valid[output_write];
+
+  // Fill the output entries in turn. Only the entry pointers and valid bits
+  // see out_ready, and out_data is picked from the entries by a pointer copy
+  // in each lane.
+  assign take = out_valid && out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid      <= 2'b00;
+      output_write      <= 1'b0;
+      output_write_lane <= '0;
+      output_read       <= 1'b0;
+      output_read_lane  <= '0;
+    end else begin
+      if (leave) begin
+        output_valid[output_write] <= 1'b1;
+        output_write               <= !output_write;
+      end
+      output_write_lane <= output_write_lane ^ leave_lane;
+      if (take) begin
+        output_valid[output_read] <= 1'b0;
+        output_read               <= !output_read;
+        output_read_lane          <= ~output_read_lane;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_output_lane
+    logic [127:0] lane_terms [GROUPS];
+    logic [127:0] lane_data;
+
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_term
+      assign lane_terms[group] = leave_select[lane][group] ? group_data[group][128*lane +: 128] : 128'd0;
+    end
+
+    always_comb begin
+      lane_data = 128'd0;
+      for (int group = 0; group < GROUPS; group++) begin
+        lane_data = lane_data | lane_terms[group];
+      end
+    end
+
+    for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
+      always_ff @(posedge clk) begin
+        if (leave_lane[lane] && (output_write_lane[lane] == 1'(entry))) begin
+          output_data[entry][lane] <= lane_data;
+        end
+      end
+    end
+
+    assign out_data[128*lane +: 128] = output_read_lane[lane] ? output_data[1][lane] : output_data[0][lane];
+  end
+
+  assign out_valid = output_valid[output_read];
 
   // Slot invariants
   for (genvar port = 0; port < PORTS; port++) begin : gen_check_port
@@ -462,17 +624,17 @@ module dqb_rob (
     endproperty
     a_write_once : assert property (p_write_once);
 
+    property p_request_empty;
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+        ((entry_count[port] != 2'd0) || (request_head[port] == '0)) && ((entry_count[port] == 2'd2) || (request_second[port] == '0));
+    endproperty
+    a_request_empty : assert property (p_request_empty);
+
     property p_no_overflow;
       @(posedge clk) disable iff (rst_n !== 1'b1)
         !(pop[port] && (entry_count[port] == 2'd0));
     endproperty
     a_no_overflow : assert property (p_no_overflow);
-
-    property p_wait_one;
-      @(posedge clk) disable iff (rst_n !== 1'b1)
-        port_blocked[port] |=> pop[port];
-    endproperty
-    a_wait_one : assert property (p_wait_one);
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_check_bank
@@ -491,9 +653,15 @@ module dqb_rob (
 
   property p_free_released;
     @(posedge clk) disable iff (rst_n !== 1'b1)
-      slot_free |-> $past(release_slot);
+      slot_free |-> $past(release_slot, 2);
   endproperty
   a_free_released : assert property (p_free_released);
+
+  property p_lookup_matches;
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+      lookup_word[head_next[1:0]] == head_next[9:2];
+  endproperty
+  a_lookup_matches : assert property (p_lookup_matches);
 
   property p_known_matches;
     @(posedge clk) disable iff (rst_n !== 1'b1)
@@ -506,5 +674,23 @@ module dqb_rob (
       capture_valid |-> !group_present[capture_group];
   endproperty
   a_group_reuse : assert property (p_group_reuse);
+
+  property p_leave_order;
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+      leave |-> leave_select[0] == (GROUPS'(1) << order[order_read]);
+  endproperty
+  a_leave_order : assert property (p_leave_order);
+
+  property p_lanes_agree;
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+      (leave_lane == {LANES{leave}}) && (output_write_lane == {LANES{output_write}});
+  endproperty
+  a_lanes_agree : assert property (p_lanes_agree);
+
+  property p_output_hold;
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+      out_valid && !out_ready |=> out_valid && $stable(out_data);
+  endproperty
+  a_output_hold : assert property (p_output_hold);
 
 endmodule

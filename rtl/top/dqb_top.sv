@@ -93,6 +93,15 @@ module dqb_top (
   localparam int CHANNELS = 8;
   localparam int RETURN_WIDTH = 128 + 10 + 2 + 1;
 
+  // Register stages on the wires between the units west of the reorder
+  // buffer and each partition, one beside the partition and one more per
+  // 250 um (channel 7 in the top bits)
+  localparam logic [15:0] SPAN_STAGES = {2'd3, 2'd3, 2'd2, 2'd2, 2'd1, 2'd1, 2'd1, 2'd1};
+
+  // Return slices between the one beside each partition and the reorder
+  // buffer, for the partitions more than 250 um from its centre
+  localparam logic [7:0] RETURN_MIDDLE = 8'b1100_0011;
+
   // Reset tree leaves
   localparam int LEAF_CREDIT   = 8;
   localparam int LEAF_BUNDLE   = 9;
@@ -126,6 +135,10 @@ module dqb_top (
   logic [31:0]  grants_ignored;
   logic [7:0]   chan_down;
   logic [127:0] drop_count;
+  logic [7:0]   chan_enable;
+  logic [15:0]  chan_bank_map;
+  logic [7:0]   chan_sts_down;
+  logic [127:0] chan_drop_count;
 
   // Picks
   logic [1023:0] candidate_queues;
@@ -152,6 +165,11 @@ module dqb_top (
   logic [79:0]   chan_ret_tag;
   logic [15:0]   chan_ret_beat;
   logic [7:0]    chan_ret_drop;
+
+  // Returns past the slices beside the partitions
+  logic [7:0]    link_ret_valid;
+  logic [7:0]    link_ret_ready;
+  logic [140:0]  link_ret_data [CHANNELS];
 
   // Returns at the reorder buffer
   logic [7:0]    rob_ret_valid;
@@ -287,6 +305,7 @@ module dqb_top (
   dqb_dispatch u_dispatch (
     .clk        (bclk_root),
     .rst_n      (rst_leaf[LEAF_DISPATCH]),
+    .link_rst_n (rst_leaf[CHANNELS-1:0]),
     .read_valid (read_valid),
     .read_ready (read_ready),
     .read_addr  (read_addr),
@@ -297,10 +316,11 @@ module dqb_top (
     .req_tag    (req_tag)
   );
 
-  // Carry returns to the reorder buffer. The slice is the first register
-  // stage of the link and the reorder buffer's input buffer is the second.
+  // Carry returns to the reorder buffer. A slice beside each partition, a
+  // second one halfway for the far partitions, and the reorder buffer's
+  // input buffer as the last stage.
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_return
-    logic [RETURN_WIDTH-1:0] link_data;
+    logic [RETURN_WIDTH-1:0] rob_data;
 
     dqb_reg_slice #(
       .WIDTH (RETURN_WIDTH)
@@ -313,15 +333,76 @@ module dqb_top (
                    chan_ret_beat[2*channel +: 2],
                    chan_ret_tag[10*channel +: 10],
                    chan_ret_data[128*channel +: 128]}),
-      .out_valid (rob_ret_valid[channel]),
-      .out_ready (rob_ret_ready[channel]),
-      .out_data  (link_data)
+      .out_valid (link_ret_valid[channel]),
+      .out_ready (link_ret_ready[channel]),
+      .out_data  (link_ret_data[channel])
     );
 
-    assign rob_ret_data[128*channel +: 128] = link_data[127:0];
-    assign rob_ret_tag[10*channel +: 10]    = link_data[137:128];
-    assign rob_ret_beat[2*channel +: 2]     = link_data[139:138];
-    assign rob_ret_drop[channel]            = link_data[140];
+    if (RETURN_MIDDLE[channel]) begin : gen_middle
+      dqb_link #(
+        .WIDTH  (RETURN_WIDTH),
+        .STAGES (1)
+      ) u_mid (
+        .clk       (bclk_root),
+        .rst_n     (rst_leaf[channel]),
+        .in_valid  (link_ret_valid[channel]),
+        .in_ready  (link_ret_ready[channel]),
+        .in_data   (link_ret_data[channel]),
+        .out_valid (rob_ret_valid[channel]),
+        .out_ready (rob_ret_ready[channel]),
+        .out_data  (rob_data)
+      );
+    end else begin : gen_direct
+      assign rob_ret_valid[channel]  = link_ret_valid[channel];
+      assign link_ret_ready[channel] = rob_ret_ready[channel];
+      assign rob_data                = link_ret_data[channel];
+    end
+
+    assign rob_ret_data[128*channel +: 128] = rob_data[127:0];
+    assign rob_ret_tag[10*channel +: 10]    = rob_data[137:128];
+    assign rob_ret_beat[2*channel +: 2]     = rob_data[139:138];
+    assign rob_ret_drop[channel]            = rob_data[140];
+  end
+
+  // Carry configuration out to each partition and status back, through a
+  // register stage beside the partition and more stages toward the crossing
+  // for the far partitions
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_span
+    localparam int STAGES = int'(SPAN_STAGES[2*channel +: 2]);
+    logic [2:0]  config_word;
+    logic [16:0] status_word;
+
+    dqb_pipe #(
+      .WIDTH  (20),
+      .STAGES (1)
+    ) u_leaf (
+      .clk (bclk_root),
+      .d   ({config_word, chan_drop_count[16*channel +: 16], chan_sts_down[channel]}),
+      .q   ({chan_bank_map[2*channel +: 2], chan_enable[channel], status_word})
+    );
+
+    if (STAGES > 1) begin : gen_middle
+      dqb_pipe #(
+        .WIDTH  (3),
+        .STAGES (STAGES - 1)
+      ) u_config (
+        .clk (bclk_root),
+        .d   ({cfg_bank_map, cfg_chan_enable[channel]}),
+        .q   (config_word)
+      );
+
+      dqb_pipe #(
+        .WIDTH  (17),
+        .STAGES (STAGES - 1)
+      ) u_status (
+        .clk (bclk_root),
+        .d   (status_word),
+        .q   ({drop_count[16*channel +: 16], chan_down[channel]})
+      );
+    end else begin : gen_direct
+      assign config_word = {cfg_bank_map, cfg_chan_enable[channel]};
+      assign {drop_count[16*channel +: 16], chan_down[channel]} = status_word;
+    end
   end
 
   // Reorder buffer
@@ -362,10 +443,10 @@ module dqb_top (
     .ret_tag        (chan_ret_tag[9:0]),
     .ret_beat       (chan_ret_beat[1:0]),
     .ret_drop       (chan_ret_drop[0]),
-    .cfg_enable     (cfg_chan_enable[0]),
-    .cfg_bank_map   (cfg_bank_map),
-    .sts_down       (chan_down[0]),
-    .sts_drop_count (drop_count[15:0]),
+    .cfg_enable     (chan_enable[0]),
+    .cfg_bank_map   (chan_bank_map[1:0]),
+    .sts_down       (chan_sts_down[0]),
+    .sts_drop_count (chan_drop_count[15:0]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -394,10 +475,10 @@ module dqb_top (
     .ret_tag        (chan_ret_tag[19:10]),
     .ret_beat       (chan_ret_beat[3:2]),
     .ret_drop       (chan_ret_drop[1]),
-    .cfg_enable     (cfg_chan_enable[1]),
-    .cfg_bank_map   (cfg_bank_map),
-    .sts_down       (chan_down[1]),
-    .sts_drop_count (drop_count[31:16]),
+    .cfg_enable     (chan_enable[1]),
+    .cfg_bank_map   (chan_bank_map[3:2]),
+    .sts_down       (chan_sts_down[1]),
+    .sts_drop_count (chan_drop_count[31:16]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -426,10 +507,10 @@ module dqb_top (
     .ret_tag        (chan_ret_tag[29:20]),
     .ret_beat       (chan_ret_beat[5:4]),
     .ret_drop       (chan_ret_drop[2]),
-    .cfg_enable     (cfg_chan_enable[2]),
-    .cfg_bank_map   (cfg_bank_map),
-    .sts_down       (chan_down[2]),
-    .sts_drop_count (drop_count[47:32]),
+    .cfg_enable     (chan_enable[2]),
+    .cfg_bank_map   (chan_bank_map[5:4]),
+    .sts_down       (chan_sts_down[2]),
+    .sts_drop_count (chan_drop_count[47:32]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -458,10 +539,10 @@ module dqb_top (
     .ret_tag        (chan_ret_tag[39:30]),
     .ret_beat       (chan_ret_beat[7:6]),
     .ret_drop       (chan_ret_drop[3]),
-    .cfg_enable     (cfg_chan_enable[3]),
-    .cfg_bank_map   (cfg_bank_map),
-    .sts_down       (chan_down[3]),
-    .sts_drop_count (drop_count[63:48]),
+    .cfg_enable     (chan_enable[3]),
+    .cfg_bank_map   (chan_bank_map[7:6]),
+    .sts_down       (chan_sts_down[3]),
+    .sts_drop_count (chan_drop_count[63:48]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -490,10 +571,10 @@ module dqb_top (
     .ret_tag        (chan_ret_tag[49:40]),
     .ret_beat       (chan_ret_beat[9:8]),
     .ret_drop       (chan_ret_drop[4]),
-    .cfg_enable     (cfg_chan_enable[4]),
-    .cfg_bank_map   (cfg_bank_map),
-    .sts_down       (chan_down[4]),
-    .sts_drop_count (drop_count[79:64]),
+    .cfg_enable     (chan_enable[4]),
+    .cfg_bank_map   (chan_bank_map[9:8]),
+    .sts_down       (chan_sts_down[4]),
+    .sts_drop_count (chan_drop_count[79:64]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -522,10 +603,10 @@ module dqb_top (
     .ret_tag        (chan_ret_tag[59:50]),
     .ret_beat       (chan_ret_beat[11:10]),
     .ret_drop       (chan_ret_drop[5]),
-    .cfg_enable     (cfg_chan_enable[5]),
-    .cfg_bank_map   (cfg_bank_map),
-    .sts_down       (chan_down[5]),
-    .sts_drop_count (drop_count[95:80]),
+    .cfg_enable     (chan_enable[5]),
+    .cfg_bank_map   (chan_bank_map[11:10]),
+    .sts_down       (chan_sts_down[5]),
+    .sts_drop_count (chan_drop_count[95:80]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -554,10 +635,10 @@ module dqb_top (
     .ret_tag        (chan_ret_tag[69:60]),
     .ret_beat       (chan_ret_beat[13:12]),
     .ret_drop       (chan_ret_drop[6]),
-    .cfg_enable     (cfg_chan_enable[6]),
-    .cfg_bank_map   (cfg_bank_map),
-    .sts_down       (chan_down[6]),
-    .sts_drop_count (drop_count[111:96]),
+    .cfg_enable     (chan_enable[6]),
+    .cfg_bank_map   (chan_bank_map[13:12]),
+    .sts_down       (chan_sts_down[6]),
+    .sts_drop_count (chan_drop_count[111:96]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -586,10 +667,10 @@ module dqb_top (
     .ret_tag        (chan_ret_tag[79:70]),
     .ret_beat       (chan_ret_beat[15:14]),
     .ret_drop       (chan_ret_drop[7]),
-    .cfg_enable     (cfg_chan_enable[7]),
-    .cfg_bank_map   (cfg_bank_map),
-    .sts_down       (chan_down[7]),
-    .sts_drop_count (drop_count[127:112]),
+    .cfg_enable     (chan_enable[7]),
+    .cfg_bank_map   (chan_bank_map[15:14]),
+    .sts_down       (chan_sts_down[7]),
+    .sts_drop_count (chan_drop_count[127:112]),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
