@@ -52,7 +52,7 @@ Top units:
      - Channel select from the read address, register slices with two-entry skid buffers to each partition
    * - ``dqb_rob``
      - bclk
-     - Eight return inputs, write arbitration per bank, done and dropped bits for 1,024 slots, in-order read-out, 512-bit output with a two-entry skid buffer
+     - Eight return inputs, write arbitration per bank, done and dropped bits for 1,024 slots, in-order read-out, 512-bit output from two entries filled in turn, so that ``out_ready`` drives only a few flops
 
 Partition units:
 
@@ -407,15 +407,15 @@ From the last beat of a read at a partition's south port to ``out_valid``, witho
    * - empty compare, read-address register, SRAM read, read-data register
      - 2
    * - return register slices to the ROB (farthest partition)
-     - 2
-   * - write arbitration, bank write, done bit
-     - 2
+     - 3
+   * - write arbitration, write register, bank write, done bit
+     - 3
    * - head check, bank read, lane-select register, output register
      - 3
    * - total (target 16)
-     - 14
+     - 16
 
-The two cclk cycles are counted as bclk cycles at the nominal rate, so the total leaves a margin of 2 cycles. It rests on the SRAM estimates.
+The two cclk cycles are counted as bclk cycles at the nominal rate. The planned total was 14. The register stages added on the long links and in front of each ROB bank, so that no wire between registers spans more than about 250 um, take two more. The top bench measures 13.8 cycles for a read whose last beat meets no contention (``top test=apb``, FIGURE ``return_latency_cycles``), because the partition's return path takes about 6 bclk cycles where 7 are counted above. It rests on the SRAM estimates.
 
 Ports
 ^^^^^
