@@ -229,7 +229,7 @@ Which eligible queue is picked first, and how reads of different queues interlea
 Channels and drops
 ^^^^^^^^^^^^^^^^^^
 
-A read goes to the partition of channel ``addr[8:6]``. The partition places it in the queue of its bank, issues it to the controller when that bank is ready (16 bclk cycles after the bank's previous command was issued), oldest first among ready banks, and labels the returning beats with its tag.
+A read goes to the partition of channel ``addr[8:6]``. The partition places it in the queue of its bank, issues it to the controller when that bank is ready (16 bclk cycles after the bank's previous command was issued), first the ready bank whose head has waited longest at the front of its queue, and labels the returning beats with its tag.
 
 A read is dropped, completing its ROB slot without data, when its channel is disabled (``chan_enable`` bit 0) or down at the time it reaches the partition or while it waits in a bank queue, and when a channel reset takes its command or its return away (see Resets). Each dropped read counts once in ``DROPS<N>``. A disabled channel issues no new commands. Commands already issued return and deliver their granules.
 

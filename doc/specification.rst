@@ -97,7 +97,7 @@ In normal operation a read passes these steps:
 #. A queue is eligible when its balance covers one bundle (``bundle_size`` x 64 bytes). The bundle former picks eligible queues in round-robin order, marks each pick pending, reads the queue's head pointer, issues ``bundle_size`` reads at consecutive 64-byte addresses and writes the advanced pointer back. The size is latched at the pick.
 #. The debit of the pick is applied later by the credit pipeline, and that pass clears the pending mark. A pending queue is never picked.
 #. Each read takes the next ROB slot (0 to 1,023 in turn) as its 10-bit tag. The dispatcher sends it to the partition of channel ``addr[8:6]``.
-#. The partition places the read in the queue of its bank. The scheduler issues the oldest read among the banks that are ready, writes its tag into the tag FIFO and its address into the command FIFO, which crosses to cclk and presents it on the channel port.
+#. The partition places the read in the queue of its bank. The scheduler issues the head of the ready bank whose head has waited longest at the front of its queue (a head exposed by a pop counts as older than one that arrived in the same cycle), writes its tag into the tag FIFO and its address into the command FIFO, which crosses to cclk and presents it on the channel port.
 #. The controller returns four 128-bit beats per read, in command order. They cross back through the return FIFO, and the partition labels each beat with the tag at the head of the tag FIFO and its beat number.
 #. The ROB writes each beat into its slot and lane. The read-out takes the slots in order, skips dropped ones, and presents one granule per cycle on ``out_data``.
 

@@ -265,6 +265,10 @@ module dqb_chan_tb;
   realtime     span_last  = 0.0;
   realtime     span_min   = 1.0e9;
 
+  // Order of commands across banks
+  bit          order_check = 1'b0;
+  int          order_seq   = -1;
+
   // Request generator
   logic [33:0] gen_q[$];
   int          next_tag = 0;
@@ -455,6 +459,12 @@ module dqb_chan_tb;
       end
       if (tag_in_crst[tag] || tag_crst_seq[tag] != crst_seq) begin
         fail($sformatf("command %h for tag %0d, which a channel reset should have dropped", addr, tag));
+      end
+      if (order_check) begin
+        if (tag_seq[tag] < order_seq) begin
+          fail($sformatf("tag %0d in bank %0d issued after a younger read in another ready bank", tag, tag_bank[tag]));
+        end
+        order_seq = tag_seq[tag];
       end
       if (!tag_exempt[tag]) begin
         if (last_bank_seq[tag_bank[tag]] > tag_seq[tag]) begin
@@ -830,9 +840,12 @@ module dqb_chan_tb;
     repeat (cycles) @(posedge cclk);
   endtask
 
+  // Drive bclk-side inputs from the program on the falling edge. A simulator
+  // may run a nonblocking assignment in an initial block as a blocking one,
+  // so a drive on the rising edge would race the flip-flops that sample it.
   task automatic set_brst(bit value);
-    @(posedge bclk);
-    brst_n <= value;
+    @(negedge bclk);
+    brst_n = value;
   endtask
 
   // Pulse the block reset for a number of bclk cycles
@@ -841,7 +854,7 @@ module dqb_chan_tb;
              bclk_cycle, cycles, pend_count, ctrl_q.size());
     set_brst(1'b0);
     wait_bclk(cycles);
-    brst_n <= 1'b1;
+    set_brst(1'b1);
     @(posedge bclk);
   endtask
 
@@ -868,13 +881,17 @@ module dqb_chan_tb;
   endtask
 
   task automatic set_enable(bit value);
-    @(posedge bclk);
-    cfg_enable <= value;
+    @(negedge bclk);
+    cfg_enable = value;
+  endtask
+
+  task automatic change_map(logic [1:0] value);
+    @(negedge bclk);
+    cfg_bank_map = value;
   endtask
 
   task automatic set_map(logic [1:0] value);
-    @(posedge bclk);
-    cfg_bank_map <= value;
+    change_map(value);
     @(posedge bclk);
   endtask
 
@@ -937,6 +954,25 @@ module dqb_chan_tb;
     end
   endtask
 
+  // Send one read to each listed bank while the controller takes nothing.
+  // Reads beyond what the command FIFO holds wait as heads of idle banks,
+  // and must leave in the order they arrived. The settling time moves the
+  // cycle of each pick against the cycles in which the heads arrived.
+  task automatic oldest_round(string phase, int banks[$], int settle);
+    ctrl_hold = 1'b1;
+    wait_cclk(4);
+    foreach (banks[i]) begin
+      push_bank(banks[i]);
+    end
+    wait_sent();
+    wait_bclk(settle);
+    order_seq   = -1;
+    order_check = 1'b1;
+    ctrl_hold   = 1'b0;
+    quiesce(phase);
+    order_check = 1'b0;
+  endtask
+
   // Initial reset of both domains
   task automatic initial_reset();
     brst_n = 1'b0;
@@ -945,7 +981,7 @@ module dqb_chan_tb;
     @(negedge cclk);
     crst_n = 1'b1;
     wait_bclk(12);
-    brst_n <= 1'b1;
+    set_brst(1'b1);
     @(posedge bclk);
     wait_up();
     $display("[%0d] out of reset", bclk_cycle);
@@ -995,6 +1031,26 @@ module dqb_chan_tb;
       push_bank(prog_range(0, 3) * 4);
     end
     quiesce("four banks");
+
+    // Check the oldest pick across ready banks, bank 0 against later banks
+    begin
+      int banks[$];
+      for (int settle = 8; settle < 12; settle++) begin
+        banks = {1, 2, 3, 4, 5, 6, 8, 9, 10, 0, 7, 11, 12};
+        oldest_round("oldest ready bank", banks, settle);
+        banks = {1, 2, 3, 4, 5, 6, 8, 9, 10, 0, 15, 13, 14};
+        oldest_round("oldest ready bank", banks, settle);
+      end
+
+      // Repeat with random orders of all 16 banks
+      for (int round = 0; round < 4; round++) begin
+        banks.delete();
+        for (int i = 0; i < 16; i++) begin
+          banks.push_back(spread_bank(rng_prog));
+        end
+        oldest_round("oldest ready bank", banks, prog_range(8, 15));
+      end
+    end
   endtask
 
   task automatic test_backpressure();
@@ -1188,7 +1244,7 @@ module dqb_chan_tb;
     for (int i = 0; i < 10; i++) begin
       wait_bclk(prog_range(20, 80));
       @(posedge bclk);
-      cfg_bank_map <= prog_range(0, 3);
+      change_map(prog_range(0, 3));
     end
     quiesce("bank_map changes");
   endtask
@@ -1259,7 +1315,7 @@ module dqb_chan_tb;
         end
         3: begin
           @(posedge bclk);
-          cfg_bank_map <= prog_range(0, 3);
+          change_map(prog_range(0, 3));
         end
         default: begin
           wait_bclk(prog_range(100, 400));

@@ -349,6 +349,17 @@ module dqb_top_tb;
     repeat (10) @(posedge pclk);
   endtask
 
+  task automatic expect_unmapped(input logic [11:0] address);
+    logic [31:0] rdata;
+    logic slverr;
+    apb_access(1'b1, address, 32'hFFFF_FFFF, rdata, slverr);
+    if (!slverr)
+      fail($sformatf("write to unmapped %h completes without apb_pslverr", address));
+    apb_access(1'b0, address, 32'd0, rdata, slverr);
+    if (!slverr || rdata != 32'd0)
+      fail($sformatf("read of unmapped %h gives %h with apb_pslverr %0d", address, rdata, slverr));
+  endtask
+
   task automatic wait_ready(input int polls);
     logic [31:0] status;
     for (int i = 0; i < polls; i++) begin
@@ -756,15 +767,19 @@ module dqb_top_tb;
     apb_expect(CTRL, 32'hFFFF_FFFF, 32'h0001_5A03, "CTRL fields");
 
     // Unmapped addresses
-    foreach (unmapped[i]) begin
-      logic [11:0] address;
-      address = unmapped[i];
-      apb_access(1'b1, address, 32'hFFFF_FFFF, rdata, slverr);
-      if (!slverr)
-        fail($sformatf("write to unmapped %h completes without apb_pslverr", address));
-      apb_access(1'b0, address, 32'd0, rdata, slverr);
-      if (!slverr || rdata != 32'd0)
-        fail($sformatf("read of unmapped %h gives %h with apb_pslverr %0d", address, rdata, slverr));
+    foreach (unmapped[i])
+      expect_unmapped(unmapped[i]);
+
+    // Flip each address bit of CTRL, STATUS and GRANTS_IGNORED
+    for (int base = 0; base < 12; base += 4) begin
+      for (int bit_index = 0; bit_index < 12; bit_index++) begin
+        logic [11:0] address;
+        address = 12'(base) ^ (12'd1 << bit_index);
+        if (address == CTRL || address == STATUS || address == GRANTS_IGNORED ||
+            (address >= DROPS_BASE && address < DROPS_BASE + 12'd32 && address[1:0] == 2'd0))
+          continue;
+        expect_unmapped(address);
+      end
     end
     apb_expect(CTRL, 32'hFFFF_FFFF, 32'h0001_5A03, "CTRL after unmapped writes");
 
@@ -817,6 +832,25 @@ module dqb_top_tb;
       fail($sformatf("queue 300: %0d granules from 16 single-read grants", granules[300]));
     check_drops("apb");
     check_status_idle("apb");
+
+    // Fill bank 0 of every partition behind held controllers. Queues whose
+    // numbers share bits 6:0 start at the same granule, and bank_map 2 puts
+    // their first 32 granules in one bank, so the link slices fill up.
+    apb_write(CTRL, 32'h0002_FF08);
+    bundle_size = 8;
+    repeat (10) @(posedge pclk);
+    for (int n = 0; n < CHANNELS; n++)
+      ready_mode[n] = 2;
+    for (int k = 0; k < 8; k++)
+      send_grant(128 * k, 2048);
+    idle_cycles(600);
+    for (int n = 0; n < CHANNELS; n++)
+      ready_mode[n] = 0;
+    wait_quiet(400, 40000);
+    check_conserved(8);
+    for (int k = 0; k < 8; k++)
+      if (granules[128 * k] != 32)
+        fail($sformatf("queue %0d: %0d granules from 2048 bytes at bundle_size 8", 128 * k, granules[128 * k]));
   endtask
 
   task automatic run_hot_queue();
