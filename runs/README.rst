@@ -39,3 +39,25 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - 3,976
      - :doc:`chan-p1`
+   * - top-p1
+     - dqb_top
+     - b310062
+     - global placement
+     - -322.3
+     - -421,700
+     - not run
+     - not run
+     - not run
+     - 18,168
+     - :doc:`top-p1`
+   * - top-p2
+     - dqb_top
+     - d45e249
+     - global placement
+     - -266.8
+     - -29,828
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`top-p1`
