@@ -156,8 +156,13 @@ module dqb_chan #(
   // Register the configuration where it enters. It comes from the top's
   // crossing over a long wire and fans out to every queue and the scheduler.
   always_ff @(posedge bclk) begin
-    enable_q   <= cfg_enable;
-    bank_map_q <= cfg_bank_map;
+    if (!brst_n) begin
+      enable_q   <= 1'b0;
+      bank_map_q <= 2'd0;
+    end else begin
+      enable_q   <= cfg_enable;
+      bank_map_q <= cfg_bank_map;
+    end
   end
 
   // Requests into bank queues
