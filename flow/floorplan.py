@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-from settings import read_lef_sizes, read_netlist_instances, read_settings, snap, snap_down, snap_up
+from settings import read_lef_pins, read_lef_sizes, read_netlist_instances, read_settings, snap, snap_down, snap_up
 
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
@@ -150,15 +150,6 @@ def top_plan(settings, macros, sizes, partition):
     if by_master:
         sys.exit(f"floorplan: macros without a place in this plan: {' '.join(sorted(by_master))}")
 
-    # Each channel's link slices in the strip above its partition
-    halo = float(settings["MACRO_HALO"])
-    regions = []
-    for number, entry in enumerate(partitions):
-        regions.append({"name": f"link{number}",
-                        "box": [entry["x"], round(block_y + block_height + halo, 4),
-                                round(entry["x"] + entry["width"], 4), round(macro_y - halo, 4)],
-                        "units": [unit.format(n=number) for unit in settings["LINK_UNITS"].split()]})
-
     # Spine bands of every partition, from the partition's own plan
     bands = [[block_y + low, block_y + high] for low, high in partition["m6_free_bands"]]
     return {
@@ -171,8 +162,161 @@ def top_plan(settings, macros, sizes, partition):
         "m6_free_bands": bands,
         "rob": [round(rob_left, 4), round(macro_y, 4), round(rob_right, 4), round(macro_y + bank_height, 4)],
         "link_strip": [round(block_y + block_height, 4), round(macro_y, 4)],
-        "regions": regions,
     }
+
+
+def owner_unit(name, units):
+    """The deepest unit that holds an instance, found by cutting the name back one scope or index at a time."""
+    scope = name.split("$", 1)[0]
+    while scope not in units:
+        shorter = re.sub(r"(\.[^.\[\]]*|\[\d+\])$", "", scope)
+        if shorter == scope:
+            return None
+        scope = shorter
+    return scope
+
+
+def chain_length(names, unit):
+    """Number of stages of a chain unit, from the stage indexes that the netlist holds; a unit without an index is
+    one stage."""
+    if "{k}" not in unit and "{r}" not in unit:
+        return int(any(name.startswith(unit) for name in names))
+    count = 0
+    while any(name.startswith(unit.format(k=count, r=count)) for name in names):
+        count += 1
+    return count
+
+
+def share_strip(claims, low, high):
+    """Disjoint stretches of the link strip. Each claim (name, x0, x1, rank) keeps the stretch where no claim of a
+    lower rank lies, and claims of one rank split their overlap halfway between their centres."""
+    cuts = {value for _, x0, x1, _ in claims for value in (x0, x1)}
+    for _, x0, x1, rank in claims:
+        for _, other0, other1, other_rank in claims:
+            if rank == other_rank and x0 < other0 < x1:
+                cuts.add((x0 + x1 + other0 + other1) / 4)
+    cuts = sorted(cuts)
+    stretches = {}
+    for left, right in zip(cuts, cuts[1:]):
+        centre = (left + right) / 2
+        covering = [(rank, abs((x0 + x1) / 2 - centre), name) for name, x0, x1, rank in claims if x0 <= centre <= x1]
+        if not covering:
+            continue
+        owner = min(covering)[2]
+        boxes = stretches.setdefault(owner, [])
+        if boxes and abs(boxes[-1][2] - left) < 1e-6:
+            boxes[-1][2] = right
+        else:
+            boxes.append([left, low, right, high])
+    return stretches
+
+
+def placement_regions(settings, plan, names, bank_pins):
+    """Regions that keep register stages where the data flow needs them: link slices beside their partitions, middle
+    stages at even steps between a link's two ends, the ROB's input buffers and arbiter below the middle of the bank
+    row, each bank's write registers in the channel its pins face, and the output registers under their lane's pins.
+    Regions never overlap, because legalization gives each site to one region."""
+    halo = plan["macro_halo_um"]
+    core = plan["core"]
+    low, high = plan["link_strip"][0] + halo, plan["link_strip"][1] - halo
+    width = float(settings["STAGE_REGION_WIDTH"])
+    partitions = [entry for entry in plan["macros"] if entry["name"] in plan["partitions"]]
+    banks = sorted((entry for entry in plan["macros"] if entry["master"] == settings["ROB_MASTER"]),
+                   key=lambda entry: entry["x"])
+    west_macros = [entry for entry in plan["macros"] if entry["master"] in settings["WEST_MACRO_MASTERS"].split()]
+    rob_left, rob_right, rob_top = plan["rob"][0], plan["rob"][2], plan["rob"][3]
+    channel = snap_up(float(settings["ROB_CHANNEL"]), SITE_WIDTH)
+    regions = []
+
+    # Dispatcher and the configuration crossing between the west macros and the ROB, above the strip
+    west_right = max(entry["x"] + entry["width"] for entry in west_macros) + halo
+    dispatch = [west_right, plan["link_strip"][1] + halo, rob_left - channel, rob_top]
+    regions.append({"name": "dispatch", "boxes": [dispatch], "units": settings["DISPATCH_UNITS"].split()})
+    dispatch_x = (dispatch[0] + dispatch[2]) / 2
+
+    # Strip claims: the ROB's input buffers and arbiter below the middle half of the bank row, so that every bank is
+    # near, then each middle stage at even steps between its link's two ends, then each partition's own link slices
+    pairs = len(banks) // 2
+    middle = banks[2 * (pairs // 4)]["x"], banks[2 * (pairs - pairs // 4) - 1]["x"] + banks[0]["width"]
+    rob_x = (rob_left + rob_right) / 2
+    partition_x = [entry["x"] + entry["width"] / 2 for entry in partitions]
+    claims, units = [], {}
+    if settings.get("ROB_INPUT_UNITS"):
+        claims.append(("rob_input", middle[0], middle[1], 0))
+        units["rob_input"] = settings["ROB_INPUT_UNITS"].split()
+    centres = {}
+    chains = [("request", settings["REQUEST_CHAIN"].split(), lambda n: (dispatch_x, partition_x[n])),
+              ("return", settings["RETURN_CHAIN"].split(), lambda n: (partition_x[n], rob_x))]
+    for kind, patterns, ends in chains:
+        for number in range(len(partitions)):
+            channel_patterns = [pattern.replace("{n}", str(number)) for pattern in patterns]
+            count = chain_length(names, channel_patterns[0])
+            if any(chain_length(names, pattern) != count for pattern in channel_patterns[1:]):
+                sys.exit(f"floorplan: the {kind} chain of channel {number} has unequal stage counts")
+            first, last = ends(number)
+            for stage in range(count):
+                name = f"{kind}{number}_{stage}"
+                centres[name] = first + (last - first) * (stage + 1) / (count + 1)
+                claims.append((name, centres[name] - width / 2, centres[name] + width / 2, 1))
+                units[name] = [pattern.format(k=stage, r=count - 1 - stage) for pattern in channel_patterns]
+    for number, entry in enumerate(partitions):
+        name = f"link{number}"
+        claims.append((name, entry["x"], entry["x"] + entry["width"], 2))
+        units[name] = [pattern.format(n=number) for pattern in settings["LINK_UNITS"].split()]
+    stretches = share_strip(claims, low, high)
+
+    # A stage with no stretch of its own, under the ROB's input buffers, joins them
+    for name, _, _, _ in claims:
+        if name not in stretches:
+            owner = next(other for other, x0, x1, rank in sorted(claims, key=lambda claim: claim[3])
+                         if other in stretches and x0 <= centres[name] <= x1)
+            units[owner] += units.pop(name)
+    for name, boxes in stretches.items():
+        regions.append({"name": name, "boxes": boxes, "units": units[name]})
+
+    # Write registers in the channel that each bank's pins face, at the height of its write pins. An upright bank
+    # has its pins on its west edge, a mirrored one on its east edge.
+    pin_low, pin_high = bank_pins
+    by_channel = {}
+    for entry in banks:
+        west = entry["x"] - channel if entry["orientation"] in ("R0", "N") else entry["x"] + entry["width"]
+        by_channel.setdefault(round(west), []).append((west, entry))
+    for position, key in enumerate(sorted(by_channel) if settings.get("ROB_WRITE_UNITS") else []):
+        west = min(edge for edge, _ in by_channel[key])
+        members = [entry for _, entry in by_channel[key]]
+        regions.append({"name": f"bank_write{position}",
+                        "boxes": [[west + halo, members[0]["y"] + pin_low, west + channel - halo, members[0]["y"] + pin_high]],
+                        "units": [pattern.format(b=index_of(entry["name"])) for entry in members
+                                  for pattern in settings["ROB_WRITE_UNITS"].split()]})
+
+    # Output registers under their lane's pins, above the banks
+    lanes = int(settings["ROB_LANES"])
+    lane_width = (rob_right - rob_left) / lanes
+    for lane in range(lanes if settings.get("OUTPUT_UNITS") else 0):
+        regions.append({"name": f"output{lane}",
+                        "boxes": [[rob_left + lane * lane_width, rob_top + halo, rob_left + (lane + 1) * lane_width, core[3]]],
+                        "units": [pattern.format(lane=lane) for pattern in settings["OUTPUT_UNITS"].split()]})
+
+    # Reset synchronizer and root beside the reset pin, in the channel between the middle partitions
+    south_x = (plan["die"][0] + plan["die"][2]) / 2
+    gap_left = max(entry["x"] + entry["width"] for entry in partitions if entry["x"] + entry["width"] <= south_x)
+    gap_right = min(entry["x"] for entry in partitions if entry["x"] >= south_x)
+    regions.append({"name": "reset", "boxes": [[gap_left + halo, core[1], gap_right - halo, core[1] + float(settings["RESET_REGION_HEIGHT"])]],
+                    "units": settings["RESET_UNITS"].split()})
+
+    # Every unit must match cells, and only once
+    seen = {}
+    for region in regions:
+        region["boxes"] = [[round(value, 4) for value in box] for box in region["boxes"]]
+        for unit in region["units"]:
+            if unit in seen:
+                sys.exit(f"floorplan: {unit} in regions {seen[unit]} and {region['name']}")
+            seen[unit] = region["name"]
+    matched = {owner_unit(name, seen) for name in names}
+    missing = sorted(set(seen) - matched)
+    if missing:
+        sys.exit(f"floorplan: region units without cells: {' '.join(missing[:10])}")
+    return regions
 
 
 def partition_obstructions(plan, settings):
@@ -194,24 +338,43 @@ def partition_obstructions(plan, settings):
     return lines
 
 
-def link_regions(plan):
-    """Regions that hold each channel's link slices; the scan swap keeps a flop's group. Names in the database
-    escape their brackets."""
-    lines = ["", "# Link slices beside their partitions", "set block [ord::get_db_block]",
-             "set units [odb::dbBlock_getDefUnits $block]"]
+def region_commands(plan):
+    """Regions and their groups; each cell joins the group of the deepest unit that holds it. The scan swap keeps a
+    flop's group. Names in the database escape their brackets."""
+    lines = ["", "# Placement regions", "set block [ord::get_db_block]", "set units [odb::dbBlock_getDefUnits $block]",
+             "set owners [dict create]", "foreach {name boxes members} {"]
     for region in plan["regions"]:
-        x0, y0, x1, y1 = region["box"]
-        lines += [
-            f"set region [odb::dbRegion_create $block {region['name']}]",
-            f"odb::dbBox_create $region [expr {{round({x0} * $units)}}] [expr {{round({y0} * $units)}}] "
-            f"[expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}]",
-            f"set group [odb::dbGroup_create $region {region['name']}]",
-            "foreach inst [$block getInsts] {",
-            "    set name [string map {\\\\ {}} [$inst getName]]",
-        ]
-        condition = " || ".join(f"[string equal -length {len(unit) + 1} {{{unit}.}} $name]" for unit in region["units"])
-        lines += [f"    if {{{condition}}} {{", "        $group addInst $inst", "    }", "}",
-                  f"puts \"floorplan: [llength [$group getInsts]] cells in region {region['name']}\""]
+        boxes = " ".join("{" + " ".join(f"{value:.3f}" for value in box) + "}" for box in region["boxes"])
+        members = " ".join(f"{{{unit}}}" for unit in region["units"])
+        lines.append(f"    {region['name']} {{{boxes}}} {{{members}}}")
+    lines += [
+        "} {",
+        "    set region [odb::dbRegion_create $block $name]",
+        "    foreach box $boxes {",
+        "        odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $units)}}]",
+        "    }",
+        "    set group [odb::dbGroup_create $region $name]",
+        "    foreach unit $members {",
+        "        dict set owners $unit $group",
+        "    }",
+        "}",
+        "",
+        "# Put each cell in its unit's group",
+        "foreach inst [$block getInsts] {",
+        "    set scope [lindex [split [string map {\\\\ {}} [$inst getName]] $] 0]",
+        "    while {![dict exists $owners $scope]} {",
+        r"        if {![regsub {(\.[^.\[\]]*|\[[0-9]+\])$} $scope {} scope]} {",
+        "            break",
+        "        }",
+        "    }",
+        "    if {[dict exists $owners $scope]} {",
+        "        [dict get $owners $scope] addInst $inst",
+        "    }",
+        "}",
+        "foreach group [lsort -unique [dict values $owners]] {",
+        "    puts \"floorplan: [llength [$group getInsts]] cells in region [$group getName]\"",
+        "}",
+    ]
     return lines
 
 
@@ -253,6 +416,11 @@ def main():
             sys.exit("floorplan: the top needs the partition's plan")
         partition = json.loads(Path(options.partition_plan).read_text())
         plan = top_plan(settings, macros, sizes, partition)
+        bank_lef = next(path for path in options.lef if f"MACRO {settings['ROB_MASTER']}\n" in Path(path).read_text(errors="replace"))
+        write_pins = [y for name, (_, _, y) in read_lef_pins(bank_lef, settings["ROB_MASTER"]).items()
+                      if re.sub(r"\[\d+\]$", "", name) in settings["ROB_WRITE_PINS"].split()]
+        plan["regions"] = placement_regions(settings, plan, [name for _, name in instances],
+                                            (min(write_pins), max(write_pins)))
     else:
         plan = partition_plan(settings, cell_area, macros)
     core = plan["core"]
@@ -275,7 +443,7 @@ def main():
                      f"-orientation {macro['orientation']} -exact")
     if "partitions" in plan:
         lines += partition_obstructions(plan, settings)
-        lines += link_regions(plan)
+        lines += region_commands(plan)
     Path(options.tcl).write_text("\n".join(lines) + "\n")
     Path(options.plan).write_text(json.dumps(plan, indent=2) + "\n")
 

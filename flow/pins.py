@@ -24,7 +24,8 @@ NORTH = ["scan_clk", "scan_mode", "scan_en", "scan_in", "scan_out",
 
 # Top edges; a channel's pins take the partition's names with the channel's prefix
 CHANNEL_PORTS = {"cclk": "cclk{n}", "crst_n": "crst{n}_n"}
-TOP_NORTH = ["out_data", "out_valid", "out_ready"]
+TOP_NORTH = ["out_data"]
+TOP_NORTH_MIDDLE = ["out_valid", "out_ready"]
 TOP_WEST = ["apb_prdata", "apb_pready", "apb_pslverr", "apb_pwdata", "apb_paddr", "apb_pwrite", "apb_penable",
             "apb_psel", "presetn", "pclk", "grant_amount", "grant_queue", "grant_valid"]
 TOP_EAST = ["scan_clk", "scan_mode", "scan_en", "scan_in", "scan_out"]
@@ -103,9 +104,12 @@ def top_pins(settings, ports, die, plan, partition_lef):
     south_centre = order_edge(ports, TOP_SOUTH_CENTRE, "south")
     placed += spread_between(south_centre, centre - 0.5, centre + 0.5, layer, die[1], False)
 
-    # Output over the ROB, bit 0 at the west, so that each lane's bits lie over its banks
+    # Output over the ROB, bit 0 at the west, so that each lane's bits lie over its banks. The handshake sits in the
+    # middle of the row, as near to every lane as it can be.
     rob = plan["rob"]
-    placed += spread_between(order_edge(ports, TOP_NORTH, "north"), rob[0], rob[2], layer, die[3], False)
+    north = order_edge(ports, TOP_NORTH, "north")
+    north[len(north) // 2:len(north) // 2] = order_edge(ports, TOP_NORTH_MIDDLE, "north")
+    placed += spread_between(north, rob[0], rob[2], layer, die[3], False)
 
     # APB and grants on the west edge, grants lowest, beside the credit macros
     span = float(settings["EDGE_PIN_SPAN"])
