@@ -61,3 +61,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - not recorded
      - :doc:`top-p1`
+   * - top-p3
+     - dqb_top
+     - 5c205a3
+     - global placement
+     - -263.4
+     - -26,900
+     - not run
+     - not run
+     - not run
+     - 20,457
+     - :doc:`top-p3`
