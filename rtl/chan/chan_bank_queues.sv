@@ -34,6 +34,8 @@ module chan_bank_queues #(
     logic [PTR_WIDTH-1:0]   write_ptr;
     logic [PTR_WIDTH-1:0]   read_ptr;
     logic [COUNT_WIDTH-1:0] count;
+    logic [43:0]            head_slot;
+    logic                   head_flag;
 
     assign write = push && (push_bank == 4'(b));
 
@@ -84,9 +86,14 @@ module chan_bank_queues #(
     assign full[b]      = (count == CAPACITY);
     assign nonempty[b]  = (count != '0);
     assign multiple[b]  = (count > COUNT_WIDTH'(1));
-    assign head_drop[b] = drop_flag[read_ptr] || drop_all;
-    assign head_addr[b] = slot[read_ptr][33:0];
-    assign head_tag[b]  = slot[read_ptr][43:34];
+    // Read the head. The pointer wraps at the last slot, so with a depth
+    // that is not a power of two the codes above it never occur; they read
+    // zero rather than an undefined value.
+    assign head_slot    = (read_ptr <= LAST_SLOT) ? slot[read_ptr] : '0;
+    assign head_flag    = (read_ptr <= LAST_SLOT) ? drop_flag[read_ptr] : 1'b0;
+    assign head_drop[b] = head_flag || drop_all;
+    assign head_addr[b] = head_slot[33:0];
+    assign head_tag[b]  = head_slot[43:34];
 
     // Check queue bounds
     no_write_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write && full[b]));
