@@ -12,6 +12,8 @@ def main():
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--constants", nargs="*", default=[], help="NAME=VALUE inputs held")
+    parser.add_argument("--resets", nargs="*", default=[], help="NAME=VALUE resets held for reset_cycles at the start")
+    parser.add_argument("--reset-cycles", type=int, default=4)
     parser.add_argument("--hints", default="")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
@@ -38,6 +40,10 @@ def main():
     if options.constants:
         held = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in options.constants))
         lines.append(f"constants: {{{held}}}")
+    if options.resets:
+        held = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in options.resets))
+        lines.append(f"reset: {{{held}}}")
+        lines.append(f"reset_cycles: {options.reset_cycles}")
     if options.hints:
         lines.append(f"hints: ['{options.hints}']")
     lines += [f"budget_wall_s: {options.wall}", f"threads: {options.threads}"]
