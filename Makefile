@@ -231,8 +231,8 @@ early-top-placed: $(TOP)/5_place.odb
 ci: ci-signoff model-test bench ci-flow ci-eq early floorplan-check
 
 ci-signoff:
-	@signoff run signoff/dqb_chan.toml --only lock,design,bench
-	@signoff run signoff/dqb_top.toml --only lock,design,bench
+	@signoff run signoff/dqb_chan.toml --only lock,design,bench,mutants
+	@signoff run signoff/dqb_top.toml --only lock,design,bench,mutants
 
 # Constraints of both levels before routing
 early: $(CHAN)/5_place.odb $(TOP)/1_synth.v
@@ -259,8 +259,8 @@ ci-eq: $(CHAN)/5_place.odb
 	@$(PYTHON) flow/drop_ports.py $(CHAN)/5_place.v scan_out > $(CHAN_EQ)/inputs/placed.v
 	@cp -r $(CHAN)/synth/stages $(CHAN_EQ)/inputs/stages
 	@$(PYTHON) tools/equivalence_job.py --top dqb_chan --reference inputs/reference.v --netlist inputs/placed.v \
-		--libs $(CHAN_LIBS) --clocks bclk cclk scan_clk --constants scan_en=0 --hints inputs/stages \
-		--threads $(THREADS) > $(CHAN_EQ)/job.yaml
+		--libs $(CHAN_LIBS) --clocks bclk cclk scan_clk --constants scan_en=0 scan_mode=0 --resets brst_n=0 crst_n=0 --hints inputs/stages \
+		--wall 600 --threads $(THREADS) > $(CHAN_EQ)/job.yaml
 	@echo "equivalence: placed dqb_chan against its RTL"
 	@cd $(CHAN_EQ) && $(EQUIVALENCE_RUN) job.yaml 2>&1 | tee run.log
 
