@@ -831,7 +831,7 @@ module dqb_chan_tb;
     join_none
   end
 
-  // Program helpers
+  // Stimulus tasks
   task automatic wait_bclk(int cycles);
     repeat (cycles) @(posedge bclk);
   endtask
