@@ -32,6 +32,7 @@
     "rtl/top/dqb_pick.sv",
     "rtl/top/dqb_bundle.sv",
     "rtl/top/dqb_dispatch.sv",
+    "rtl/top/dqb_rob_lane.sv",
     "rtl/top/dqb_rob.sv",
     "rtl/top/dqb_top.sv"
   ],

@@ -267,7 +267,7 @@ Where requests meet
    * - Grants or debits of the two queues that share a balance word (q and q ^ 1)
      - Each queue's half is written alone. Neither changes the other.
    * - Two partitions return beats to one ROB bank in one cycle
-     - Both are written, in either order. A bank takes a write grant at most every other cycle, so with k partitions on one bank the last write waits 2(k - 1) cycles, and a partition sees ``ret_ready`` at 0 only once the top's input buffer for it is full.
+     - Both are written, in either order. Each lane has two write ports, so with k partitions on one bank the last write waits about k - 1 cycles, one more where a write meets the read-out, and a partition sees ``ret_ready`` at 0 only once the top's input buffer for it is full.
    * - A ROB read-out and a return write to one bank in one cycle
      - The read-out goes first. The write waits a cycle.
    * - A read to a channel that is down or disabled

@@ -52,7 +52,7 @@ Top units:
      - Channel select from the read address, register slices with two-entry skid buffers to each partition
    * - ``dqb_rob``
      - bclk
-     - Eight return inputs, write arbitration per bank, done and dropped bits for 1,024 slots, in-order read-out, 512-bit output from two entries filled in turn, so that ``out_ready`` drives only a few flops
+     - Eight return inputs, two registered write ports per lane (beat number) each choosing among the eight inputs, done and dropped bits for 1,024 slots, in-order read-out, 512-bit output from two entries filled in turn, so that ``out_ready`` drives only a few flops
 
 Partition units:
 

@@ -32,14 +32,11 @@ LINK_UNITS = gen_return[{n}].u_link u_dispatch.gen_link[{n}].u_far gen_span[{n}]
 # Middle stages of channel n; stage k counts from the dispatcher, r from the partition
 REQUEST_CHAIN = u_dispatch.gen_link[{n}].gen_middle.u_mid.gen_stage[{k}] gen_span[{n}].gen_middle.u_config.stage[{k}] gen_span[{n}].gen_middle.u_status.stage[{r}]
 RETURN_CHAIN = gen_return[{n}].gen_middle.u_mid.gen_stage[{k}]
-# The ROB's own gates carry no unit name, so a region around its registers would fence them out; these stay
-# empty until its gates are grouped with the registers they drive
+# The ROB's own gates carry no unit name, so a region around its registers would fence them out; its region
+# lists stay empty until its gates are grouped with the registers they drive
 ROB_INPUT_UNITS =
-ROB_INPUT_PLAN = u_rob.entry_data u_rob.entry_tag u_rob.entry_drop u_rob.entry_count u_rob.request_head u_rob.request_second u_rob.bank_owner u_rob.owner_valid u_rob.bank_priority u_rob.port_granted u_rob.port_pop
 ROB_WRITE_UNITS =
-ROB_WRITE_PLAN = u_rob.gen_bank[{b}].write_data u_rob.gen_bank[{b}].write_word u_rob.gen_bank[{b}].write_valid
 OUTPUT_UNITS =
-OUTPUT_PLAN = u_rob.output_data[0][{lane}] u_rob.output_data[1][{lane}] u_rob.output_read_lane[{lane}]
 RESET_UNITS = u_brst_sync u_reset_tree.root
 
 # Pins

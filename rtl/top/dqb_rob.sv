@@ -40,20 +40,27 @@ module dqb_rob (
 
   // Arbitration
   logic [BANKS-1:0]   port_request [PORTS];
-  logic [PORTS-1:0]   bank_grant [BANKS];
-  logic [PORTS-1:0]   bank_owner [BANKS];
-  logic [BANKS-1:0]   owner_valid;
-  logic [PORTS-1:0]   bank_priority [BANKS];
+  logic [PORTS-1:0]   lane_grant [LANES];
   logic [PORTS-1:0]   port_granted;
   logic [PORTS-1:0]   port_pop;
   logic [GROUPS-1:0]  head_group;
+  logic [GROUPS-1:0]  read_next;
+
+  // Lane writers
+  logic [1023:0]      head_data_bus;
+  logic [63:0]        head_word_bus;
+  logic [1:0]         steer_valid [LANES];
+  logic [GROUPS-1:0]  steer_group [LANES][2];
+  logic [7:0]         steer_word [LANES][2];
+  logic [1:0]         steer_drop [LANES];
+  logic [GROUPS-1:0]  write_bank [LANES][2];
+  logic [7:0]         write_word [LANES][2];
+  logic [127:0]       write_data [LANES][2];
 
   // Bank ports
   logic [GROUPS-1:0]  read_here [LANES];
   logic [7:0]         read_lane_word [LANES];
   logic [BANKS-1:0]   bank_read;
-  logic [7:0]         steer_word [BANKS];
-  logic [BANKS-1:0]   steer_drop;
   logic [127:0]       bank_rdata [BANKS];
 
   // Slot completion, one set per group and cycle
@@ -117,17 +124,19 @@ module dqb_rob (
   for (genvar port = 0; port < PORTS; port++) begin : gen_buffer
     logic [1:0]       lane;
     logic [BANKS-1:0] bank_select;
-    logic             load_head;
-    logic             load_second;
+    logic [BANKS-1:0] arriving;
+    logic [1:0]       after_pop;
 
     // Pop the entry granted last cycle, so a full buffer still takes one
     assign pop[port]       = port_pop[port];
     assign ret_ready[port] = (entry_count[port] != 2'(DEPTH)) || pop[port];
     assign push[port]      = ret_valid[port] && ret_ready[port];
+    assign after_pop       = entry_count[port] - 2'(pop[port]);
 
     // A drop claims lane 3 of its group to mark the slot
     assign lane        = ret_drop[port] ? 2'd3 : ret_beat[2*port +: 2];
     assign bank_select = BANKS'(1) << {ret_tag[10*port +: 2], lane};
+    assign arriving    = push[port] ? bank_select : '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -137,30 +146,56 @@ module dqb_rob (
       end
     end
 
+    // Take the input at the first free place after this cycle's pop. Each
+    // entry's clock is gated, and the head's choice between the input and
+    // the entry behind it comes from flops, so ret_valid drives only the
+    // gate enables.
     for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
-      localparam int NEXT = (index < DEPTH - 1) ? index + 1 : index;
-      logic load_input;
-      logic load_next;
+      logic         take_input;
+      logic         load_input;
+      logic         load_next;
+      logic         entry_clock;
+      logic [127:0] data;
+      logic [9:0]   tag;
+      logic         drop;
 
-      // Take the input at the first free place after this cycle's pop
-      assign load_input = push[port] && (entry_count[port] - 2'(pop[port]) == 2'(index));
+      assign take_input = (after_pop == 2'(index));
+      assign load_input = push[port] && take_input;
+
+      dqb_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (load_input || load_next),
+        .scan_en (scan_en),
+        .gclk    (entry_clock)
+      );
+
       if (index < DEPTH - 1) begin : gen_shift
-        assign load_next = pop[port] && !load_input;
+        assign load_next = pop[port] && !take_input;
+
+        always_ff @(posedge entry_clock) begin
+          if (take_input) begin
+            data <= ret_data[128*port +: 128];
+            tag  <= ret_tag[10*port +: 10];
+            drop <= ret_drop[port];
+          end else begin
+            data <= entry_data[port][index+1];
+            tag  <= entry_tag[port][index+1];
+            drop <= entry_drop[port][index+1];
+          end
+        end
       end else begin : gen_last
         assign load_next = 1'b0;
-      end
 
-      always_ff @(posedge clk) begin
-        if (load_input) begin
-          entry_data[port][index] <= ret_data[128*port +: 128];
-          entry_tag[port][index]  <= ret_tag[10*port +: 10];
-          entry_drop[port][index] <= ret_drop[port];
-        end else if (load_next) begin
-          entry_data[port][index] <= entry_data[port][NEXT];
-          entry_tag[port][index]  <= entry_tag[port][NEXT];
-          entry_drop[port][index] <= entry_drop[port][NEXT];
+        always_ff @(posedge entry_clock) begin
+          data <= ret_data[128*port +: 128];
+          tag  <= ret_tag[10*port +: 10];
+          drop <= ret_drop[port];
         end
       end
+
+      assign entry_data[port][index] = data;
+      assign entry_tag[port][index]  = tag;
+      assign entry_drop[port][index] = drop;
     end
 
     assign head_data[port] = entry_data[port][0];
@@ -169,21 +204,18 @@ module dqb_rob (
 
     // Keep the bank requests of both entries in their own registers, zero
     // where the entry is empty, so a request is one mux from a flop
-    assign load_head   = push[port] && (entry_count[port] - 2'(pop[port]) == 2'd0);
-    assign load_second = push[port] && (entry_count[port] - 2'(pop[port]) == 2'd1);
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         request_head[port]   <= '0;
         request_second[port] <= '0;
       end else begin
-        if (load_head) begin
-          request_head[port] <= bank_select;
+        if (after_pop == 2'd0) begin
+          request_head[port] <= arriving;
         end else if (pop[port]) begin
           request_head[port] <= request_second[port];
         end
-        if (load_second) begin
-          request_second[port] <= bank_select;
+        if (after_pop == 2'd1) begin
+          request_second[port] <= arriving;
         end else if (pop[port]) begin
           request_second[port] <= '0;
         end
@@ -194,55 +226,63 @@ module dqb_rob (
     assign port_request[port] = port_granted[port] ? request_second[port] : request_head[port];
   end
 
-  // Decode the head's group
+  // Decode the head's group, and the group that the next cycle may read
   for (genvar group = 0; group < GROUPS; group++) begin : gen_head_group
     assign head_group[group] = (head[1:0] == 2'(group));
+    assign read_next[group]  = head_group[group] && !group_busy[group];
   end
 
-  // Arbitrate each bank round robin from registered state. A write lands in
-  // the bank's write register the cycle after its grant and reaches the macro
-  // the cycle after that, or one later if a read-out takes the bank. A bank
-  // granted last cycle is skipped, because a read-out issued now would hold
-  // that write in its register, and the arbiter then needs nothing from the
-  // head check.
-  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_arbiter
-    logic             open;
-    logic [PORTS-1:0] requests;
-    logic [PORTS-1:0] masked;
-    logic [PORTS-1:0] candidates;
+  // Gather the buffer heads for the lanes
+  for (genvar port = 0; port < PORTS; port++) begin : gen_head_bus
+    assign head_data_bus[128*port +: 128] = head_data[port];
+    assign head_word_bus[8*port +: 8]     = head_tag[port][9:2];
+  end
 
-    assign open = !owner_valid[bank];
+  // Arbitrate each lane for its two write registers from registered state.
+  // A write lands in its register the cycle after its grant and reaches the
+  // bank the cycle after that, or one later if a read-out takes the bank.
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    logic [PORTS*GROUPS-1:0] request;
+    logic [GROUPS-1:0]       lane_read;
 
     for (genvar port = 0; port < PORTS; port++) begin : gen_request
-      assign requests[port] = port_request[port][bank] && open;
-    end
-
-    assign masked           = requests & bank_priority[bank];
-    assign candidates       = (|masked) ? masked : requests;
-    assign bank_grant[bank] = candidates & (~candidates + PORTS'(1));
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        bank_owner[bank]    <= '0;
-        owner_valid[bank]   <= 1'b0;
-        bank_priority[bank] <= '1;
-      end else begin
-        bank_owner[bank]  <= bank_grant[bank];
-        owner_valid[bank] <= |requests;
-        if (|requests) begin
-          bank_priority[bank] <= ~((bank_grant[bank] << 1) - PORTS'(1));
-        end
+      for (genvar group = 0; group < GROUPS; group++) begin : gen_group
+        assign request[GROUPS*port + group] = port_request[port][LANES*group + lane];
       end
     end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_read
+      assign lane_read[group] = bank_read[LANES*group + lane];
+    end
+
+    dqb_rob_lane u_lane (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .request     (request),
+      .read_next   (read_next),
+      .bank_read   (lane_read),
+      .head_data   (head_data_bus),
+      .head_word   (head_word_bus),
+      .head_drop   (head_drop),
+      .grant       (lane_grant[lane]),
+      .steer_valid (steer_valid[lane]),
+      .steer_group (steer_group[lane]),
+      .steer_word  (steer_word[lane]),
+      .steer_drop  (steer_drop[lane]),
+      .write_bank  (write_bank[lane]),
+      .write_word  (write_word[lane]),
+      .write_data  (write_data[lane])
+    );
   end
 
   // Register each port's grant, which pops its head next cycle. The pop copy
   // drives the buffer's load enables, the other one only the next request.
   for (genvar port = 0; port < PORTS; port++) begin : gen_granted
-    logic [BANKS-1:0] won;
+    logic [LANES-1:0] won;
 
-    for (genvar bank = 0; bank < BANKS; bank++) begin : gen_won
-      assign won[bank] = bank_grant[bank][port];
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_won
+      assign won[lane] = lane_grant[lane][port];
     end
 
     always_ff @(posedge clk) begin
@@ -273,55 +313,19 @@ module dqb_rob (
     end
   end
 
-  // Steer buffer heads into each bank's write register
+  // Take each bank's write from whichever of its lane's registers holds one
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
     localparam int GROUP = bank / LANES;
     localparam int LANE  = bank % LANES;
-    logic [PORTS-1:0] drop_terms;
-    logic [7:0]       word_terms [PORTS];
-    logic [127:0]     data_terms [PORTS];
-    logic [7:0]       word_or;
-    logic [127:0]     data_or;
-    logic             write_valid;
-    logic [7:0]       write_word;
-    logic [127:0]     write_data;
+    logic         write_first;
+    logic         write_valid;
+    logic [7:0]   write_address;
+    logic [127:0] write_value;
 
-    for (genvar port = 0; port < PORTS; port++) begin : gen_term
-      assign drop_terms[port] = bank_owner[bank][port] && head_drop[port];
-      assign word_terms[port] = bank_owner[bank][port] ? head_tag[port][9:2] : 8'd0;
-      assign data_terms[port] = bank_owner[bank][port] ? head_data[port] : 128'd0;
-    end
-
-    always_comb begin
-      word_or = 8'd0;
-      data_or = 128'd0;
-      for (int port = 0; port < PORTS; port++) begin
-        word_or = word_or | word_terms[port];
-        data_or = data_or | data_terms[port];
-      end
-    end
-
-    assign steer_word[bank] = word_or;
-    assign steer_drop[bank] = |drop_terms;
-
-    // A drop writes nothing. A write that meets a read-out waits one cycle,
-    // since no group is read in two cycles running.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_valid <= 1'b0;
-      end else if (owner_valid[bank]) begin
-        write_valid <= !steer_drop[bank];
-      end else if (!bank_read[bank]) begin
-        write_valid <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (owner_valid[bank]) begin
-        write_word <= word_or;
-        write_data <= data_or;
-      end
-    end
+    assign write_first   = write_bank[LANE][0][GROUP];
+    assign write_valid   = write_first || write_bank[LANE][1][GROUP];
+    assign write_address = write_first ? write_word[LANE][0] : write_word[LANE][1];
+    assign write_value   = write_first ? write_data[LANE][0] : write_data[LANE][1];
 
     // Read-out takes the bank first
     assign bank_read[bank] = read_here[LANE][GROUP];
@@ -330,35 +334,46 @@ module dqb_rob (
       .clk   (clk),
       .ce    (bank_read[bank] || write_valid),
       .we    (!bank_read[bank] && write_valid),
-      .addr  (bank_read[bank] ? read_lane_word[LANE] : write_word),
-      .wdata (write_data),
+      .addr  (bank_read[bank] ? read_lane_word[LANE] : write_address),
+      .wdata (write_value),
       .rdata (bank_rdata[bank])
     );
 
-    property p_write_taken;
+    property p_one_write;
       @(posedge clk) disable iff (rst_n !== 1'b1)
-        owner_valid[bank] |-> !(write_valid && bank_read[bank]);
+        !(write_bank[LANE][0][GROUP] && write_bank[LANE][1][GROUP]);
     endproperty
-    a_write_taken : assert property (p_write_taken);
+    a_one_write : assert property (p_one_write);
   end
 
   // Complete slots from lane 3, which takes the last beat or the drop, one
-  // cycle after the steering and no later than its bank write
+  // cycle after the steering and no later than its bank write. The two
+  // writers of lane 3 take different groups in one cycle.
   for (genvar group = 0; group < GROUPS; group++) begin : gen_set
-    localparam int LAST = LANES * group + LANES - 1;
+    logic from_first;
+    logic from_second;
+
+    assign from_first  = steer_valid[LANES-1][0] && steer_group[LANES-1][0][group];
+    assign from_second = steer_valid[LANES-1][1] && steer_group[LANES-1][1][group];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         set_valid[group] <= 1'b0;
       end else begin
-        set_valid[group] <= owner_valid[LAST];
+        set_valid[group] <= from_first || from_second;
       end
     end
 
     always_ff @(posedge clk) begin
-      set_word[group] <= steer_word[LAST];
-      set_drop[group] <= steer_drop[LAST];
+      set_word[group] <= from_first ? steer_word[LANES-1][0] : steer_word[LANES-1][1];
+      set_drop[group] <= from_first ? steer_drop[LANES-1][0] : steer_drop[LANES-1][1];
     end
+
+    property p_one_set;
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+        !(from_first && from_second);
+    endproperty
+    a_one_set : assert property (p_one_set);
   end
 
   // Check the head slot from a flag registered one cycle ahead, with this cycle's completion bypassed
@@ -603,12 +618,23 @@ module dqb_rob (
       end
     end
 
+    // Load each output entry under its own clock gate
     for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
-      always_ff @(posedge clk) begin
-        if (leave_lane[lane] && (output_write_lane[lane] == 1'(entry))) begin
-          output_data[entry][lane] <= lane_data;
-        end
+      logic         entry_clock;
+      logic [127:0] data;
+
+      dqb_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (leave_lane[lane] && (output_write_lane[lane] == 1'(entry))),
+        .scan_en (scan_en),
+        .gclk    (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        data <= lane_data;
       end
+
+      assign output_data[entry][lane] = data;
     end
 
     assign out_data[128*lane +: 128] = output_read_lane[lane] ? output_data[1][lane] : output_data[0][lane];
@@ -635,14 +661,6 @@ module dqb_rob (
         !(pop[port] && (entry_count[port] == 2'd0));
     endproperty
     a_no_overflow : assert property (p_no_overflow);
-  end
-
-  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_check_bank
-    property p_one_writer;
-      @(posedge clk) disable iff (rst_n !== 1'b1)
-        $onehot0(bank_owner[bank]);
-    endproperty
-    a_one_writer : assert property (p_one_writer);
   end
 
   property p_read_done;
