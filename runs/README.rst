@@ -72,3 +72,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - 20,457
      - :doc:`top-p3`
+   * - top-p4
+     - dqb_top
+     - 2f36ac4
+     - global placement
+     - -132.0
+     - -5,497
+     - not run
+     - not run
+     - not run
+     - 12,777
+     - :doc:`top-p4`
