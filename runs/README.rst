@@ -39,6 +39,17 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - 3,976
      - :doc:`chan-p1`
+   * - chan-p3
+     - dqb_chan
+     - aaff365
+     - global placement
+     - +39.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,975
+     - :doc:`chan-p1`
    * - top-p1
      - dqb_top
      - b310062

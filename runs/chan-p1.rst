@@ -29,7 +29,7 @@ The first synthesis also fixed the bank-queue depth. ``BANK_QUEUE_DEPTH`` moves 
    * - 6
      - 23,267
 
-Depth 6 is nearest the planned 24,000 cells and is the RTL's default. With it, the registered configuration and the kit-cell clock mux, run chan-p2 placed with positive slack.
+Depth 6 is nearest the planned 24,000 cells and is the RTL's default. With it, the registered configuration and the kit-cell clock mux, run chan-p2 placed with positive slack. Run chan-p3 adds a reset to the registered configuration and a defined value for the bank-queue pointer codes past the last slot; it places at +39.1 ps with 23,348 cells.
 
 .. list-table::
    :header-rows: 1
