@@ -7,6 +7,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Place for timing with the scan flops in
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# Drop the placement regions after global placement. They stay fences through legalization, and the repair puts
+# many of its buffers into them, so a long link's repeaters would be pulled back into a stage's box.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Stitch the chains by where the flops landed
 source $::env(FLOW_DIR)/scan_stitch.tcl
 global_connect
