@@ -173,7 +173,7 @@ A queue whose balance covers the new size becomes eligible again at its next pas
 Head pointers and reads
 -----------------------
 
-The bundle former's pick FIFO has 8 entries. L1 chooses a group only while the FIFO entries plus the picks in L2 and PK are fewer than 8. The head-pointer stages are:
+The bundle former's pick FIFO has 8 entries. L1 chooses a group only while the pick allowance register is 1. The register is loaded with whether the FIFO entries, the picks in L2 and PK and the allowance itself add up to fewer than 8, and it is 0 while ``sts_ready`` was 0 in the cycle before. It is registered so that the pick register does not reach the group choice in the same cycle. Because it counts its own cycle's group choice as a pick in flight, the FIFO never overflows, although the counts it is loaded from are a cycle old. The head-pointer stages are:
 
 .. list-table::
    :header-rows: 1

@@ -74,11 +74,19 @@ module dqb_bundle (
   logic        bundle_push;
   logic        bundle_pop;
 
-  // pick only while the FIFO can hold the picks in flight
+  // Register the pick allowance, so that the pick register does not reach
+  // the group choice in the same cycle. Counting the allowance itself as a
+  // pick in flight keeps the FIFO from overflowing on counts a cycle old.
   logic accept;
   logic pick_busy;
 
-  assign accept = sts_ready && (fifo_count + {3'd0, pick_valid} + {3'd0, pick_busy}) < 4'd8;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept <= 1'b0;
+    end else begin
+      accept <= sts_ready && (fifo_count + {3'd0, pick_valid} + {3'd0, pick_busy} + {3'd0, accept}) < 4'd8;
+    end
+  end
 
   dqb_pick u_pick (
     .clk              (clk),
@@ -125,6 +133,12 @@ module dqb_bundle (
       fifo_size[fifo_write] <= pick_size;
     end
   end
+
+  property p_fifo_room;
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+      pick_valid |-> fifo_count < 4'd8;
+  endproperty
+  a_fifo_room : assert property (p_fifo_room);
 
   // run the head-pointer stages
   always_ff @(posedge clk) begin

@@ -40,7 +40,7 @@ module dqb_rob (
 
   // Arbitration
   logic [BANKS-1:0]   port_request [PORTS];
-  logic [PORTS-1:0]   lane_grant [LANES];
+  logic [PORTS-1:0]   lane_granted [LANES];
   logic [PORTS-1:0]   port_granted;
   logic [PORTS-1:0]   port_pop;
   logic [GROUPS-1:0]  head_group;
@@ -265,7 +265,7 @@ module dqb_rob (
       .head_data   (head_data_bus),
       .head_word   (head_word_bus),
       .head_drop   (head_drop),
-      .grant       (lane_grant[lane]),
+      .granted     (lane_granted[lane]),
       .steer_valid (steer_valid[lane]),
       .steer_group (steer_group[lane]),
       .steer_word  (steer_word[lane]),
@@ -276,24 +276,18 @@ module dqb_rob (
     );
   end
 
-  // Register each port's grant, which pops its head next cycle. The pop copy
-  // drives the buffer's load enables, the other one only the next request.
+  // Pop each port's head the cycle after its grant. The grants are registered
+  // in the lanes and combined here, so the arbiters' outputs travel no further
+  // than their own lane within the cycle.
   for (genvar port = 0; port < PORTS; port++) begin : gen_granted
     logic [LANES-1:0] won;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : gen_won
-      assign won[lane] = lane_grant[lane][port];
+      assign won[lane] = lane_granted[lane][port];
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        port_granted[port] <= 1'b0;
-        port_pop[port]     <= 1'b0;
-      end else begin
-        port_granted[port] <= |won;
-        port_pop[port]     <= |won;
-      end
-    end
+    assign port_granted[port] = |won;
+    assign port_pop[port]     = |won;
   end
 
   // Register the read-out's bank address once per lane

@@ -10,7 +10,7 @@ module dqb_rob_lane (
   input  logic [1023:0] head_data,
   input  logic [63:0]   head_word,
   input  logic [7:0]    head_drop,
-  output logic [7:0]    grant,
+  output logic [7:0]    granted,
   output logic [1:0]    steer_valid,
   output logic [3:0]    steer_group [2],
   output logic [7:0]    steer_word [2],
@@ -119,7 +119,18 @@ module dqb_rob_lane (
     end
   end
 
+  logic [PORTS-1:0] grant;
+
   assign grant = writer_grant[0] | writer_grant[1];
+
+  // Hold the grant here, next to the arbiters, for the pops of the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted <= '0;
+    end else begin
+      granted <= grant;
+    end
+  end
 
   // Steer the granted heads into the write registers
   for (genvar writer = 0; writer < WRITERS; writer++) begin : gen_writer
