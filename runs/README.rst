@@ -94,3 +94,14 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - 12,777
      - :doc:`top-p4`
+   * - top-p5
+     - dqb_top
+     - 3943aee
+     - global placement
+     - +16.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,724
+     - :doc:`top-p5`
