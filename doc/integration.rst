@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The dequeue batcher is handed over as one hard block, ``dqb_top``, which contains its eight channel partitions (``dqb_chan``) already placed and routed. The chip carries eight copies, one for each group of eight HBM3 pseudo-channels. The planned outline is about 1,030 x 185 um. The LEF of the hand-off is the final word on the outline and every pin position. The block's function, budgets and floorplan are given in :doc:`specification`, and its ports, registers and reset behaviour in :doc:`interface`.
+The dequeue batcher is handed over as one hard block, ``dqb_top``, which contains its eight channel partitions (``dqb_chan``) already placed and routed. The chip carries eight copies, one for each group of eight HBM3 pseudo-channels. The planned outline was about 1,030 x 185 um; the placed top measures 1,107 x 189.5 um. The LEF of the hand-off is the final word on the outline and every pin position. The block's function, budgets and floorplan are given in :doc:`specification`, and its ports, registers and reset behaviour in :doc:`interface`.
 
 Placement
 ---------
