@@ -521,7 +521,7 @@ Floorplan
      - 8 mirrored pairs of 2 x 16.72 um
      - 268 x 84 um and the channels between pairs
 
-The first synthesis and placement replaced these estimates. With ``BANK_QUEUE_DEPTH`` 6 the partition has 23,348 cells whose placed area, scan flops and repair included, is 3,975 um2, about 0.17 um2 a cell. The flow sizes the partition from its synthesized area at 52% and 2:1, which gives an outline of 124.8 x 64.0 um (run chan-p3). The top's die follows from that outline: 8 x 124.8 um of partitions, seven channels of 11.7 um (the widest under 12 um that keeps the partitions' pins on the top's tracks) and 13.4 um at each end make 1,107 um, and 2.2 + 64.0 + 20.1 + 84 + 19 um make a height of 189.5 um (run top-p5).
+The first synthesis and placement replaced these estimates. With ``BANK_QUEUE_DEPTH`` 6 the partition has 23,348 cells whose placed area, scan flops and repair included, is 3,975 um2, about 0.17 um2 a cell. The flow sizes the partition from its synthesized area at 52% and 2:1, which gives an outline of 124.8 x 64.0 um (run chan-p3). The top's die follows from that outline: 8 x 124.8 um of partitions, seven channels of 11.7 um (the widest under 12 um that keeps the partitions' pins on the top's tracks) and 13.4 um at each end make 1,107 um, and 2.2 + 64.0 + 20.1 + 84 + 19 um make a height of 189.5 um once snapped to whole rows (run top-p5).
 
 The eight partitions stand in a row along the south edge, in channel order from west to east, all in orientation R0, with channels of 12 um between them. Each partition's south edge faces the PHY, and the top's channel ports lie straight below the partition's own. Inside a partition the cclk logic lies along the south edge, and the two return-FIFO macros sit at the south centre, mirrored so that their pins face one shared channel. Bank queues and scheduler fill the north half beside the request and return pins.
 
