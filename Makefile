@@ -231,8 +231,8 @@ early-top-placed: $(TOP)/5_place.odb
 ci: ci-signoff model-test bench ci-flow ci-eq early floorplan-check
 
 ci-signoff:
-	@signoff run signoff/dqb_chan.toml --only lock,design,bench,mutants
-	@signoff run signoff/dqb_top.toml --only lock,design,bench,mutants
+	@signoff run signoff/dqb_chan.toml --only lock,design,bench,mutants,coverage
+	@signoff run signoff/dqb_top.toml --only lock,design,bench,mutants,coverage
 
 # Constraints of both levels before routing
 early: $(CHAN)/5_place.odb $(TOP)/1_synth.v
