@@ -1,28 +1,30 @@
-CI at commit a3396ba
+CI at commit 8b34b60
 ====================
 
-``make ci`` from a clean clone with an empty HOME took 21 minutes 52 seconds on four threads and passed. The clone had no locked limits beside it, so ``lock`` shows N/A there; in the working tree it passes (2 of 2).
+``make ci`` from a clean clone with an empty HOME took 21 minutes 7 seconds on four threads and passed. The figures below are from that run and from the run at a3396ba, the same design without the coverage groups. The clone had no locked limits beside it, so ``lock`` shows N/A there; in the working tree it passes (2 of 2).
 
-Sign-off groups ``lock``, ``design``, ``bench`` and ``mutants``:
+Sign-off groups ``lock``, ``design``, ``bench``, ``mutants`` and ``coverage``:
 
 ::
 
    signoff 1.6d: dqb_chan (block, asap7)
    PASS  design       14 of 14 items passed, 7 s
    PASS  bench        17 of 17 items passed, 35 s
-   PASS  mutants      2 of 2 items passed, 188 s
+   PASS  coverage     3 of 3 items passed, 59 s
+   PASS  mutants      2 of 2 items passed, 195 s
    figures: bench_cclk_per_read=4
 
    signoff 1.6d: dqb_top (block, asap7)
    PASS  design       14 of 14 items passed, 9 s
    PASS  bench        23 of 23 items passed, 63 s
+   PASS  coverage     3 of 3 items passed, 102 s
    PASS  mutants      2 of 2 items passed, 571 s
    figures: bench_granules_per_cycle=0.9985 bench_grant_every_cycle_granules_per_cycle=0.9992
             bench_single_queue_granules_per_cycle=0.5 bench_same_macro_granules_per_cycle=0.5
             bench_hot_queue_granules_per_cycle=0.993 bench_hot_queue_size1_granules_per_cycle=0.768
             bench_return_latency_cycles=13.8
 
-Mutants caught: partition 28 of 30 and 17 of 20 in control logic, top 26 of 30 and 15 of 20.
+Mutants caught: partition 28 of 30 and 17 of 20 in control logic, top 26 of 30 and 15 of 20. Coverage: partition 100% of lines and 98.3% of branches, top 99.6% and 99.0%.
 
 The reference model's tests (9 passed), both benches in the four-state simulator (12 and 10 runs passed), the partition's flow through global placement (WNS +39.1 ps, TNS 0), the equivalence proof of that placed netlist against the RTL (EQUIVALENT, exit 0), and the floorplan check (all pass) followed. Early sign-off, the partition on its placed DEF and the top on its synthesized netlist:
 
@@ -42,4 +44,4 @@ The reference model's tests (9 passed), both benches in the four-state simulator
    PASS  sdc          32 of 32 items passed
    figures: exceptions=21 excepted_endpoints=424 max_delays_ns=0.8333
 
-At the top the partitions have no timing view in the early run, so paths into and out of them are not judged there. Not run in CI: coverage, and every check after placement.
+At the top the partitions have no timing view in the early run, so paths into and out of them are not judged there. Not run in CI: every check after placement.
