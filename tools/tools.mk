@@ -27,6 +27,15 @@ EQUIVALENCE_RUN = $(EQUIVALENCE) --config
 # Testbench runs of one level in the simulator: $(call BENCH_RUN,designs/NAME.json,OUT)
 BENCH_RUN = $(PYTHON) tools/bench.py $(1) --out $(2)
 
+# Scan shift testbench on a gate-level netlist, from a file list that the check writes; specify blocks off
+SCAN_SHIFT_RUN = $(SIMULATOR) sim --top scan_shift_tb --timescale 1ns/1ps -nospecify --threads $(THREADS) \
+	--build-threads $(THREADS) -f
+
+# Reset X check of one level in the four-state simulator, on the RTL or on netlists:
+# $(call XCHECK_RUN,designs/NAME.json,BENCH,NETLISTS,OUT,PLUSARGS)
+XCHECK_RUN = $(PYTHON) tools/xcheck.py $(1) --simulator $(SIMULATOR) --bench $(2) $(if $(strip $(3)),--netlist $(3)) \
+	--out $(4) $(foreach plusarg,$(5),--plusarg $(plusarg))
+
 # Versions, for tools/README.rst
 tool-versions:
 	@$(SYNTHESIS) --version
