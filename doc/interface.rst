@@ -318,7 +318,7 @@ The partition's ports are those of one channel and the links to the top. All por
    * - ``ret_drop``
      - out
      - 1
-     - The read with this tag is dropped. Sent once per dropped read, with ``ret_beat`` 0 and ``ret_data`` 0.
+     - The read with this tag is dropped. Sent once per dropped read, with ``ret_beat`` 0 and ``ret_data`` 0. It is 0 while ``ret_valid`` is 0.
    * - ``cfg_enable``
      - in
      - 1

@@ -133,7 +133,8 @@ module chan_ret_out (
   assign ret_data  = slot[0].data;
   assign ret_tag   = slot[0].tag;
   assign ret_beat  = slot[0].beat;
-  assign ret_drop  = slot[0].drop;
+  // Qualify the flag with the slot, so that it is 0, never unknown, while no beat is offered
+  assign ret_drop  = slot_valid[0] && slot[0].drop;
 
   // Count drops as they leave
   always_ff @(posedge clk) begin
