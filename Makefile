@@ -7,7 +7,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 PYTHON ?= python3
-THREADS ?= 4
+THREADS ?= 8
 export THREADS
 
 # Kit views (ASAP7, slow corner)
@@ -24,6 +24,7 @@ slow_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(1))_SS_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
 	$(if $(filter RVT,$(firstword $(1))),,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib)
 SLOW_CELL_LIBS := $(call slow_libs,$(VT_FLAVOURS))
+FAST_CELL_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 
@@ -51,14 +52,17 @@ FORCE:
 
 CHAN := build/chan
 CHAN_SETTINGS := flow/dqb_chan/config.mk
+CHAN_FINISH := flow/dqb_chan/finish.mk
 CHAN_SDC := constraints/dqb_chan.func.sdc
 CHAN_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 CHAN_MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef
 CHAN_LIBS := $(SLOW_CELL_LIBS) $(CHAN_MACRO_LIBS)
+CHAN_FAST_LIBS := $(FAST_CELL_LIBS) $(CHAN_MACRO_LIBS)
+CHAN_TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS)) $(CHAN_MACRO_LIBS)
 # Parameter overrides for size studies only (NAME=VALUE); the build uses the RTL's defaults
 CHAN_PARAMETERS ?=
-CHAN_ENV = $(call settings_env,$(CHAN_SETTINGS)) DESIGN_TOP=dqb_chan SDC_FILE=$(CHAN_SDC) \
-	SLOW_LIBS="$(CHAN_LIBS)" MACRO_LEFS="$(CHAN_MACRO_LEFS)" SCAN_CHAINS=16
+CHAN_ENV = $(call settings_env,$(CHAN_SETTINGS)) $(call settings_env,$(CHAN_FINISH)) DESIGN_TOP=dqb_chan SDC_FILE=$(CHAN_SDC) \
+	SLOW_LIBS="$(CHAN_LIBS)" FAST_LIBS="$(CHAN_FAST_LIBS)" MACRO_LEFS="$(CHAN_MACRO_LEFS)" SCAN_CHAINS=16
 CHAN_STAGE_SCRIPTS := flow/open_stage.tcl $(CHAN_SETTINGS) $(CHAN_SDC)
 
 $(CHAN)/1_synth.stamp: FORCE
@@ -120,6 +124,10 @@ $(CHAN)/5_place.png: $(CHAN)/5_place.odb flow/image.tcl
 	@QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(CHAN_MACRO_LEFS)" DEF=$(CHAN)/5_place.def IMAGE=$@ \
 		openroad -exit -no_splash flow/image.tcl 2>&1 | tail -n 3
 
+# A script of your own on a saved stage of the partition: make chan-script SCRIPT=FILE STAGE=6_cts
+chan-script:
+	@env $(CHAN_ENV) STAGE_INPUT=$(CHAN)/$(STAGE).odb $(ROUTER_RUN) $(SCRIPT)
+
 synth-chan: $(CHAN)/1_synth.v
 place-chan: $(CHAN)/5_place.odb $(CHAN)/5_place.png
 
@@ -144,25 +152,41 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 
 synth-top: $(TOP)/1_synth.v
 
-# Timing view of the placed partition for the top: slow corner alone, from constraints without input drivers,
-# which the view would otherwise count into every arc, and with an arrival on the channel reset
-CHAN_VIEW := $(CHAN)/5_place.slow.lib
+# Hand-off of the routed partition: GDS, netlist, DEF, parasitics and abstract
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+# The kit's SRAM models have no layout
+EMPTY_CELLS := fake.*
 
-$(CHAN)/5_place.view.sdc: $(CHAN_SDC) constraints/dqb_chan.view.sdc
+# Timing views of the routed partition for the top, one corner a session, from constraints without input
+# drivers, which a view would otherwise count into every arc, and with an arrival on the channel reset
+$(CHAN)/9_final.view.sdc: $(CHAN_SDC) constraints/dqb_chan.view.sdc
 	@grep -v '^set_driving_cell' $< | cat - constraints/dqb_chan.view.sdc > $@
 
-$(CHAN_VIEW): $(CHAN)/5_place.odb $(CHAN)/5_place.view.sdc flow/timing_view.tcl
-	@echo "timing view: dqb_chan, slow corner"
-	@env $(CHAN_ENV) STAGE_INPUT=$(CHAN)/5_place.odb VIEW_SDC=$(CHAN)/5_place.view.sdc VIEW_LIBRARY=dqb_chan_slow \
-		VIEW_OUTPUT=$@ $(ROUTER_RUN) flow/timing_view.tcl 2>&1 | tee $(CHAN)/5_place.view.log
+$(CHAN)/9_final.%.lib: $(CHAN)/9_final.gds $(CHAN)/9_final.view.sdc flow/timing_view.tcl
+	@echo "timing view: dqb_chan, $* corner"
+	@env $(CHAN_ENV) STAGE_INPUT=$(CHAN)/8_route.odb VIEW_SDC=$(CHAN)/9_final.view.sdc VIEW_LIBRARY=dqb_chan_$* \
+		VIEW_LIBS="$(CHAN_$(view_libs_$*))" TREES_BUILT=1 \
+		VIEW_OUTPUT=$@ $(ROUTER_RUN) flow/timing_view.tcl 2>&1 | tee $(CHAN)/9_final.$*.view.log
 
-# Top stages, with the placed partition as a hard block
+view_libs_slow := LIBS
+view_libs_typical := TYPICAL_LIBS
+view_libs_fast := FAST_LIBS
+
+CHAN_VIEW := $(CHAN)/9_final.slow.lib
+CHAN_FAST_VIEW := $(CHAN)/9_final.fast.lib
+CHAN_LEF := $(CHAN)/9_final.lef
+
+final-chan: $(CHAN)/9_final.gds $(CHAN_VIEW) $(CHAN)/9_final.typical.lib $(CHAN_FAST_VIEW)
+
+# Top stages, with the routed partition as a hard block
 TOP_SETTINGS := flow/dqb_top/config.mk
 TOP_STAGE_LIBS := $(TOP_LIBS) $(CHAN_VIEW)
-TOP_STAGE_LEFS := $(TOP_MACRO_LEFS) $(CHAN)/5_place.lef
-TOP_ENV = $(call settings_env,$(TOP_SETTINGS)) DESIGN_TOP=dqb_top SDC_FILE=$(TOP_SDC) \
-	SLOW_LIBS="$(TOP_STAGE_LIBS)" MACRO_LEFS="$(TOP_STAGE_LEFS)" SCAN_CHAINS=24
-TOP_STAGE_SCRIPTS := flow/open_stage.tcl $(TOP_SETTINGS) $(TOP_SDC) $(CHAN_VIEW) $(CHAN)/5_place.lef
+TOP_FAST_LIBS := $(FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(CHAN_FAST_VIEW)
+TOP_FINISH := flow/dqb_top/finish.mk
+TOP_STAGE_LEFS := $(TOP_MACRO_LEFS) $(CHAN_LEF)
+TOP_ENV = $(call settings_env,$(TOP_SETTINGS)) $(call settings_env,$(TOP_FINISH)) DESIGN_TOP=dqb_top SDC_FILE=$(TOP_SDC) \
+	SLOW_LIBS="$(TOP_STAGE_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" MACRO_LEFS="$(TOP_STAGE_LEFS)" SCAN_CHAINS=24
+TOP_STAGE_SCRIPTS := flow/open_stage.tcl $(TOP_SETTINGS) $(TOP_SDC) $(CHAN_VIEW) $(CHAN_LEF)
 
 $(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v $(CHAN_VIEW) FORCE
 	@$(call stamp,$@,$(TOP_LIBS) $(CELL_LEFS),$< $(CHAN)/2_floorplan.plan.json flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/settings.py $(TOP_STAGE_SCRIPTS))
@@ -182,7 +206,7 @@ $(TOP)/3_pins.stamp: $(TOP)/2_floorplan.odb FORCE
 $(TOP)/3_pins.odb: $(TOP)/3_pins.stamp
 	@echo "pins: dqb_top"
 	@$(PYTHON) flow/pins.py --settings $(TOP_SETTINGS) --def $(TOP)/2_floorplan.def --tcl $(TOP)/3_pins.plan.tcl \
-		--plan $(TOP)/2_floorplan.plan.json --partition-lef $(CHAN)/5_place.lef
+		--plan $(TOP)/2_floorplan.plan.json --partition-lef $(CHAN_LEF)
 	@env $(TOP_ENV) STAGE_INPUT=$(TOP)/2_floorplan.odb PINS_PLAN=$(TOP)/3_pins.plan.tcl \
 		STAGE_OUTPUT=$(TOP)/3_pins $(ROUTER_RUN) flow/pins.tcl 2>&1 | tee $(TOP)/3_pins.log
 	@$(ROUTER_LOG_CHECK) $(TOP)/3_pins.log
@@ -225,6 +249,66 @@ floorplan-check-top: $(TOP)/5_place.odb
 early-top-placed: $(TOP)/5_place.odb
 	@signoff run signoff/dqb_top.toml --early $(TOP)/5_place.def --out $(TOP)/early-placed
 
+
+## Clock trees, routing and hand-off, both levels
+
+# Stages after placement of one level: $(call finish_stages,DIR,NAME,ENV,FAST_LIBS,SETTINGS,STAGE_SCRIPTS,SCAN_SDC,GDS)
+define finish_stages
+$(1)/6_cts.stamp: $(1)/5_place.odb FORCE
+	@$$(call stamp,$$@,$$($(4)),$$< flow/cts.tcl flow/open_corners.tcl $(5) $$($(6)))
+
+$(1)/6_cts.odb: $(1)/6_cts.stamp
+	@echo "clock trees: $(2)"
+	@env $$($(3)) STAGE_INPUT=$(1)/5_place.odb STAGE_OUTPUT=$(1)/6_cts \
+		$$(ROUTER_RUN) flow/cts.tcl 2>&1 | tee $(1)/6_cts.log
+	@$$(ROUTER_LOG_CHECK) $(1)/6_cts.log
+	@echo "clock trees: WNS $$$$(awk '{print $$$$NF}' $(1)/6_cts.wns.rpt) ps, WHS $$$$(awk '{print $$$$NF}' $(1)/6_cts.whs.rpt) ps (func)"
+
+$(1)/7_scan_hold.stamp: $(1)/6_cts.odb FORCE
+	@$$(call stamp,$$@,$$($(4)),$$< flow/scan_hold.tcl flow/open_corners.tcl $(7) $(5) $$($(6)))
+
+$(1)/7_scan_hold.odb: $(1)/7_scan_hold.stamp
+	@echo "scan-mode hold: $(2)"
+	@env $$($(3)) SDC_FILE=$(7) TREES_BUILT=1 STAGE_INPUT=$(1)/6_cts.odb STAGE_OUTPUT=$(1)/7_scan_hold \
+		$$(ROUTER_RUN) flow/scan_hold.tcl 2>&1 | tee $(1)/7_scan_hold.log
+	@$$(ROUTER_LOG_CHECK) $(1)/7_scan_hold.log
+	@echo "scan-mode hold: WHS $$$$(awk '{print $$$$NF}' $(1)/7_scan_hold.whs.rpt) ps (scan)"
+
+$(1)/8_route.stamp: $(1)/7_scan_hold.odb FORCE
+	@$$(call stamp,$$@,$$($(4)),$$< flow/route.tcl flow/open_corners.tcl $(5) $$($(6)))
+
+$(1)/8_route.odb: $(1)/8_route.stamp
+	@echo "routing: $(2)"
+	@env $$($(3)) TREES_BUILT=1 STAGE_INPUT=$(1)/7_scan_hold.odb STAGE_OUTPUT=$(1)/8_route \
+		$$(ROUTER_RUN) flow/route.tcl 2>&1 | tee $(1)/8_route.log
+	@$$(ROUTER_LOG_CHECK) $(1)/8_route.log
+	@echo "routing: WNS $$$$(awk '{print $$$$NF}' $(1)/8_route.wns.rpt) ps, TNS $$$$(awk '{print $$$$NF}' $(1)/8_route.tns.rpt) ps, WHS $$$$(awk '{print $$$$NF}' $(1)/8_route.whs.rpt) ps (func, extracted)"
+
+$(1)/9_final.stamp: $(1)/8_route.odb FORCE
+	@$$(call stamp,$$@,$$(EMPTY_CELLS),$$< $(8) flow/final.tcl)
+
+$(1)/9_final.gds: $(1)/9_final.stamp
+	@echo "hand-off: $(2)"
+	@env $$($(3)) STAGE_INPUT=$(1)/8_route.odb STAGE_OUTPUT=$(1)/9_final CELL_GDS="$(8)" \
+		EMPTY_CELLS="$$(EMPTY_CELLS)" $$(ROUTER_RUN) flow/final.tcl 2>&1 | tee $(1)/9_final.log
+	@test -s $(1)/9_final.spef
+
+$(1)/9_final.lef $(1)/9_final.spef $(1)/9_final.v $(1)/9_final.def: $(1)/9_final.gds ;
+endef
+
+# Layouts of the kit's cells; the kit's SRAM models have no layout
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+EMPTY_CELLS := fake.*
+
+$(eval $(call finish_stages,$(CHAN),dqb_chan,CHAN_ENV,CHAN_FAST_LIBS,$(CHAN_FINISH),CHAN_STAGE_SCRIPTS,constraints/dqb_chan.scan.sdc,$(CELL_GDS)))
+$(eval $(call finish_stages,$(TOP),dqb_top,TOP_ENV,TOP_FAST_LIBS,$(TOP_FINISH),TOP_STAGE_SCRIPTS,constraints/dqb_top.scan.sdc,$(CELL_GDS) $(CHAN)/9_final.gds))
+
+cts-chan: $(CHAN)/7_scan_hold.odb
+route-chan: $(CHAN)/8_route.odb
+cts-top: $(TOP)/7_scan_hold.odb
+route-top: $(TOP)/8_route.odb
+final-top: $(TOP)/9_final.gds
+
 ## Checks
 
 # Continuous integration: sign-off's quick groups, the partition's flow and proof, early sign-off, floorplan check
@@ -264,6 +348,38 @@ ci-eq: $(CHAN)/5_place.odb
 	@echo "equivalence: placed dqb_chan against its RTL"
 	@cd $(CHAN_EQ) && $(EQUIVALENCE_RUN) job.yaml 2>&1 | tee run.log
 
+## Hold report
+
+# Hold-buffer share, hold slack by clock pair, SLVT share and utilization of each routed level, from the
+# routing-stage databases as they stand: the target builds no stage, so that it never starts a rebuild.
+REPORT := build/report
+HOLD_BUFFER_PCT_CHAN := 8
+HOLD_BUFFER_PCT_TOP := 10
+SLVT_PCT := 32
+
+# Figures of one level in both modes, skipped with a note when the level has no routed database:
+# $(call hold_figures,ENV,DIR,NAME,FILE)
+hold_figures = if [ -f $(2)/8_route.odb ]; then \
+	for mode in func scan; do \
+	echo "hold report: $(3), mode $$mode"; \
+	env $($(1)) SDC_FILE=constraints/$(3).$$mode.sdc TREES_BUILT=1 STAGE_INPUT=$(2)/8_route.odb \
+		REPORT_OUTPUT=$(REPORT)/$(4).$$mode.txt $(ROUTER_RUN) checks/hold_report.tcl \
+		> $(REPORT)/$(4).$$mode.log 2>&1 || { tail -n 5 $(REPORT)/$(4).$$mode.log; exit 1; }; \
+	done; \
+	else echo "hold report: $(2)/8_route.odb is missing"; fi
+
+hold-report: THREADS := 4
+hold-report:
+	@mkdir -p $(REPORT)
+	@rm -f $(REPORT)/hold_chan.* $(REPORT)/hold_top.* $(REPORT)/hold_report.*
+	@$(call hold_figures,CHAN_ENV,$(CHAN),dqb_chan,hold_chan)
+	@$(call hold_figures,TOP_ENV,$(TOP),dqb_top,hold_top)
+	@$(PYTHON) checks/hold_report.py --slvt-pct $(SLVT_PCT) --out $(REPORT)/hold_report \
+		--level dqb_chan $(CHAN) $(REPORT)/hold_chan $(HOLD_BUFFER_PCT_CHAN) \
+		--level dqb_top $(TOP) $(REPORT)/hold_top $(HOLD_BUFFER_PCT_TOP)
+
+.PHONY: hold-report
+
 ## Models and testbenches
 
 # Murphi models of tag order and of the credit pipeline, outside CI (about 20 minutes)
@@ -285,4 +401,38 @@ bench:
 	@echo "bench: dqb_top"
 	@$(call BENCH_RUN,designs/dqb_top.json,build/bench/dqb_top)
 
-.PHONY: synth-chan place-chan synth-top place-top floorplan-check-top early-top-placed ci ci-signoff early floorplan-check ci-flow ci-eq model model-test cases bench
+# No control output unknown after reset, in four states: RTL of both levels, then the placed netlists.
+# XCHECK_PLUSARGS=+skip_reset=NAME leaves one reset out, and the check must then fail.
+XCHECK := build/xcheck
+XCHECK_CHAN_NETLIST ?= $(CHAN)/5_place.v
+XCHECK_TOP_NETLIST ?= $(TOP)/5_place.v
+XCHECK_PLUSARGS ?=
+
+xcheck:
+	@status=0; \
+	$(call XCHECK_RUN,designs/dqb_chan.json,tb/dqb_chan_xcheck_tb.sv,,$(XCHECK)/chan_rtl,$(XCHECK_PLUSARGS)) || status=1; \
+	$(call XCHECK_RUN,designs/dqb_top.json,tb/dqb_top_xcheck_tb.sv,,$(XCHECK)/top_rtl,$(XCHECK_PLUSARGS)) || status=1; \
+	$(call XCHECK_RUN,designs/dqb_chan.json,tb/dqb_chan_xcheck_tb.sv,$(XCHECK_CHAN_NETLIST),$(XCHECK)/chan_netlist,$(XCHECK_PLUSARGS)) || status=1; \
+	$(call XCHECK_RUN,designs/dqb_top.json,tb/dqb_top_xcheck_tb.sv,$(XCHECK_TOP_NETLIST) $(XCHECK_CHAN_NETLIST),$(XCHECK)/top_netlist,$(XCHECK_PLUSARGS)) || status=1; \
+	exit $$status
+
+.PHONY: xcheck
+
+# Scan shift through every chain of a gate-level netlist, placed by default (NETLIST, and CHAN_NETLIST at the top)
+SCAN_SHIFT := build/scan_shift
+
+scan-shift-chan: NETLIST ?= $(CHAN)/5_place.v
+scan-shift-chan:
+	@$(PYTHON) checks/scan_shift.py $(NETLIST) --chains 16 --scan-clocks bclk scan_clk \
+		--macros $(sort $(wildcard rtl/macros/*.sv)) --simulator "$(SCAN_SHIFT_RUN)" --out $(SCAN_SHIFT)/chan
+
+scan-shift-top: NETLIST ?= $(TOP)/5_place.v
+scan-shift-top: CHAN_NETLIST ?= $(CHAN)/5_place.v
+scan-shift-top:
+	@$(PYTHON) checks/scan_shift.py $(NETLIST) --partition dqb_chan $(CHAN_NETLIST) --partition-chains 16 \
+		--chains 152 --scan-clocks scan_clk --macros $(sort $(wildcard rtl/macros/*.sv)) \
+		--simulator "$(SCAN_SHIFT_RUN)" --out $(SCAN_SHIFT)/top
+
+.PHONY: scan-shift-chan scan-shift-top
+
+.PHONY: cts-top route-top final-top chan-script cts-chan route-chan final-chan synth-chan place-chan synth-top place-top floorplan-check-top early-top-placed ci ci-signoff early floorplan-check ci-flow ci-eq model model-test cases bench

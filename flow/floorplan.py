@@ -17,6 +17,9 @@ M6_PITCH = 0.064
 M6_OFFSET = 0.016
 # Blocks and SRAMs go on a grid that keeps their M3, M4 and M5 pins on the top's tracks
 BLOCK_GRID = 0.432
+# Vertical tracks of M3 and M5 (offset, pitch), and the depth of an SRAM's edge pins
+VERTICAL_TRACKS = ((0.009, 0.036), (0.012, 0.048))
+SRAM_PIN_DEPTH = 0.024
 
 
 def index_of(name):
@@ -25,6 +28,29 @@ def index_of(name):
     if not match:
         sys.exit(f"floorplan: no index in {name}")
     return int(match.group(1) or match.group(2))
+
+
+def pins_clear(entry):
+    """True where no M3 or M5 track runs through the macro's edge pins."""
+    edge = entry["x"] if entry["orientation"] == "R0" else entry["x"] + entry["width"] - SRAM_PIN_DEPTH
+    for offset, pitch in VERTICAL_TRACKS:
+        track = offset + math.ceil((edge - offset) / pitch) * pitch
+        if edge + 1e-6 < track < edge + SRAM_PIN_DEPTH - 1e-6:
+            return False
+    return True
+
+
+def clear_of_tracks(entry):
+    """The SRAM moved east by the least step that keeps every vertical track out of its edge pins.
+
+    A track through a pin only 24 nm deep lets the router drop a via onto it, and the via's metal then reaches the
+    macro's supply rails and obstruction, which the router can't repair. Pins between tracks are reached along M4.
+    """
+    for step in range(int(BLOCK_GRID * 1000)):
+        moved = dict(entry, x=round(entry["x"] + step / 1000, 4))
+        if pins_clear(moved):
+            return moved
+    sys.exit(f"floorplan: no place clears the pins of {entry['name']} of the vertical tracks")
 
 
 def partition_plan(settings, cell_area, macros):
@@ -50,9 +76,9 @@ def partition_plan(settings, cell_area, macros):
     for (name, master, width, height), orientation, left in (
             (fifo[0], "MY", centre - channel / 2 - fifo[0][2]),
             (fifo[1], "R0", centre + channel / 2)):
-        placed.append({"name": name, "master": master, "orientation": orientation,
-                       "x": round(snap(left, SITE_WIDTH), 4), "y": round(bottom, 4),
-                       "width": width, "height": height})
+        placed.append(clear_of_tracks({"name": name, "master": master, "orientation": orientation,
+                                       "x": round(snap(left, SITE_WIDTH), 4), "y": round(bottom, 4),
+                                       "width": width, "height": height}))
     if len(macros) != len(fifo):
         sys.exit("floorplan: macros other than the return FIFO have no place in this plan")
 
@@ -77,10 +103,11 @@ def mirrored_pair(first, second, left, bottom, channel, facing):
     orientations = ("MY", "R0") if facing else ("R0", "MY")
     placed = []
     for (name, master, width, height), orientation in zip((first, second), orientations):
-        left = snap_up(left, SITE_WIDTH)
-        placed.append({"name": name, "master": master, "orientation": orientation,
-                       "x": round(left, 4), "y": round(bottom, 4), "width": width, "height": height})
-        left += width + channel
+        entry = clear_of_tracks({"name": name, "master": master, "orientation": orientation,
+                                 "x": round(snap_up(left, SITE_WIDTH), 4), "y": round(bottom, 4),
+                                 "width": width, "height": height})
+        placed.append(entry)
+        left = entry["x"] + width + channel
     return placed, left - channel
 
 

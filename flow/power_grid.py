@@ -57,9 +57,12 @@ def partition_grid(settings, plan):
         "add_pdn_connect -grid core -layers {M2 M5}",
         "add_pdn_connect -grid core -layers {M5 M6}",
         "",
-        "# FIFO macros: their M4 supply pins meet the M5 straps",
+        "# FIFO macros: M5 straps of their own, closer than the core's, over the M4 supply pins and joined to M6",
         "define_pdn_grid -name macros -voltage_domains CORE -macro -halo {2.0 2.0 2.0 2.0} -default",
+        f"add_pdn_stripe -grid macros -layer M5 -width {settings['M5_STRAP_WIDTH']} -spacing {settings['M5_STRAP_SPACING']} "
+        f"-pitch {settings['SRAM_M5_STRAP_PITCH']} -offset {settings['SRAM_M5_STRAP_OFFSET']}",
         "add_pdn_connect -grid macros -layers {M4 M5}",
+        "add_pdn_connect -grid macros -layers {M5 M6}",
         "",
         "pdngen",
         "",

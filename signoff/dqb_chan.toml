@@ -3,7 +3,8 @@ design = "designs/dqb_chan.json"
 
 [files]
 synth = "build/chan/1_synth.v"
-def = "build/chan/5_place.def"
+def = "build/chan/9_final.def"
+gds = "build/chan/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -63,13 +64,13 @@ reason = "the channel reset is asserted asynchronously and released through a sy
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bclk_ctrl.reset_req", "u_cclk_ctrl.reset_ack"]
-reason = "the bclk side's reset request and the cclk side's acknowledge, a level handshake"
+from = ["u_bclk_ctrl.reset_req", "u_cclk_ctrl.reset_ack", "u_bclk_ctrl.stop"]
+reason = "the bclk side's reset request and stop flag and the cclk side's acknowledge, levels of one handshake"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cmd_fifo.write_gray", "u_cmd_fifo.read_gray", "u_ret_fifo.write_gray"]
-gated_by = ["u_bclk_ctrl.up", "u_cclk_ctrl.run", "u_crst_cclk.stage"]
+gated_by = ["u_bclk_ctrl.up", "u_cclk_ctrl.released", "u_cclk_ctrl.u_stop_sync.q", "u_crst_cclk.stage"]
 reason = "Gray-coded FIFO pointers; each synchronizer is cleared while its side of the channel is down"
 
 [[crossing]]

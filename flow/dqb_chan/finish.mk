@@ -1,0 +1,18 @@
+# Channel partition settings after placement
+
+# Clock trees
+MIN_CLOCK_LAYER = M4
+CLOCK_WIRE_LAYER = M5
+CTS_BUFFER_SIZES = x4 x8 x12f
+CTS_CLUSTER_SIZE = 24
+CTS_CLUSTER_DIAMETER = 30
+CTS_MAX_SKEW = 50
+CTS_SETUP_MARGIN = 10
+HOLD_MARGIN = 5
+
+# Routing
+ROUTING_ADJUSTMENT = 0.25
+ROUTE_SETUP_MARGIN = 5
+ROUTE_TIME_LIMIT = 3600
+# Rows take the implant of their cells, so each flavour brings its own fillers
+FILL_CELLS = FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_SL

@@ -1,0 +1,49 @@
+# Routing stage
+
+source $::env(FLOW_DIR)/open_corners.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Global route; a route that ends with overflow stops the stage
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set reports $::env(STAGE_OUTPUT)
+global_route -congestion_report_file $reports.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on the global routes, then route the changes
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# Detailed route, then repair on extracted wires and route again
+detailed_route -output_drc $reports.drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+repair_routed_timing -hold_margin $::env(HOLD_MARGIN)
+
+# Fill the rows and join the fillers to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Save the stage before extraction, which drops the router's patches from the session
+detailed_route -check_only -output_drc $reports.drc.rpt
+write_db $::env(STAGE_OUTPUT).odb
+write_def $::env(STAGE_OUTPUT).def
+write_verilog $::env(STAGE_OUTPUT).v
+
+# Timing on extracted wires at both corners
+extract_parasitics -for_timing
+report_worst_slack -max -digits 1 > $reports.wns.rpt
+report_tns -digits 1 > $reports.tns.rpt
+report_worst_slack -min -digits 1 > $reports.whs.rpt
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports.setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports.hold.rpt
+report_clock_skew -digits 1 > $reports.skew.rpt
+report_design_area

@@ -1,0 +1,28 @@
+# Hold repair in scan mode
+
+# Scan mode puts the bclk and cclk trees on one clock, so the crossings between them get a hold check that
+# functional mode does not have. The functional stage before this one has repaired everything else.
+source $::env(FLOW_DIR)/open_corners.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
+# Repair hold at both corners, then legalize
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Timing in scan mode
+set reports $::env(STAGE_OUTPUT)
+report_worst_slack -max -digits 1 > $reports.wns.rpt
+report_worst_slack -min -digits 1 > $reports.whs.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports.hold.rpt
+
+# Save the stage
+write_db $::env(STAGE_OUTPUT).odb
+write_def $::env(STAGE_OUTPUT).def
+write_verilog $::env(STAGE_OUTPUT).v
