@@ -79,6 +79,11 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
      - medium
      - None in the design: each lane has one write port a cycle, and a grant never waits. The specification states the limit, and :doc:`credit` gives its measured rate.
      - ``top test=grant_every_cycle`` drives grants into one lane every cycle while other queues of the lane hold credit, and checks credit and order; no run holds the rate to a figure
+   * - R14
+     - In scan mode the top fed each partition's ``scan_clk`` pin straight from the port, while the partition's ``bclk`` pin hangs at the end of the top's bclk tree (375 ps in run ``top-r1``). The partition's cclk registers then ran about 350 ps ahead of its bclk registers and of the top's, so every scan capture path from the cclk side to the bclk side needed that much hold delay, and the channel ports sat far from the mean arrival of the tester's clock.
+     - high
+     - The top drives every partition's ``scan_clk`` pin from the muxed bclk root, so that in scan mode the cclk trees hang on the bclk tree.
+     - flat timing in scan mode (``make flat-timing``) and the scan-mode arrivals of ``make clock-report``
 
 The review also recomputed these figures and found no fault:
 

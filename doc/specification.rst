@@ -180,7 +180,7 @@ Clocks
 
 All functional clocks are asynchronous to each other. A signal crosses between them only through a two-flop synchronizer, as a Gray-coded pointer through a synchronizer, or as a data word held stable under a synchronized qualifier. Every crossing is bounded by a maximum delay of one bclk period (833.3 ps), so that the bits of a Gray pointer reach the synchronizer within one sampling period of each other and a held word is stable before its qualifier is seen.
 
-Each clock passes a clock mux at its root that selects ``scan_clk`` when ``scan_mode`` is 1. bclk is muxed once, at the top's root, and the muxed clock feeds the top's registers and every partition's ``bclk`` pin, so top and partition registers share one balanced tree in both modes. pclk is muxed at the top. Each partition muxes only its own cclk, which enters at its south edge. In a partition's own scan mode ``scan_clk`` is therefore defined on both its ``bclk`` and ``scan_clk`` pins. Clock gates are ICG wrappers whose test enable is ``scan_en``.
+Each clock passes a clock mux at its root that selects ``scan_clk`` when ``scan_mode`` is 1. bclk is muxed once, at the top's root, and the muxed clock feeds the top's registers and every partition's ``bclk`` pin, so top and partition registers share one balanced tree in both modes. pclk is muxed at the top. Each partition muxes only its own cclk, which enters at its south edge. The top drives every partition's ``scan_clk`` pin from the muxed bclk root as well, so that in scan mode a partition's cclk tree hangs on the bclk tree and its registers stay level with the rest of the block. In a partition's own scan mode ``scan_clk`` is therefore defined on both its ``bclk`` and ``scan_clk`` pins. Clock gates are ICG wrappers whose test enable is ``scan_en``.
 
 Modes and scan
 --------------

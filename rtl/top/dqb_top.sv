@@ -179,7 +179,9 @@ module dqb_top (
   logic [15:0]   rob_ret_beat;
   logic [7:0]    rob_ret_drop;
 
-  // Select the scan clock at the roots
+  // Select the scan clock at the roots. Every partition takes its scan clock from the muxed bclk root too, so
+  // that in scan mode its cclk tree hangs on the bclk tree and its channel port registers stay level with the
+  // top's registers; with scan_clk straight from the port they ran about 350 ps early.
   dqb_clock_mux u_bclk_mux (
     .clk_func  (bclk),
     .clk_scan  (scan_clk),
@@ -447,7 +449,7 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[1:0]),
     .sts_down       (chan_sts_down[0]),
     .sts_drop_count (chan_drop_count[15:0]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[39:24]),
@@ -479,7 +481,7 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[3:2]),
     .sts_down       (chan_sts_down[1]),
     .sts_drop_count (chan_drop_count[31:16]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[55:40]),
@@ -511,7 +513,7 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[5:4]),
     .sts_down       (chan_sts_down[2]),
     .sts_drop_count (chan_drop_count[47:32]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[71:56]),
@@ -543,7 +545,7 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[7:6]),
     .sts_down       (chan_sts_down[3]),
     .sts_drop_count (chan_drop_count[63:48]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[87:72]),
@@ -575,7 +577,7 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[9:8]),
     .sts_down       (chan_sts_down[4]),
     .sts_drop_count (chan_drop_count[79:64]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[103:88]),
@@ -607,7 +609,7 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[11:10]),
     .sts_down       (chan_sts_down[5]),
     .sts_drop_count (chan_drop_count[95:80]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[119:104]),
@@ -639,7 +641,7 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[13:12]),
     .sts_down       (chan_sts_down[6]),
     .sts_drop_count (chan_drop_count[111:96]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[135:120]),
@@ -671,7 +673,7 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[15:14]),
     .sts_down       (chan_sts_down[7]),
     .sts_drop_count (chan_drop_count[127:112]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[151:136]),
