@@ -8,17 +8,26 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Estimate clock wires on the layer they will take; the platform's default is a thin layer's resistance
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
-# Buffer the ports, so that the outside meets one known cell
+# Buffer the ports, so that the outside meets one known cell; the repairs below may not remove these
 set flavour $::env(PRIMARY_VT_TAG)
 buffer_ports -inputs -outputs
 
-# Buffer by hand what buffer_ports leaves out: inputs under case analysis or that reach only reset
-# synchronizers, and the scan outputs, whose gates the stitch added. Clock ports keep their trees.
+# Buffer by hand what buffer_ports leaves out: inputs under case analysis, and the scan outputs, whose gates the
+# stitch added. Clock ports keep their trees. The repairs below remove a buffer whose loads are only asynchronous
+# resets, so those buffers, like the ones added here, are kept by dont_touch.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         lappend clock_ports [get_full_name $source]
     }
+}
+proc only_resets {net} {
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] ni {RESETN SETN}} {
+            return 0
+        }
+    }
+    return 1
 }
 set block [ord::get_db_block]
 foreach port [$block getBTerms] {
@@ -28,10 +37,16 @@ foreach port [$block getBTerms] {
     }
     set terms [$net getITerms]
     if {[llength $terms] == 1 && [string match BUF* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
+        set buffer [[lindex $terms 0] getInst]
+        if {[only_resets [[$buffer findITerm Y] getNet]]} {
+            set_dont_touch [get_cells [$buffer getName]]
+        }
         continue
     }
     set name [string map {\[ _ \] _} [$port getName]]
-    insert_buffer -net [get_nets -of_objects [get_ports [$port getName]]] -buffer_cell BUFx4_ASAP7_75t_$flavour -buffer_name ${name}port -net_name ${name}port
+    set buffer [insert_buffer -net [get_nets -of_objects [get_ports [$port getName]]] -buffer_cell BUFx4_ASAP7_75t_$flavour \
+        -buffer_name ${name}port -net_name ${name}port]
+    set_dont_touch $buffer
 }
 detailed_placement
 

@@ -157,9 +157,11 @@ def main():
     if len({name for name, _, _ in placed}) != len(placed):
         sys.exit("pins: a port placed twice")
 
+    # A partition's pins reach into it, so that the top's wires end inside them clear of its own wiring
+    size = f" -pin_size {{{settings['PIN_WIDTH']} {settings['PIN_DEPTH']}}}" if "PIN_DEPTH" in settings else ""
     lines = ["# Pin places, written by flow/pins.py"]
     for name, x, y in placed:
-        lines.append(f"place_pin -pin_name {{{name}}} -layer {layers[name]} -location {{{x:.3f} {y:.3f}}} "
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {layers[name]} -location {{{x:.3f} {y:.3f}}}{size} "
                      f"-force_to_die_boundary")
     Path(options.tcl).write_text("\n".join(lines) + "\n")
     edges = {}

@@ -3,6 +3,8 @@ design = "designs/dqb_top.json"
 
 [files]
 synth = "build/top/1_synth.v"
+def = "build/top/9_final.def"
+gds = "build/top/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,9 +26,12 @@ model = ["rtl/macros/fakeram7_256x34.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
-# The channel partition, hardened; its layout views join once it is routed
+# The channel partition, hardened, with its routed views; its own sign-off run is build/signoff/dqb_chan
 [[macro]]
 name = "dqb_chan"
+lef = "build/chan/9_final.lef"
+gds = "build/chan/9_final.gds"
+lib = { slow = "build/chan/9_final.slow.lib", typical = "build/chan/9_final.typical.lib", fast = "build/chan/9_final.fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -15,6 +15,9 @@ MACRO_CHANNEL = 10.8
 PIN_LAYER = M5
 SOUTH_PIN_SPAN = 0.80
 NORTH_PIN_SPAN = 0.90
+# Pins 0.4 um deep: with the default 84 nm the top's wires ran past their ends into the partition's own M5
+PIN_WIDTH = 0.024
+PIN_DEPTH = 0.4
 
 # Routing layers
 MIN_ROUTING_LAYER = M2
