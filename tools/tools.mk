@@ -17,6 +17,10 @@ ROUTER_RUN = $(ROUTER) -exit -no_splash -threads $(THREADS)
 # A router stage's log must show no constraint that matched nothing
 ROUTER_LOG_CHECK = $(PYTHON) tools/check_log.py
 
+# One timing session of the project's own checks, in the router's timer, which links netlists flat much faster
+# than sta: $(call TIMER_RUN,THREADS)
+TIMER_RUN = $(ROUTER) -exit -no_splash -threads $(1)
+
 # Reference design of a level for the equivalence check: $(call EQUIVALENCE_REFERENCE,TOP,LIBS,OUT,REMOVED_PORTS,FILES)
 EQUIVALENCE_REFERENCE = $(SYNTHESIS) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) \
 	$(foreach port,$(4),--remove-port $(port)) -o $(3) $(5)
