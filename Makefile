@@ -303,6 +303,10 @@ EMPTY_CELLS := fake.*
 $(eval $(call finish_stages,$(CHAN),dqb_chan,CHAN_ENV,CHAN_FAST_LIBS,$(CHAN_FINISH),CHAN_STAGE_SCRIPTS,constraints/dqb_chan.scan.sdc,$(CELL_GDS)))
 $(eval $(call finish_stages,$(TOP),dqb_top,TOP_ENV,TOP_FAST_LIBS,$(TOP_FINISH),TOP_STAGE_SCRIPTS,constraints/dqb_top.scan.sdc,$(CELL_GDS) $(CHAN)/9_final.gds))
 
+# A script of your own on a saved stage of the top: make top-script SCRIPT=FILE STAGE=6_cts
+top-script:
+	@env $(TOP_ENV) STAGE_INPUT=$(TOP)/$(STAGE).odb $(ROUTER_RUN) $(SCRIPT)
+
 cts-chan: $(CHAN)/7_scan_hold.odb
 route-chan: $(CHAN)/8_route.odb
 cts-top: $(TOP)/7_scan_hold.odb
@@ -435,4 +439,43 @@ scan-shift-top:
 
 .PHONY: scan-shift-chan scan-shift-top
 
-.PHONY: cts-top route-top final-top chan-script cts-chan route-chan final-chan synth-chan place-chan synth-top place-top floorplan-check-top early-top-placed ci ci-signoff early floorplan-check ci-flow ci-eq model model-test cases bench
+# Flat timing across the hierarchy, and clock insertion and skew at each level and across it, from the routed
+# netlists and parasitics. Four timing sessions of two threads each run side by side.
+FLAT := build/flat
+CHAN_INSTANCES := $(foreach channel,0 1 2 3 4 5 6 7,u_chan$(channel))
+TIMING_JOBS ?= 4
+TIMING_THREADS ?= 2
+TIMING_SLOW_LIBS := $(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS)
+TIMING_FAST_LIBS := $(FAST_CELL_LIBS) $(TOP_MACRO_LIBS)
+TIMING_SESSIONS = --timer "$(call TIMER_RUN,$(TIMING_THREADS))" --jobs $(TIMING_JOBS)
+# Extra options, such as a tighter limit: FLAT_TIMING_OPTIONS="--min-setup-slack 50"
+FLAT_TIMING_OPTIONS ?=
+
+flat-timing:
+	@$(PYTHON) checks/flat_timing.py --design dqb_top --partition dqb_chan --partitions $(CHAN_INSTANCES) \
+		--netlists $(CHAN)/9_final.v $(TOP)/9_final.v --top-spef $(TOP)/9_final.spef --partition-spef $(CHAN)/9_final.spef \
+		--mode func constraints/dqb_top.func.sdc --mode scan constraints/dqb_top.scan.sdc --crossing-modes func \
+		--slow-libs $(TIMING_SLOW_LIBS) --fast-libs $(TIMING_FAST_LIBS) $(TIMING_SESSIONS) \
+		--out $(FLAT)/timing --report $(REPORT) $(FLAT_TIMING_OPTIONS)
+
+# Skew and insertion budgets of the plan. In scan mode every register is on scan_clk, which the top's root mux
+# sends down the bclk tree, so that domain is judged over the hierarchy. CLOCK_LEVELS=partition measures the
+# partition alone.
+CLOCK_LIMITS := --partition-skew 80 --partition-insertion 350 --hierarchy-skew 100 --hierarchy-insertion 595
+CLOCK_LEVELS ?= partition top flat
+CLOCK_REPORT_OPTIONS ?=
+
+clock-report:
+	@$(PYTHON) checks/clock_report.py --design dqb_top --partition dqb_chan --partitions $(CHAN_INSTANCES) \
+		--netlists $(CHAN)/9_final.v $(TOP)/9_final.v --spefs $(CHAN)/9_final.spef $(TOP)/9_final.spef \
+		--views $(CHAN_VIEW) $(CHAN_FAST_VIEW) \
+		--partition-modes func=constraints/dqb_chan.func.sdc scan=constraints/dqb_chan.scan.sdc \
+		--top-modes func=constraints/dqb_top.func.sdc scan=constraints/dqb_top.scan.sdc --crossing-modes func \
+		--partition-domains func=bclk,cclk scan=scan_clk --top-domains func=bclk,pclk scan=scan_clk \
+		--hierarchy-domains func=bclk scan=scan_clk \
+		--slow-libs $(TIMING_SLOW_LIBS) --fast-libs $(TIMING_FAST_LIBS) $(CLOCK_LIMITS) --levels $(CLOCK_LEVELS) \
+		$(TIMING_SESSIONS) --out $(FLAT)/clocks --report $(REPORT) $(CLOCK_REPORT_OPTIONS)
+
+.PHONY: flat-timing clock-report
+
+.PHONY: top-script cts-top route-top final-top chan-script cts-chan route-chan final-chan synth-chan place-chan synth-top place-top floorplan-check-top early-top-placed ci ci-signoff early floorplan-check ci-flow ci-eq model model-test cases bench
