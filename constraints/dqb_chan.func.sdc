@@ -37,11 +37,11 @@ set channel_inputs [get_ports {cmd_ready rd_valid rd_data[*]}]
 set channel_outputs [get_ports {cmd_valid cmd_data[*]}]
 set_input_delay {*}$outside -max [expr {0.50 * $cclk_period}] $channel_inputs
 set_input_delay {*}$outside -min 0 $channel_inputs
-# The outputs count from the clock at the pin, not from the registers' mean arrival: the top sees this
+# The outputs' setup counts from the clock at the pin, not from the registers' mean arrival: the top sees this
 # partition as one cell and times its channel outputs from the cclk pin, so the insertion of the partition's
-# cclk tree is spent from the same 55% of the cycle here too
+# cclk tree is spent from the same 55% of the cycle here too. Hold still counts from the mean arrival.
 set_output_delay -clock cclk -max [expr {0.45 * $cclk_period}] $channel_outputs
-set_output_delay -clock cclk -min 0 $channel_outputs
+set_output_delay {*}$outside -min 0 $channel_outputs
 
 # Links to the top on bclk
 # The top's register slices stand in the strip beside the north edge, so the wire outside is short: each side

@@ -56,6 +56,19 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew $::env(CTS_MAX_SKEW)
 
+# Hang each partition's scan_clk pin on the leaf net of its bclk pin. Both carry the muxed bclk root, but the
+# partition's view gives scan_clk no tree inside, so the builder would clock that pin like a register, 200 ps
+# after the bclk pin, and the partition's cclk side would then run late in scan mode.
+foreach inst [$block getInsts] {
+    if {![info exists ::env(PARTITION_MASTER)] || [[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
+        continue
+    }
+    set scan_clock [$inst findITerm scan_clk]
+    set leaf [[$inst findITerm bclk] getNet]
+    $scan_clock disconnect
+    $scan_clock connect $leaf
+}
+
 # Read the constraints again, so that port delays count from the mean arrival at the port registers
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -1,5 +1,7 @@
 include = "signoff/dqb_top.limits.toml"
 design = "designs/dqb_top.json"
+# The top holds eight partitions and 90,000 cells of its own: give every tool four times its time-out
+patience = 4
 
 [files]
 synth = "build/top/1_synth.v"
