@@ -62,10 +62,10 @@ module dqb_bundle (
   logic        wb_valid;
   logic [1:0]  wb_macro;
   logic [7:0]  wb_word;
-  logic [33:0] wb_head;
+  logic [33:6] wb_head;
 
   // bundle queue of heads waiting for their reads
-  logic [33:0] bundle_addr [8];
+  logic [33:6] bundle_addr [8];
   logic [3:0]  bundle_left [8];
   logic [2:0]  bundle_write;
   logic [2:0]  bundle_read;
@@ -170,7 +170,7 @@ module dqb_bundle (
     e_size <= d_size;
     wb_macro <= e_queue[1:0];
     wb_word <= e_queue[9:2];
-    wb_head <= {e_head[33:24], e_next_line, 6'd0};
+    wb_head <= {e_head[33:24], e_next_line};
   end
 
   // four head-pointer macros, queue q in macro q[1:0], word q[9:2]
@@ -191,7 +191,7 @@ module dqb_bundle (
     assign ram_ce = clearing || ram_write || ram_read;
     assign ram_we = clearing || ram_write;
     assign ram_addr = clearing ? clear_count : (ram_write ? wb_word : p_queue[9:2]);
-    assign ram_wdata = clearing ? {clear_count, 2'(m), 11'd0, clear_count[4:0], 2'(m), 6'd0} : wb_head;
+    assign ram_wdata = clearing ? {clear_count, 2'(m), 11'd0, clear_count[4:0], 2'(m), 6'd0} : {wb_head, 6'd0};
 
     dqb_sram_256x34 u_head (
       .clk   (clk),
@@ -229,19 +229,20 @@ module dqb_bundle (
   logic [10:0] free_slots;
   logic [9:0]  next_tag;
   logic        issue_read;
-  logic [33:0] next_addr;
+  logic [33:6] next_line;
+  logic [33:6] read_line;
 
   assign issue_read = (!read_valid || read_ready) && bundle_count != 4'd0 && free_slots != 11'd0;
   assign bundle_pop = issue_read && bundle_left[bundle_read] == 4'd1;
-  assign next_addr = {bundle_addr[bundle_read][33:24], bundle_addr[bundle_read][23:6] + 18'd1, 6'd0};
+  assign next_line = {bundle_addr[bundle_read][33:24], bundle_addr[bundle_read][23:6] + 18'd1};
 
   always_ff @(posedge clk) begin
     if (bundle_push) begin
-      bundle_addr[bundle_write] <= {e_head[33:6], 6'd0};
+      bundle_addr[bundle_write] <= e_head;
       bundle_left[bundle_write] <= e_size;
     end
     if (issue_read) begin
-      bundle_addr[bundle_read] <= next_addr;
+      bundle_addr[bundle_read] <= next_line;
       bundle_left[bundle_read] <= bundle_left[bundle_read] - 1'b1;
     end
   end
@@ -268,9 +269,12 @@ module dqb_bundle (
 
   always_ff @(posedge clk) begin
     if (issue_read) begin
-      read_addr <= bundle_addr[bundle_read];
+      read_line <= bundle_addr[bundle_read];
       read_tag <= next_tag;
     end
   end
+
+  // reads are whole 64-byte lines
+  assign read_addr = {read_line, 6'd0};
 
 endmodule

@@ -2,10 +2,12 @@
 
 module dqb_link #(
   parameter int WIDTH  = 32,
-  parameter int STAGES = 1
+  parameter int STAGES = 1,
+  parameter bit GATED  = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -26,10 +28,12 @@ module dqb_link #(
   // starts and ends at a register
   for (genvar stage = 0; stage < STAGES; stage++) begin : gen_stage
     dqb_reg_slice #(
-      .WIDTH (WIDTH)
+      .WIDTH (WIDTH),
+      .GATED (GATED)
     ) u_slice (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (valid[stage]),
       .in_ready  (ready[stage]),
       .in_data   (data[stage]),

@@ -307,6 +307,7 @@ module dqb_top (
   dqb_dispatch u_dispatch (
     .clk        (bclk_root),
     .rst_n      (rst_leaf[LEAF_DISPATCH]),
+    .scan_en    (scan_en),
     .link_rst_n (rst_leaf[CHANNELS-1:0]),
     .read_valid (read_valid),
     .read_ready (read_ready),
@@ -320,15 +321,18 @@ module dqb_top (
 
   // Carry returns to the reorder buffer. A slice beside each partition, a
   // second one halfway for the far partitions, and the reorder buffer's
-  // input buffer as the last stage.
+  // input buffer as the last stage. The 141-bit return slices load through
+  // clock gates.
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_return
     logic [RETURN_WIDTH-1:0] rob_data;
 
     dqb_reg_slice #(
-      .WIDTH (RETURN_WIDTH)
+      .WIDTH (RETURN_WIDTH),
+      .GATED (1'b1)
     ) u_link (
       .clk       (bclk_root),
       .rst_n     (rst_leaf[channel]),
+      .scan_en   (scan_en),
       .in_valid  (chan_ret_valid[channel]),
       .in_ready  (chan_ret_ready[channel]),
       .in_data   ({chan_ret_drop[channel],
@@ -343,10 +347,12 @@ module dqb_top (
     if (RETURN_MIDDLE[channel]) begin : gen_middle
       dqb_link #(
         .WIDTH  (RETURN_WIDTH),
-        .STAGES (1)
+        .STAGES (1),
+        .GATED  (1'b1)
       ) u_mid (
         .clk       (bclk_root),
         .rst_n     (rst_leaf[channel]),
+        .scan_en   (scan_en),
         .in_valid  (link_ret_valid[channel]),
         .in_ready  (link_ret_ready[channel]),
         .in_data   (link_ret_data[channel]),
