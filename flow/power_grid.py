@@ -70,6 +70,13 @@ def partition_grid(settings, plan):
     ]
     for band_low, band_high in bands:
         lines.append(f"create_obstruction -layer M6 -region {{{core[0]:.3f} {band_low:.3f} {core[2]:.3f} {band_high:.3f}}}")
+
+    # Keep this block's M6 off its pin edges, where the top's vias onto the M5 pins need room
+    die = plan["die"]
+    edge = float(settings["PIN_EDGE_KEEPOUT"])
+    lines.append("# Keep M6 wiring of this block off the pin edges, where the top drops its vias onto the pins")
+    for low, high in ((die[1], die[1] + edge), (die[3] - edge, die[3])):
+        lines.append(f"create_obstruction -layer M6 -region {{{die[0]:.3f} {low:.3f} {die[2]:.3f} {high:.3f}}}")
     print(f"power grid: {total} M6 strap pairs outside {len(bands)} spine bands")
     return lines
 

@@ -15,9 +15,11 @@ MACRO_CHANNEL = 10.8
 PIN_LAYER = M5
 SOUTH_PIN_SPAN = 0.80
 NORTH_PIN_SPAN = 0.90
-# Pins 0.4 um deep: with the default 84 nm the top's wires ran past their ends into the partition's own M5
+# Pins 0.8 um deep, so that the top's wires end inside them clear of the wiring that meets their inner end
 PIN_WIDTH = 0.024
-PIN_DEPTH = 0.4
+PIN_DEPTH = 0.8
+# M6 of this block stays this far from its pin edges, for the top's vias onto the pins
+PIN_EDGE_KEEPOUT = 0.8
 
 # Routing layers
 MIN_ROUTING_LAYER = M2
