@@ -84,6 +84,11 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
      - high
      - The top drives every partition's ``scan_clk`` pin from the muxed bclk root, so that in scan mode the cclk trees hang on the bclk tree.
      - flat timing in scan mode (``make flat-timing``) and the scan-mode arrivals of ``make clock-report``
+   * - R15
+     - The top sees a partition as one cell and times its channel ports from the clock at the ``cclk<N>`` pin, while the partition timed them from its registers' mean arrival, 186 ps later. Outputs that met the partition's 45% by 150 ps missed the top's by 128 ps (run ``top-r2``), and inputs took about 120 ps of hold buffers at the top's fast corner.
+     - high
+     - The partition times its channel outputs' maximum delay from the pin, so that its cclk insertion comes out of its own budget. Not yet fixed: the top's clock root buffer and port buffers add about 60 to 90 ps to the outputs, and the inputs' hold buffers at the top cost their setup in flat timing.
+     - runs ``top-r3`` and ``top-r5``; ``make flat-timing``
 
 The review also recomputed these figures and found no fault:
 

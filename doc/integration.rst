@@ -69,7 +69,7 @@ Port timing is shared between the block and the chip as a fraction of the port's
      - ``scan_clk``
      - 50%
 
-Inside the block these budgets count from the mean clock arrival at the port registers. The insertion delay from each clock pin to those registers is in the Liberty view, and you balance the controller's, packer's and scheduler's clocks against it.
+Inside the block these budgets count from the mean clock arrival at the port registers. The insertion delay from each clock pin to those registers is in the Liberty view, and you balance the controller's, packer's and scheduler's clocks against it. The channel outputs are the exception: their 45% counts from the clock at the ``cclk<N>`` pin, as the specification's section on port budgets explains.
 
 Clocks
 ------

@@ -422,6 +422,8 @@ Ports
 
 Port budgets count from the mean clock arrival at the port's registers, so insertion delay does not come out of them. The registers of one port must therefore stay close to their mean, within the skew budget of their domain.
 
+The channel ports are the exception at the top. The top sees each partition as one cell, whose timing view carries the partition's cclk tree inside its arcs, and has no registers on cclk of its own, so it times the channel ports from the clock at its ``cclk<N>`` pin. The partition therefore times its channel outputs' maximum delay from the clock at its pin as well, and spends its own cclk insertion (about 180 ps at the slow corner) from the output's 55% of the cycle. The outputs' minimum and the inputs still count from the mean arrival at the partition.
+
 .. list-table::
    :header-rows: 1
 
@@ -521,13 +523,15 @@ Floorplan
      - 8 mirrored pairs of 2 x 16.72 um
      - 268 x 84 um and the channels between pairs
 
-The first synthesis and placement replaced these estimates. With ``BANK_QUEUE_DEPTH`` 6 the partition has 23,348 cells whose placed area, scan flops and repair included, is 3,975 um2, about 0.17 um2 a cell. The flow sizes the partition from its synthesized area at 52% and 2:1, which gives an outline of 124.8 x 64.0 um (run chan-p3). The top's die follows from that outline: 8 x 124.8 um of partitions, seven channels of 11.7 um (the widest under 12 um that keeps the partitions' pins on the top's tracks) and 13.4 um at each end make 1,107 um, and 2.2 + 64.0 + 20.1 + 84 + 19 um make a height of 189.5 um once snapped to whole rows (run top-p5).
+The first synthesis and placement replaced these estimates, and they are the outline that the RTL freeze fixes. With ``BANK_QUEUE_DEPTH`` 6 the partition synthesizes to 23,224 cells of 3,369.8 um2, and its two FIFO macros take 561.8 um2. At 52% utilization that needs a core of 7,561 um2, which at 2:1 and in whole rows of 0.27 um is 122.85 x 61.56 um. With 1.08 um between core and die on every side, the partition's outline is 125.01 x 63.72 um.
+
+The top's die follows from that outline. Eight partitions on a pitch of 136.944 um (the outline plus a channel of 11.934 um, the widest under 12 um that keeps the partitions' pins on the top's tracks) and 13.392 um at each end make 1,110.402 um. The partitions stand 2.16 um above the die's south edge, the link strip above them is 36 um high, the ROB's banks 84 um, and the output strip 30 um, which snapped to whole rows makes a height of 216.0 um. The core is 1,108.242 x 213.84 um, and cells, macros and partitions fill 41.9% of it. The strips were 20 and 19 um high at first; global routing then overflowed in both (run top-r1).
 
 The eight partitions stand in a row along the south edge, in channel order from west to east, all in orientation R0, with channels of 12 um between them. Each partition's south edge faces the PHY, and the top's channel ports lie straight below the partition's own. Inside a partition the cclk logic lies along the south edge, and the two return-FIFO macros sit at the south centre, mirrored so that their pins face one shared channel. Bank queues and scheduler fill the north half beside the request and return pins.
 
-North of the row, a strip about 20 um high holds the register slices and repeaters of the request and return links. Above it the ROB's sixteen banks stand in eight mirrored pairs at the centre, under the output pins. The credit accumulator and bundle former, with their eight macros, lie west of the ROB near the grant and APB pins. The dispatcher lies between the bundle former and the centre of the row.
+North of the row, a strip 36 um high holds the register slices and repeaters of the request and return links. Above it the ROB's sixteen banks stand in eight mirrored pairs at the centre, under the output pins. The credit accumulator and bundle former, with their eight macros, lie west of the ROB near the grant and APB pins. The dispatcher lies between the bundle former and the centre of the row.
 
-Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. Each partition leaves a third of its M6 tracks free in horizontal bands at the same height in all eight, for the top's return and grant spine. At the M6 pitch of 64 nm a 58 um partition has 906 tracks, so 302 are kept free. The 20 um strip adds 728 horizontal tracks (416 on M4 and 312 on M6). The spine's repeaters and register slices stand in the 12 um channels.
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. Each partition leaves a third of its M6 tracks free in horizontal bands at the same height in all eight, for the top's return and grant spine. At the M6 pitch of 64 nm a 58 um partition has 906 tracks, so 302 are kept free. The 36 um strip adds about 1,300 horizontal tracks on M4 and M6. The spine's repeaters and register slices stand in the 12 um channels.
 
 bclk enters at the centre of the south edge. The top's tree drives the eight partition pins through a balanced trunk and delays its own registers to match the partitions' leaves.
 

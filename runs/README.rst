@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps setup uncertainty, in mode ``func``, against the 833.3 ps bclk and cclk periods. Figures before routing come from placement-based parasitics. Cell area counts standard cells, macros excluded.
+One row per run that decided something. Setup slack is at the slow corner (SS, 0.63 V, 100 C) and hold slack at the fast one, with 5% derates and 25 ps setup uncertainty, in mode ``func``, against the 833.3 ps bclk and cclk periods. Figures before routing come from placement-based parasitics, after routing from the router's extraction; a sign-off row gives sign-off's own figures. Cell area counts standard cells, macros excluded.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +105,91 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - 12,724
      - :doc:`top-p5`
+   * - chan-r1
+     - dqb_chan
+     - 793389f (working tree)
+     - routed
+     - +22.0
+     - 0
+     - +5.4
+     - 0
+     - 258
+     - not recorded
+     - :doc:`chan-r1`
+   * - chan-r2
+     - dqb_chan
+     - 793389f
+     - GDS and views
+     - +19.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 4,227
+     - :doc:`chan-r1`
+   * - chan-s7
+     - dqb_chan
+     - 48b60b3
+     - sign-off PASS
+     - +15.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,203
+     - :doc:`chan-s`
+   * - top-r1
+     - dqb_top
+     - 793389f (working tree)
+     - global routing, stopped
+     - -107.1 (after the trees)
+     - not recorded
+     - +1.3
+     - over 32,000
+     - not run
+     - not recorded
+     - :doc:`top-r1`
+   * - top-r2
+     - dqb_top
+     - 12dc528 (working tree)
+     - GDS
+     - -175.6
+     - -24,537
+     - +6.8
+     - 434
+     - 64
+     - not recorded
+     - :doc:`top-r1`
+   * - top-r3
+     - dqb_top
+     - 48b60b3
+     - GDS
+     - -63.6
+     - -5,004
+     - +2.1
+     - 364
+     - 203
+     - not recorded
+     - :doc:`top-r3`
+   * - top-r4
+     - dqb_top
+     - 48b60b3 (working tree)
+     - GDS
+     - -66.1
+     - -6,066
+     - -2.5
+     - not recorded
+     - 96
+     - not recorded
+     - :doc:`top-r3`
+   * - top-r5
+     - dqb_top
+     - 9f199b7
+     - GDS
+     - -89.8
+     - -5,394
+     - +6.1
+     - 1,036
+     - 89
+     - not recorded
+     - :doc:`top-r3`
