@@ -313,6 +313,25 @@ cts-top: $(TOP)/7_scan_hold.odb
 route-top: $(TOP)/8_route.odb
 final-top: $(TOP)/9_final.gds
 
+## Sign-off
+
+# Every level from its RTL to GDS and views, the sign-off command at each level, and the project's own checks.
+# Every step runs, and the target fails at the end if any of them failed.
+signoff: final-chan final-top
+	@status=0; \
+	signoff run signoff/dqb_chan.toml || status=1; \
+	signoff run signoff/dqb_top.toml || status=1; \
+	$(MAKE) --no-print-directory scan-shift-chan NETLIST=$(CHAN)/9_final.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top NETLIST=$(TOP)/9_final.v CHAN_NETLIST=$(CHAN)/9_final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck XCHECK_CHAN_NETLIST=$(CHAN)/9_final.v XCHECK_TOP_NETLIST=$(TOP)/9_final.v || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory hold-report || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some steps failed; see above and signoff/pending"; fi; \
+	exit $$status
+
+.PHONY: signoff
+
 ## Checks
 
 # Continuous integration: sign-off's quick groups, the partition's flow and proof, early sign-off, floorplan check

@@ -76,7 +76,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair limits, setup and hold against the trees, then legalize
-repair_design
+# Repair the nets of ports under case analysis too: scan_en is constant in this mode, and sign-off judges its slew
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN) -case_ports
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -14,8 +14,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on the global routes, then route the changes
-repair_design
+# Repair on the global routes, then route the changes. Slew and load keep a margin, and the nets of ports
+# under case analysis, such as scan_en, are repaired too, since sign-off judges their slew in every mode.
+set margins [list -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN) -case_ports]
+repair_design {*}$margins
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -25,7 +27,7 @@ global_route -end_incremental
 
 # Detailed route, then repair on extracted wires and route again
 detailed_route -output_drc $reports.drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT)
-repair_routed_timing -hold_margin $::env(HOLD_MARGIN)
+repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -design_args $margins
 
 # Fill the rows and join the fillers to the supplies
 filler_placement $::env(FILL_CELLS)

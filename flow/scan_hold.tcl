@@ -9,7 +9,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
-# Repair hold at both corners, then legalize
+# Repair slew and load on the nets that functional mode holds constant, scan_en above all, whose slew the timer
+# only sees here; then repair hold at both corners, and legalize
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -9,6 +9,8 @@ CTS_CLUSTER_DIAMETER = 30
 CTS_MAX_SKEW = 50
 CTS_SETUP_MARGIN = 10
 HOLD_MARGIN = 5
+# Percent of each slew and load limit kept in hand by the repairs
+ELECTRICAL_MARGIN = 10
 
 # Routing
 ROUTING_ADJUSTMENT = 0.25
