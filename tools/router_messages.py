@@ -6,3 +6,10 @@ import re
 HOLD_INSERTED = re.compile(r"Inserted (\d+) hold buffers")
 NO_HOLD_VIOLATION = re.compile(r"No hold violations found")
 BUFFERS_REMOVED = re.compile(r"Removed (\d+) buffers")
+
+# The head of a setup repair's table, and the line that says the whole repair was taken back
+SETUP_TABLE = re.compile(r"^\s*Iter\s+\|\s+Removed\s+\|", re.M)
+TAKEN_BACK = re.compile(r"The repair is taken back")
+
+# A round of repair on routed wires that the router undid, with all the cells it had added
+ROUND_UNDONE = re.compile(r"Round \d+ undone")
