@@ -311,7 +311,13 @@ cts-chan: $(CHAN)/7_scan_hold.odb
 route-chan: $(CHAN)/8_route.odb
 cts-top: $(TOP)/7_scan_hold.odb
 route-top: $(TOP)/8_route.odb
-final-top: $(TOP)/9_final.gds
+final-top: $(TOP)/9_final.gds $(TOP)/9_final.png
+
+# Picture of the routed top for the README, copied by hand to doc/layout.png
+$(TOP)/9_final.png: $(TOP)/9_final.gds flow/image.tcl
+	@echo "picture: routed dqb_top"
+	@QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_STAGE_LEFS)" DEF=$(TOP)/9_final.def IMAGE=$@ \
+		openroad -exit -no_splash flow/image.tcl 2>&1 | tail -n 3
 
 ## Sign-off
 

@@ -11,6 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tools"))
 from router_messages import BUFFERS_REMOVED as REMOVED  # noqa: E402
 from router_messages import HOLD_INSERTED as INSERTED  # noqa: E402
 from router_messages import NO_HOLD_VIOLATION as NO_VIOLATION  # noqa: E402
+from router_messages import ROUND_UNDONE, SETUP_TABLE, TAKEN_BACK  # noqa: E402
 
 MODES = ("func", "scan")
 CORNERS = ("slow", "fast")
@@ -98,13 +99,25 @@ def repair_history(build):
         if not inserted and not NO_VIOLATION.search(text):
             raise InputError(f"{log_path} shows no hold repair")
         removable = sum(int(value) for value in REMOVED.findall(text))
+
+        # Hold buffers that a setup repair's own hold pass added are gone again where that repair was taken back
+        undone = 0
+        for part in SETUP_TABLE.split(text)[1:]:
+            if TAKEN_BACK.search(part):
+                undone += sum(int(value) for value in INSERTED.findall(part))
+
+        # A routed round that the router undid takes its hold buffers with it; the log doesn't say which
+        # insertions were in it, so any of the stage's may be gone
+        if ROUND_UNDONE.search(text):
+            undone = inserted
         after = len(NETLIST_HOLD.findall(netlist.read_text()))
 
         # Setup repair may take out buffers of either kind, so only a bound is known for what it removed
         removed = count + inserted - after
-        if not 0 <= removed <= removable:
+        if not 0 <= removed <= removable + undone:
             raise InputError(f"{netlist} holds {after} hold buffers, but {count} before the stage, {inserted} "
-                             f"inserted and at most {removable} removed by its log do not give that")
+                             f"inserted, at most {removable} removed and at most {undone} taken back by its log "
+                             f"do not give that")
         history.append((stage, inserted, removed, after))
         count = after
     return history
@@ -319,7 +332,9 @@ def main():
               "followed by a number, with no hierarchy. The clock tree, scan hold and routing stages are checked "
               "in turn: the hold buffers in a stage's netlist must equal those before it plus those that its log "
               "reports inserted, less at most the buffers that its log reports removed, because setup repair can "
-              "take out a hold buffer of an earlier pass. The routed database must hold those of the routing "
+              "take out a hold buffer of an earlier pass. Where the log says that a repair or a routed round was "
+              "taken back, the hold buffers that it had added count as removable too, and where a routed round "
+              "was undone, any of the stage's may be. The routed database must hold those of the routing "
               "stage's netlist. The share is their area over the "
               "standard-cell area, which leaves out fill, decap and tap cells, macros and partitions. Utilization "
               "counts standard cells, tap cells, macros and partitions over the core area. Standard-cell utilization "

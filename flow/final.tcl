@@ -8,11 +8,12 @@ write_gds -tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt -cells $::env(CELL_GDS) -
 write_verilog $output.v
 write_def $output.def
 
-# Parasitics of every net, couplings kept
+# Parasitics of every net, couplings kept. A short that the router left stays in its report and in
+# sign-off's routing check; the parasitics are written regardless, so that timing can still be read.
 foreach lib $::env(SLOW_LIBS) {
     read_liberty $lib
 }
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 write_spef $output.spef
 
 # Abstract for the top, without the spine bands' blockages, which are the top's tracks
