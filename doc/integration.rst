@@ -119,7 +119,32 @@ In mode ``scan`` every flop is clocked by ``scan_clk`` through the clock muxes, 
 Scan chains
 -----------
 
-The block has 152 chains, on ``scan_in[151:0]`` and ``scan_out[151:0]``. Bits 23:0 are the top's 24 chains, and bits 24+16N to 39+16N are the 16 chains of partition N (``u_chan0`` in 39:24 up to ``u_chan7`` in 151:136). Chain i of partition N is on bit 24+16N+i. Each chain shifts on the rising edge of ``scan_clk`` while ``scan_en`` is 1, and the scan ports use half of the ``scan_clk`` period on each side. Where a chain passes between clock trees inside the block it has a lockup latch. The chain lengths are to be filled from the scan insertion run.
+The block has 152 chains, on ``scan_in[151:0]`` and ``scan_out[151:0]``. Bits 23:0 are the top's 24 chains, and bits 24+16N to 39+16N are the 16 chains of partition N (``u_chan0`` in 39:24 up to ``u_chan7`` in 151:136). Chain i of partition N is on bit 24+16N+i. Each chain shifts on the rising edge of ``scan_clk`` while ``scan_en`` is 1, and the scan ports use half of the ``scan_clk`` period on each side. Each chain's flops share one clock tree, because the chains are shared out over the clock domains by flop count, so no chain needs a lockup latch, and no chain ends on a synchronizer's first stage. Every flop inverts the data it shifts (the kit's scan flop has only an inverted output), so a chain of odd length returns its input inverted. The chain lengths of the routed block are given below; ``make scan-shift-chan`` and ``make scan-shift-top`` shift patterns through every chain of a netlist and check them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flops each
+   * - top bits 0 to 21
+     - bclk
+     - 831
+   * - top bit 22
+     - bclk
+     - 823
+   * - top bit 23
+     - pclk
+     - 238
+   * - partition chains 0 to 13
+     - bclk
+     - 393
+   * - partition chain 14
+     - bclk
+     - 383
+   * - partition chain 15
+     - cclk
+     - 219
 
 Resets
 ------

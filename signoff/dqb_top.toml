@@ -40,3 +40,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# APB write data bits that no register field takes
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "register fields not named in the Interface document (Register map) ignore writes, so no register takes these bits"
+
+# Scan mode bypasses the reset synchronizers, and the tester holds every reset inactive through shift and capture
+[[crossing]]
+scheme = "other"
+modes = ["scan"]
+from = ["brst_n", "presetn", "crst*_n"]
+reason = "scan mode bypasses the reset synchronizers, and the tester holds the resets inactive through shift and capture"
+
+# The channel ports meet registers on scan_clk in scan mode, but the partition's view models its functional mode
+[[crossing]]
+scheme = "other"
+modes = ["scan"]
+from = ["ch*_rd_valid", "ch*_rd_data", "ch*_cmd_ready", "u_chan*.cmd_valid", "u_chan*.cmd_data", "u_chan*.scan_out"]
+reason = "in scan mode each partition's cclk mux selects scan_clk, so its channel ports meet scan_clk registers; its timing view models functional mode only, and the partition's own scan-mode sign-off times these ports"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["brst_n", "presetn"]
+to = ["u_brst_sync.stage", "u_prst_sync.stage"]
+reason = "the block and APB resets are asserted asynchronously and released through a synchronizer in their domain"
+
+# The channel resets go straight to the partitions, whose own sign-off checks their synchronizers
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["crst*_n"]
+to = ["u_chan*.crst_n"]
+reason = "each channel reset goes straight to its partition's crst_n pin and is released there through a synchronizer in each of its domains, which the partition's own crossings check lists"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.request", "u_cfg_sync.acknowledge"]
+reason = "the configuration handshake's request and acknowledge, toggles of one round"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.word_bundle_size", "u_cfg_sync.word_chan_enable", "u_cfg_sync.word_bank_map", "u_cfg_sync.word_clear", "u_cfg_sync.snapshot"]
+reason = "the configuration word and the status snapshot are held for a whole round and copied only behind the synchronized request or acknowledge"

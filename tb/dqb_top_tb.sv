@@ -555,6 +555,7 @@ module dqb_top_tb;
 
   // Start-up
   task automatic start_up();
+    $assertoff;
     clear_scoreboard();
     for (int n = 0; n < CHANNELS; n++)
       channel_up_at[n] = 0.0;
@@ -574,6 +575,9 @@ module dqb_top_tb;
       repeat (5) @(posedge pclk);
     end
     #7.3;
+    // Judge the design's own assertions only once the reset has reached every partition through the reset tree;
+    // from a random start the tree's flops can release a partition before the first reset arrives
+    $asserton;
     brst_n = 1'b1;
     tick();
     scoreboard_on = 1'b1;
