@@ -1,0 +1,48 @@
+Top, first whole sign-off
+=========================
+
+Run top-r6 is the routed top that the sign-off runs judge: the partition of run chan-s8, the RTL at freeze, port
+buffers kept, slew and load repaired with a 10% margin and in scan mode too. Run top-s1 is the first whole
+``signoff run signoff/dqb_top.toml`` on it, four tools' time-outs over the default (``patience = 4``), on four
+cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-r6 (router)
+     - top-s1 (sign-off)
+   * - setup slack, slow corner, func
+     - -83.4 ps (TNS -5.5 ns)
+     - -64.1 ps on registers, -86.9 ps on output ports
+   * - hold slack, fast corner
+     - +5.4 ps
+     - -0.8 ps in scan (one endpoint)
+   * - router violations
+     - 114 (96 of them M5 spacing at partition pin edges)
+     - 
+   * - global routing overflow at the end
+     - 2,062
+     - 
+   * - hold buffers, share of cell area
+     - 9.47%
+     - 
+
+The timing faults are all at the channel ports, apart from one hold end. The top's own register paths meet
+setup. The sign-off lines:
+
+.. code-block:: text
+
+   FAIL  size         fail cells: 68765 cells (at most 54000), buffers and ties aside; 36000 planned
+   FAIL  slack        fail setup/func/SS: -0.064064 ns (at least 0), ch7_cmd_ready to u_chan7/cmd_ready; 7 of 42964 endpoints miss
+                      fail output_setup/func/SS: -0.086879 ns (at least 0), u_chan7/cmd_valid to ch7_cmd_valid; 236 of 827 endpoints miss
+                      fail hold/scan/FF: -0.000845 ns (at least 0), out_ready to u_rob.output_read$_DFFE_PP_/D; 1 of 61461 endpoints miss
+   FAIL  lvs          fail shorts: 2 shorts: net105525 to net113416, net110523 to net44903
+
+Three failures were in the project's configuration and bench, not in the layout, and were mended after the run.
+The top's sign-off configuration had no ``[[crossing]]`` entries (200 unlisted crossings in func, 1,460 in scan),
+and 18 APB write data bits that no register field takes were not listed as unread. Gate simulation failed every
+run at time 0 on a partition's own assertion: from a random start the top's reset tree released a partition
+before the first reset reached it, and the partition's assertions, disabled only while their reset is 0, judged
+random state. The top testbench now turns assertions on as it releases ``brst_n``. A run of only these checks on
+the same layout (top-check) is recorded in the run table.
