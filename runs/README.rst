@@ -193,3 +193,47 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - 89
      - not recorded
      - :doc:`top-r3`
+   * - chan-s8
+     - dqb_chan
+     - 1572b48
+     - sign-off PASS
+     - +22.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 4,207
+     - :doc:`chan-s`
+   * - top-r6
+     - dqb_top
+     - 5e82aec
+     - GDS
+     - -83.4
+     - -5,487
+     - +5.4
+     - 2,062
+     - 114
+     - 18,992
+     - :doc:`top-s1`
+   * - top-s1
+     - dqb_top
+     - 5e82aec
+     - sign-off FAIL
+     - -86.9
+     - -6,228
+     - -0.8 (scan)
+     - as top-r6
+     - as top-r6
+     - as top-r6
+     - :doc:`top-s1`
+   * - CI
+     - both
+     - 14f9349
+     - placement (partition), ``make ci`` passes
+     - +26.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`ci`

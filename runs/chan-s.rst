@@ -48,5 +48,13 @@ the layout that the fix before it produced. The partition passed in chan-s7.
    wire_length_um=1.5941e+05 power_mw=21.009 period_ns=0.8333 setup_slack_ns=0.015176 hold_slack_ns=0.005366
    SIGNOFF PASS dqb_chan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-chan-s7 ran on the partition before its pins went to 0.8 um and its M6 keep-out along the pin edges; the run on
-the final partition is recorded in the run table.
+chan-s7 ran on the partition before its pins went to 0.8 um deep and its M6 kept off the pin edges. On that
+layout (chan-s8, before the slew repair in scan mode) ``electrical`` failed on ten pins of the ``scan_en`` tree at
+0.335 ns against 0.32 ns, which the router's timer never saw, since functional mode holds ``scan_en`` at 0. With
+the scan-mode stage repairing slew too, chan-s8 passed:
+
+.. code-block:: text
+
+   figures: bench_cclk_per_read=4 synth_cells=23224 die_area_um2=7965.6 core_area_um2=7562.6 cell_area_um2=4207.4
+   wire_length_um=1.5927e+05 power_mw=21.03 period_ns=0.8333 setup_slack_ns=0.022501 hold_slack_ns=0.005303
+   SIGNOFF PASS dqb_chan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

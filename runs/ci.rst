@@ -1,3 +1,30 @@
+CI at commit 14f9349
+====================
+
+``make ci`` from a clean clone with an empty HOME passed in about 19 minutes on eight threads, beside a sign-off
+run of the top on the same machine. The clone had no locked limits beside it, so ``lock`` shows N/A there; in the
+working tree it passes (2 of 2).
+
+::
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        17 of 17 items passed, 20 s
+   PASS  coverage     3 of 3 items passed, 24 s
+   PASS  mutants      2 of 2 items passed, 190 s
+   SIGNOFF PARTIAL dqb_chan (not signed off): 4 passed; not applicable: lock
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        23 of 23 items passed, 60 s
+   PASS  coverage     3 of 3 items passed, 73 s
+   PASS  mutants      2 of 2 items passed, 396 s
+   SIGNOFF PARTIAL dqb_top (not signed off): 4 passed; not applicable: lock
+
+The reference model's tests (9 passed), both benches in the four-state simulator (12 and 10 runs passed), the
+partition's flow through global placement (WNS +26.6 ps, TNS 0), the equivalence proof of that placed netlist
+against the RTL (``Verdict: EQUIVALENT (exit 0)``), early sign-off of both levels and the floorplan check
+(utilization 52.0%, outline 125.01 x 63.72 um) followed, and ``.ci/run`` ended with exit 0.
+
+The earlier record follows.
+
 CI at commit 8b34b60
 ====================
 
