@@ -39,10 +39,14 @@ setup. The sign-off lines:
                       fail hold/scan/FF: -0.000845 ns (at least 0), out_ready to u_rob.output_read$_DFFE_PP_/D; 1 of 61461 endpoints miss
    FAIL  lvs          fail shorts: 2 shorts: net105525 to net113416, net110523 to net44903
 
+Top-s1 did not finish. After 70 minutes, with only the RTL check still running, the machine ran out of memory
+while a trial layout (top-x1) was built beside it, and the sign-off process was killed before it wrote its
+report; the lines above are from its log. Top-s2 is the whole run again, alone on the machine.
+
 Three failures were in the project's configuration and bench, not in the layout, and were mended after the run.
 The top's sign-off configuration had no ``[[crossing]]`` entries (200 unlisted crossings in func, 1,460 in scan),
 and 18 APB write data bits that no register field takes were not listed as unread. Gate simulation failed every
 run at time 0 on a partition's own assertion: from a random start the top's reset tree released a partition
 before the first reset reached it, and the partition's assertions, disabled only while their reset is 0, judged
-random state. The top testbench now turns assertions on as it releases ``brst_n``. A run of only these checks on
-the same layout (top-check) is recorded in the run table.
+random state. The top testbench now turns assertions on as it releases ``brst_n``. A run of only these four checks on
+the same layout (top-check) passed all of them.
