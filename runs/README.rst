@@ -218,7 +218,7 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
    * - top-s1
      - dqb_top
      - 5e82aec
-     - sign-off FAIL
+     - sign-off, killed before its report
      - -86.9
      - -6,228
      - -0.8 (scan)
@@ -226,6 +226,28 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - as top-r6
      - as top-r6
      - :doc:`top-s1`
+   * - top-s2
+     - dqb_top
+     - 5e82aec
+     - sign-off, whole run
+     - -86.9
+     - -6,228
+     - -0.8 (scan)
+     - as top-r6
+     - as top-r6
+     - as top-r6
+     - :doc:`top-s1`
+   * - top-x1
+     - dqb_top
+     - 5e82aec, M5 straps 0.6 um
+     - GDS
+     - -82.2
+     - -7,556
+     - +3.8
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`top-x1`
    * - CI
      - both
      - 14f9349

@@ -50,3 +50,21 @@ run at time 0 on a partition's own assertion: from a random start the top's rese
 before the first reset reached it, and the partition's assertions, disabled only while their reset is 0, judged
 random state. The top testbench now turns assertions on as it releases ``brst_n``. A run of only these four checks on
 the same layout (top-check) passed all of them.
+
+Top-s2, the whole run again on the same layout and alone on the machine, had reported these groups when this
+record was written, after about 60 minutes:
+
+.. code-block:: text
+
+   PASS  lock, design, structure, crossings, grid, bench, placement, coverage, equiv, power, electrical,
+         parasitics, corners, gatesim, macros
+   FAIL  size    cells: 68765 cells (at most 54000), buffers and ties aside; 36000 planned [open]
+   FAIL  slack   setup/func/SS -64.1 ps, output_setup/func/SS -86.9 ps, hold/scan/FF -0.8 ps [open]
+   FAIL  lvs     shorts: 2 shorts: net105525 to net113416, net110523 to net44903 [open]
+   FAIL  ir      drop/VDD: 10.696 % (at most 2), 74.9 mV at load_slew104352 (558.873, 1.35)
+                 drop/VSS: 10.691 % (at most 2), 74.8 mV at load_slew104306 (558.873, 1.62)
+
+The IR rows joined ``signoff/pending`` after top-s2 had started, so it does not mark them open. ``drc``,
+``routing``, ``mutants``, ``rtl``, ``clocks``, ``sdc``, ``exceptions``, ``constrained`` and ``levels`` had not
+reported: the RTL check's own synthesis of the top had run for over 30 minutes, and in top-s1 it ran 78 minutes
+without finishing. The router left 114 faults, so ``routing`` and most likely ``drc`` will fail.
