@@ -68,3 +68,16 @@ The IR rows joined ``signoff/pending`` after top-s2 had started, so it does not 
 ``routing``, ``mutants``, ``rtl``, ``clocks``, ``sdc``, ``exceptions``, ``constrained`` and ``levels`` had not
 reported: the RTL check's own synthesis of the top had run for over 30 minutes, and in top-s1 it ran 78 minutes
 without finishing. The router left 114 faults, so ``routing`` and most likely ``drc`` will fail.
+
+At 100 minutes top-s2 had also reported:
+
+.. code-block:: text
+
+   PASS  exceptions, clocks, sdc
+   FAIL  rtl          fail registers: 286 of 19547 registers' next states differ from the RTL: u_bundle.bundle_addr[0][10] ...
+   FAIL  constrained  fail endpoints/scan: 128 endpoints are unconstrained: scan_out[100] ...
+                      fail crossings/scan: scan_clk to cclk0: no bound on the paths to u_chan0/cmd_ready ...
+                      fail inputs: 8 inputs are cut in every mode: scan_in[103], scan_in[119] ...
+
+Both rest on the partition views, which model functional mode only, and on the narrowed request links in the
+bundle former, which equiv proves equal to the RTL. Both have rows in ``signoff/pending``.
