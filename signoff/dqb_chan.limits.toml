@@ -50,3 +50,8 @@ uncertainty_ns = [0.010, 0.025]
 [[goal]]
 figure = "bench_cclk_per_read"
 max = 4.0
+
+# Outline fixed at RTL freeze: 2:1 at a starting utilization of 52% (125.01 x 63.72 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7966

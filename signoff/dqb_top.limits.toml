@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 18,000 cells of the top's own logic
-cells = 36000
+# Ceiling at twice the top's own 69,000 cells. The plan's 18,000 was corrected at RTL freeze from the
+# synthesized units: the reorder buffer, credit accumulator and bundle former alone exceed it.
+cells = 138000
 
 [limits]
 # Top share of the 3% static drop per rail; each partition takes 1%
@@ -103,3 +104,14 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_granules_per_cycle"
 min = 0.99
+
+# Return latency: a granule's last channel beat reaches the packer output within 16 bclk cycles
+[[goal]]
+figure = "bench_return_latency_cycles"
+max = 16.0
+
+# Outline fixed at RTL freeze: eight partitions in a row with 12 um channels, the link strip, ROB and output
+# strip above them (1,110.402 x 216.0 um)
+[[goal]]
+figure = "die_area_um2"
+max = 239847
