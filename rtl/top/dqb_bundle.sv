@@ -58,14 +58,14 @@ module dqb_bundle (
   logic        e_valid;
   logic [9:0]  e_queue;
   logic [3:0]  e_size;
-  logic [33:6] e_data [4];
+  logic [27:0] e_data [4];
   logic        wb_valid;
   logic [1:0]  wb_macro;
   logic [7:0]  wb_word;
-  logic [33:6] wb_head;
+  logic [27:0] wb_head;
 
   // bundle queue of heads waiting for their reads
-  logic [33:6] bundle_addr [8];
+  logic [27:0] bundle_addr [8];
   logic [3:0]  bundle_left [8];
   logic [2:0]  bundle_write;
   logic [2:0]  bundle_read;
@@ -155,11 +155,11 @@ module dqb_bundle (
     end
   end
 
-  logic [33:6] e_head;
+  logic [27:0] e_head;
   logic [17:0] e_next_line;
 
   assign e_head = e_data[e_queue[1:0]];
-  assign e_next_line = e_head[23:6] + {14'd0, e_size};
+  assign e_next_line = e_head[17:0] + {14'd0, e_size};
 
   always_ff @(posedge clk) begin
     p_queue <= head_queue;
@@ -170,7 +170,7 @@ module dqb_bundle (
     e_size <= d_size;
     wb_macro <= e_queue[1:0];
     wb_word <= e_queue[9:2];
-    wb_head <= {e_head[33:24], e_next_line};
+    wb_head <= {e_head[27:18], e_next_line};
   end
 
   // four head-pointer macros, queue q in macro q[1:0], word q[9:2]
@@ -229,12 +229,12 @@ module dqb_bundle (
   logic [10:0] free_slots;
   logic [9:0]  next_tag;
   logic        issue_read;
-  logic [33:6] next_line;
-  logic [33:6] read_line;
+  logic [27:0] next_line;
+  logic [27:0] read_line;
 
   assign issue_read = (!read_valid || read_ready) && bundle_count != 4'd0 && free_slots != 11'd0;
   assign bundle_pop = issue_read && bundle_left[bundle_read] == 4'd1;
-  assign next_line = {bundle_addr[bundle_read][33:24], bundle_addr[bundle_read][23:6] + 18'd1};
+  assign next_line = {bundle_addr[bundle_read][27:18], bundle_addr[bundle_read][17:0] + 18'd1};
 
   always_ff @(posedge clk) begin
     if (bundle_push) begin
