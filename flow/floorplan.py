@@ -61,6 +61,12 @@ def partition_plan(settings, cell_area, macros):
     core_area = (cell_area + macro_area) / utilization
     core_height = math.ceil(math.sqrt(core_area * aspect) / ROW_HEIGHT) * ROW_HEIGHT
     core_width = math.ceil(core_area / core_height / SITE_WIDTH) * SITE_WIDTH
+
+    # Keep an outline fixed at RTL freeze, where one is given
+    if settings.get("CORE_SIZE"):
+        core_width, core_height = (float(value) for value in settings["CORE_SIZE"].split())
+        if round(core_width / SITE_WIDTH, 6) % 1 or round(core_height / ROW_HEIGHT, 6) % 1:
+            sys.exit(f"floorplan: core {core_width} x {core_height} um is off the site grid")
     margin = float(settings["CORE_MARGIN"])
     die_width = core_width + 2 * margin
     die_height = core_height + 2 * margin

@@ -5,6 +5,8 @@ LEVEL = partition
 # Floorplan
 CORE_UTILIZATION = 52
 CORE_ASPECT = 0.5
+# Outline fixed at RTL freeze: the core that 52% gave then, inside a 1.08 um margin (125.01 x 63.72 um die)
+CORE_SIZE = 122.85 61.56
 CORE_MARGIN = 1.08
 SOUTH_STRIP = 6.48
 MACRO_MASTER = fakeregfile_128x64
