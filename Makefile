@@ -73,7 +73,7 @@ $(CHAN)/1_synth.v: $(CHAN)/1_synth.stamp
 	@SYNTH_TOP=dqb_chan SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(CHAN)/synth SYNTH_STAGES=$(CHAN)/synth/stages \
 	SYNTH_PARAMETERS="$(CHAN_PARAMETERS)" \
 	SYNTH_FILES="$(CHAN_RTL)" SYNTH_SDC=$(CHAN_SDC) SYNTH_LIBS="$(CHAN_LIBS)" \
-	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(CHAN_MACRO_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_IDLE_CLOCKS=scan_clk \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(CHAN_MACRO_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
 	$(SYNTHESIS_RUN) 2>&1 | tee $(CHAN)/1_synth.log
 	@$(PYTHON) flow/cell_counts.py $@ --plan 24000 --macros fakeregfile_128x64 | tee $(CHAN)/1_synth.counts
 
@@ -372,7 +372,7 @@ ci-eq: $(CHAN)/5_place.odb
 	@$(PYTHON) flow/drop_ports.py $(CHAN)/5_place.v scan_out > $(CHAN_EQ)/inputs/placed.v
 	@cp -r $(CHAN)/synth/stages $(CHAN_EQ)/inputs/stages
 	@$(PYTHON) tools/equivalence_job.py --top dqb_chan --reference inputs/reference.v --netlist inputs/placed.v \
-		--libs $(CHAN_LIBS) --clocks bclk cclk scan_clk --constants scan_en=0 scan_mode=0 --resets brst_n=0 crst_n=0 --hints inputs/stages \
+		--libs $(CHAN_LIBS) --clocks bclk cclk --constants scan_en=0 scan_mode=0 --resets brst_n=0 crst_n=0 --hints inputs/stages \
 		--wall 600 --threads $(THREADS) > $(CHAN_EQ)/job.yaml
 	@echo "equivalence: placed dqb_chan against its RTL"
 	@cd $(CHAN_EQ) && $(EQUIVALENCE_RUN) job.yaml 2>&1 | tee run.log
@@ -452,7 +452,7 @@ SCAN_SHIFT := build/scan_shift
 
 scan-shift-chan: NETLIST ?= $(CHAN)/5_place.v
 scan-shift-chan:
-	@$(PYTHON) checks/scan_shift.py $(NETLIST) --chains 16 --scan-clocks bclk scan_clk \
+	@$(PYTHON) checks/scan_shift.py $(NETLIST) --chains 16 --scan-clocks bclk cclk \
 		--macros $(sort $(wildcard rtl/macros/*.sv)) --simulator "$(SCAN_SHIFT_RUN)" --out $(SCAN_SHIFT)/chan
 
 scan-shift-top: NETLIST ?= $(TOP)/5_place.v

@@ -231,16 +231,16 @@ def check_top(options, settings, plan, sizes, check):
 
     # Other pins by edge
     wanted = {"out_": "north", "grant_": "west", "apb_": "west", "pclk": "west", "presetn": "west",
-              "scan_": "east", "bclk": "south", "brst_n": "south"}
+              "scan_clk": "south", "scan_": "east", "bclk": "south", "brst_n": "south"}
     wrong = []
     for name, (x, y, layer) in placed.pins.items():
         edge = next((side for prefix, side in wanted.items() if name.startswith(prefix)), None)
         if edge and pin_edge(placed.die, x, y) != edge:
             wrong.append(f"{name} on the {pin_edge(placed.die, x, y)} edge")
-    check(not wrong, "output north, grants and APB west, scan east, bclk south" + (f": {', '.join(wrong[:5])}" if wrong else ""))
+    check(not wrong, "output north, grants and APB west, scan east, bclk and scan_clk south" + (f": {', '.join(wrong[:5])}" if wrong else ""))
     centre = (placed.die[0] + placed.die[2]) / 2
-    check(all(abs(placed.pins[name][0] - centre) < 0.01 * width for name in ("bclk", "brst_n")),
-          "bclk and brst_n at the centre of the south edge")
+    check(all(abs(placed.pins[name][0] - centre) < 0.01 * width for name in ("bclk", "scan_clk", "brst_n")),
+          "bclk, scan_clk and brst_n at the centre of the south edge")
 
     # ROB banks in mirrored pairs at the centre, under the output pins
     rob_master = settings["ROB_MASTER"]

@@ -6,13 +6,11 @@ set cclk_period 833.3
 # Clocks
 create_clock -name bclk -period $bclk_period [get_ports bclk]
 create_clock -name cclk -period $cclk_period [get_ports cclk]
-# The scan clock port stays a clock here; with scan_mode at 0 the cclk mux never selects it
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Test controls off
-# Functional mode: the cclk mux selects cclk and every scan flop takes D
+# Functional mode: the reset synchronizers act and every scan flop takes D
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode: no shift, clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
@@ -31,17 +29,22 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Channel port on cclk
-set outside [at_mean_arrival cclk]
+# Channel port on cclk, from the clock at the cclk pin
+# The top sees this partition as one cell and times the channel ports from its cclk<N> port, so the port's 50% and
+# 45% of the cycle count from the clock at that port. Its share lies outside this pin: the channel clock's scan mux
+# and wire, and each port's buffer and wire (Channel port budgets in the specification). Both limits count from the
+# clock at the pin, so this partition alone repairs hold on its channel inputs.
+set top_clock_max 40
+set top_clock_min 10
+set top_data_max 40
+set top_data_min 5
 set channel_inputs [get_ports {cmd_ready rd_valid rd_data[*]}]
 set channel_outputs [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay {*}$outside -max [expr {0.50 * $cclk_period}] $channel_inputs
-set_input_delay {*}$outside -min 0 $channel_inputs
-# The outputs' setup counts from the clock at the pin, not from the registers' mean arrival: the top sees this
-# partition as one cell and times its channel outputs from the cclk pin, so the insertion of the partition's
-# cclk tree is spent from the same 55% of the cycle here too. Hold still counts from the mean arrival.
-set_output_delay -clock cclk -max [expr {0.45 * $cclk_period}] $channel_outputs
-set_output_delay {*}$outside -min 0 $channel_outputs
+set_input_delay -clock cclk -max [expr {0.50 * $cclk_period + $top_data_max - $top_clock_min}] $channel_inputs
+set_input_delay -clock cclk -min [expr {$top_data_min - $top_clock_max}] $channel_inputs
+set_output_delay -clock cclk -max [expr {0.45 * $cclk_period + $top_data_max + $top_clock_max}] $channel_outputs
+# The top's share would let hold start before this pin's edge; none of it is taken
+set_output_delay -clock cclk -min 0 $channel_outputs
 
 # Links to the top on bclk
 # The top's register slices stand in the strip beside the north edge, so the wire outside is short: each side

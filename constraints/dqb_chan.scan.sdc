@@ -3,15 +3,18 @@
 set scan_period 10000
 
 # Clocks
-# The top muxes bclk with scan_clk at its root, so in scan mode the bclk pin carries scan_clk as well
-create_clock -name scan_clk -period $scan_period [get_ports {bclk scan_clk}]
-# The channel clock port stays a clock here; with scan_mode at 1 the cclk mux never selects it
-create_clock -name cclk -period 833.3 [get_ports cclk]
+# The top muxes bclk and every channel clock with scan_clk, so in scan mode both clock pins carry scan_clk
+create_clock -name scan_clk -period $scan_period [get_ports {bclk cclk}]
+# The top feeds each channel clock mux's scan input from the leaf of this partition's bclk pin through a delay
+# chain, so that the short cclk tree's registers come out level with the bclk tree's in scan mode. The cclk pin
+# then sees scan_clk 60 to 160 ps after the bclk pin, over both corners (Scan-mode clocks in the specification).
+set_clock_latency -source -early 60 [get_ports cclk]
+set_clock_latency -source -late 160 [get_ports cclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Test controls
-# Scan mode: the cclk mux selects scan_clk and the reset synchronizers are bypassed; scan_en stays free
+# Scan mode: the reset synchronizers are bypassed; scan_en stays free
 set_case_analysis 1 [get_ports scan_mode]
 
 # On-chip variation
@@ -30,12 +33,17 @@ source /opt/signoff/sdc.tcl
 
 # Every data port on scan_clk
 set outside [at_mean_arrival scan_clk]
-set timed_inputs [get_ports {scan_en scan_in[*] brst_n
+set timed_inputs [get_ports {scan_in[*] brst_n
     req_valid req_addr[*] req_tag[*] ret_ready cfg_enable cfg_bank_map[*]
     cmd_ready rd_valid rd_data[*]}]
 set timed_outputs [all_outputs]
 set_input_delay {*}$outside -max [expr {0.50 * $scan_period}] $timed_inputs
 set_input_delay {*}$outside -min 0 $timed_inputs
+
+# scan_en crosses the top from its east edge to every partition: the tester takes 50% of the cycle and the top's
+# buffer tree 25%, which leaves this partition the last 25% to its flops and clock gates
+set_input_delay {*}$outside -max [expr {0.75 * $scan_period}] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max [expr {0.50 * $scan_period}] $timed_outputs
 set_output_delay {*}$outside -min 0 $timed_outputs
 

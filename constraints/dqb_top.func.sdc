@@ -59,8 +59,8 @@ set grant_inputs [get_ports {grant_valid grant_queue[*] grant_amount[*]}]
 set_input_delay {*}$outside -max [expr {0.40 * $bclk_period}] $grant_inputs
 set_input_delay {*}$outside -min 0 $grant_inputs
 
-# Every partition holds its scan outputs at 0 by its own scan_mode gate in this mode, and its timing view has no
-# arc to them
+# Every partition holds its scan outputs at 0 by its own scan_mode gate in this mode, which its timing view, written
+# with scan_mode free, does not show
 set_case_analysis 0 [get_pins {u_chan*/scan_out[*]}]
 
 # Scan data ports on bclk, idle in this mode

@@ -14,10 +14,6 @@ foreach channel $channels {
 }
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
-# Each partition's cclk mux selects scan_clk in this mode, so no register is clocked by a channel clock. The
-# partition's timing view models its functional mode only, where the channel port registers sit on cclk, and
-# would otherwise time the channel ports between cclk<N> and scan_clk.
-set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks cclk*]
 
 # Test controls
 # Scan mode: the clock muxes select scan_clk and the reset synchronizers are bypassed; scan_en stays free

@@ -3,7 +3,6 @@
   "files": [
     "rtl/common/dqb_sync.sv",
     "rtl/common/dqb_reset_sync.sv",
-    "rtl/common/dqb_clock_mux.sv",
     "rtl/common/dqb_clock_gate.sv",
     "rtl/common/dqb_rf_128x64.sv",
     "rtl/macros/fakeregfile_128x64.sv",
@@ -21,8 +20,7 @@
   "inc": [],
   "clocks": [
     {"port": "bclk", "period_ns": 0.8333, "target_ns": 0.8333},
-    {"port": "cclk", "period_ns": 0.8333, "target_ns": 0.8333},
-    {"port": "scan_clk", "period_ns": 10, "target_ns": 10}
+    {"port": "cclk", "period_ns": 0.8333, "target_ns": 0.8333}
   ],
   "reset": {"port": "brst_n", "active": "low", "sync": true},
   "more_resets": [

@@ -89,6 +89,31 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
      - high
      - The partition times its channel outputs' maximum delay from the pin, so that its cclk insertion comes out of its own budget. Not yet fixed: the top's clock root buffer and port buffers add about 60 to 90 ps to the outputs, and the inputs' hold buffers at the top cost their setup in flat timing.
      - runs ``top-r3`` and ``top-r5``; ``make flat-timing``
+   * - R16
+     - The channel clock's scan mux moves from the partition to the top, beside each ``cclk<N>`` port, so that one partition view serves both modes. Fed from the top's muxed bclk root, a partition's ``cclk`` pin would see scan_clk at the root's time plus the wire to its mux, while its ``bclk`` pin waits for the end of the top's bclk tree. With the partition's cclk tree cut to about 90 ps against its bclk tree's 230 ps, its cclk registers would run from 60 ps behind to 300 ps ahead of its bclk registers, differently in each partition, and the partition's own scan-mode sign-off, which puts both pins at one arrival, would not see the hold misses on its cclk to bclk capture paths.
+     - high
+     - Each mux's scan input hangs on the leaf net of its partition's ``bclk`` pin behind a chain of five delay cells (about 100 ps at the slow corner). The partition's scan-mode constraints put its ``cclk`` pin 60 to 160 ps after its ``bclk`` pin, so that its own hold repair covers the whole window.
+     - partition sign-off in mode ``scan``; scan-mode arrivals at each partition's pins in ``make clock-report``; ``make flat-timing`` in scan mode
+   * - R17
+     - With ``scan_en`` and ``scan_mode`` free in the partition's timing view, the view carries setup and hold checks on the partitions' ``scan_in`` pins in functional mode too, which no case analysis on ``scan_en`` removes.
+     - medium
+     - None needed: in functional mode the top holds its ``scan_in`` ports at 0 by case analysis, and the partitions' ``scan_in`` pins hang on those ports only, so no check on them is timed.
+     - sign-off ``constrained`` in mode ``func``; the flow's check for untimed endpoints
+   * - R18
+     - The channel ports look unbounded in the top's scan mode, since their delays refer to ``cclk<N>``, which the new mux stops.
+     - medium
+     - None needed: the top's scan-mode constraints put every data port, the channel ports included, on scan_clk at 50%. The unbounded crossings of run ``top-s2`` came from ``cclk<N>`` reaching the partitions' channel registers through their views, which the mux at the top now prevents.
+     - sign-off ``constrained`` in mode ``scan``
+   * - R19
+     - The budget table splits the outputs' 45% of cclk between the levels, but 45% is the controller's share; the block's is the other 55%.
+     - low
+     - None needed: the table splits the block's 55% (458.3 ps less the 25 ps uncertainty) and 50% of cclk, as the partition's constraints do.
+     - Channel port budgets in :doc:`specification`
+   * - R20
+     - The specification and the interface document still describe the partition's own cclk mux and its ``scan_clk`` pin.
+     - low
+     - Both documents describe the mux at the top, the partition without a ``scan_clk`` pin, and the port budgets from the pin.
+     - :doc:`specification`, :doc:`interface`
 
 The review also recomputed these figures and found no fault:
 

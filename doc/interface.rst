@@ -294,7 +294,7 @@ The partition's ports are those of one channel and the links to the top. All por
    * - ``cclk``, ``crst_n``
      - in
      - 1
-     - Channel clock and reset, as ``cclk<N>`` and ``crst<N>_n``.
+     - Channel clock (already muxed with ``scan_clk`` at the top) and channel reset, as ``cclk<N>`` and ``crst<N>_n``.
    * - ``cmd_valid``, ``cmd_ready``, ``cmd_data[33:0]``, ``rd_valid``, ``rd_data[127:0]``
      - 
      - 
@@ -335,10 +335,10 @@ The partition's ports are those of one channel and the links to the top. All por
      - out
      - 16
      - Reads completed as dropped since ``brst_n``; wraps.
-   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+   * - ``scan_mode``, ``scan_en``
      - in
      - 1
-     - As at the top.
+     - As at the top. The partition has no ``scan_clk`` pin: in scan mode its ``bclk`` and ``cclk`` pins carry the scan clock.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - 16

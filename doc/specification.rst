@@ -174,13 +174,13 @@ Clocks
      - 10 ns
      - APB registers
    * - ``scan_clk``
-     - top and partition port
+     - top port, south edge beside ``bclk``
      - 10 ns
      - All flops in mode ``scan``
 
 All functional clocks are asynchronous to each other. A signal crosses between them only through a two-flop synchronizer, as a Gray-coded pointer through a synchronizer, or as a data word held stable under a synchronized qualifier. Every crossing is bounded by a maximum delay of one bclk period (833.3 ps), so that the bits of a Gray pointer reach the synchronizer within one sampling period of each other and a held word is stable before its qualifier is seen.
 
-Each clock passes a clock mux at its root that selects ``scan_clk`` when ``scan_mode`` is 1. bclk is muxed once, at the top's root, and the muxed clock feeds the top's registers and every partition's ``bclk`` pin, so top and partition registers share one balanced tree in both modes. pclk is muxed at the top. Each partition muxes only its own cclk, which enters at its south edge. The top drives every partition's ``scan_clk`` pin from the muxed bclk root as well, so that in scan mode a partition's cclk tree hangs on the bclk tree and its registers stay level with the rest of the block. In a partition's own scan mode ``scan_clk`` is therefore defined on both its ``bclk`` and ``scan_clk`` pins. Clock gates are ICG wrappers whose test enable is ``scan_en``.
+Each clock passes a clock mux at the top that selects ``scan_clk`` when ``scan_mode`` is 1. bclk is muxed once, at the top's root, and the muxed clock feeds the top's registers and every partition's ``bclk`` pin, so top and partition registers share one balanced tree in both modes. pclk is muxed at the top. Each channel clock is muxed at the top beside its ``cclk<N>`` port, straight below its partition's ``cclk`` pin, so a partition has no clock mux and no ``scan_clk`` pin, and one timing view of it serves both modes. The scan input of each channel clock mux hangs on the leaf of the top's bclk tree that drives the partition's ``bclk`` pin, behind a chain of five delay cells, so that in scan mode the partition's short cclk tree comes out level with its bclk tree and with the rest of the block. In a partition's own scan mode ``scan_clk`` is therefore defined on both its ``bclk`` and ``cclk`` pins, with the ``cclk`` pin 60 to 160 ps after the ``bclk`` pin over both corners. Clock gates are ICG wrappers whose test enable is ``scan_en``.
 
 Modes and scan
 --------------
@@ -422,7 +422,7 @@ Ports
 
 Port budgets count from the mean clock arrival at the port's registers, so insertion delay does not come out of them. The registers of one port must therefore stay close to their mean, within the skew budget of their domain.
 
-The channel ports are the exception at the top. The top sees each partition as one cell, whose timing view carries the partition's cclk tree inside its arcs, and has no registers on cclk of its own, so it times the channel ports from the clock at its ``cclk<N>`` pin. The partition therefore times its channel outputs' maximum delay from the clock at its pin as well, and spends its own cclk insertion (about 180 ps at the slow corner) from the output's 55% of the cycle. The outputs' minimum and the inputs still count from the mean arrival at the partition.
+The channel ports are the exception at the top. The top sees each partition as one cell, whose timing view carries the partition's cclk tree inside its arcs, and has no registers on cclk of its own, so it times the channel ports from the clock at its ``cclk<N>`` port. Each channel port's budget is therefore split between the levels in the table under Channel port budgets, and the partition times its channel ports from the clock at its own ``cclk`` pin, for maximum and minimum delay, with the top's share taken out. The partition alone repairs hold on its channel inputs, and the top adds no delay to them.
 
 .. list-table::
    :header-rows: 1
@@ -455,6 +455,60 @@ The channel ports are the exception at the top. The top sees each partition as o
      - ``scan_clk``
      - 50%, 5 ns
      - 4.975 ns
+
+Channel port budgets
+^^^^^^^^^^^^^^^^^^^^
+
+The die's external delays are 50% of cclk on the inputs and 45% on the outputs, counted from the clock at the ``cclk<N>`` port. Between that port and the partition, the top owns two stretches: the clock's way from the port through its scan mux to the partition's ``cclk`` pin, and each data port's way between the die pin and the partition pin through the top's port buffer. Both are a few microns long, because each channel's ports and its mux stand straight below the partition's pins. The partition owns everything from its ``cclk`` pin: its cclk tree, the port registers and the logic to and from its pins. Its outputs leave straight from the command port register, and its inputs enter the return port register and the handshake logic before any macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stretch
+     - owner
+     - slow corner, late (ps)
+     - fast corner, early (ps)
+   * - ``cclk<N>`` port to the partition's ``cclk`` pin (mux and wire)
+     - top
+     - at most 40
+     - at least 10
+   * - die pin to partition pin, or back (port buffer and wire)
+     - top
+     - at most 40
+     - at least 5
+
+The partition's constraints hold it to the rest, in ps from the clock at its ``cclk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - check
+     - at the die
+     - top's share
+     - partition's constraint
+   * - ``cmd_ready``, ``rd_valid``, ``rd_data``
+     - setup
+     - input 50%, 416.7
+     - data 40 late, clock 10 early
+     - input delay 446.7, so 361.7 of the cycle inside after 25 of uncertainty
+   * - ``cmd_ready``, ``rd_valid``, ``rd_data``
+     - hold
+     - input 0
+     - data 5 early, clock 40 late
+     - input delay -35, repaired inside the partition
+   * - ``cmd_valid``, ``cmd_data``
+     - setup
+     - output 45%, 375.0
+     - data 40, clock 40, both late
+     - output delay 455, so 353.3 of the cycle inside after 25 of uncertainty
+   * - ``cmd_valid``, ``cmd_data``
+     - hold
+     - output 0
+     - data 5 early, clock 10 early
+     - output delay 0; the top's 15 ps are left as margin
+
+The partition's cclk tree is built by hand in two levels, a root cell at the pin and a leaf cell for each group of about 28 registers along the south strip, because its 223 sinks lie in one row of cells. The stock tree builder took five levels and 183 ps for them (run ``chan-s8``), which the inputs' hold repair then had to match.
 
 Clock trees and cells
 ^^^^^^^^^^^^^^^^^^^^^

@@ -56,17 +56,162 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew $::env(CTS_MAX_SKEW)
 
-# Hang each partition's scan_clk pin on the leaf net of its bclk pin. Both carry the muxed bclk root, but the
-# partition's view gives scan_clk no tree inside, so the builder would clock that pin like a register, 200 ps
-# after the bclk pin, and the partition's cclk side would then run late in scan mode.
-foreach inst [$block getInsts] {
-    if {![info exists ::env(PARTITION_MASTER)] || [[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
-        continue
+# Take the builder's cells off a clock net and everything below it, and hang the sinks on the net again
+proc strip_tree {root} {
+    set block [ord::get_db_block]
+    set sinks {}
+    set cells {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach term [$net getITerms] {
+            if {[$term getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$term getInst]
+            if {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {
+                if {[lsearch -exact $cells $inst] < 0} {
+                    lappend cells $inst
+                    lappend pending [[$inst findITerm Y] getNet]
+                }
+            } else {
+                lappend sinks $term
+            }
+        }
     }
-    set scan_clock [$inst findITerm scan_clk]
-    set leaf [[$inst findITerm bclk] getNet]
-    $scan_clock disconnect
-    $scan_clock connect $leaf
+    foreach term $sinks {
+        $term disconnect
+        $term connect $root
+    }
+    foreach inst $cells {
+        set out [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL" && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+            odb::dbNet_destroy $out
+        }
+    }
+    return $sinks
+}
+
+# Channel clock of a partition: one root cell at the pin and one leaf cell for each group of sinks, sorted along
+# the south strip. Its sinks lie in one row of cells, so two levels reach them all, where the builder's balanced
+# tree took five and 180 ps; a short tree here keeps the channel inputs' hold repair small.
+if {[info exists ::env(HAND_TREE_PORT)]} {
+    set port [$block findBTerm $::env(HAND_TREE_PORT)]
+    set root [$port getNet]
+    set sinks [strip_tree $root]
+    set placed {}
+    foreach term $sinks {
+        set box [[$term getInst] getBBox]
+        lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $term]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set groups [expr {int(ceil(double([llength $placed]) / $::env(HAND_TREE_GROUP)))}]
+    set per [expr {int(ceil(double([llength $placed]) / $groups))}]
+    set leaf_master [[ord::get_db] findMaster BUF$::env(HAND_TREE_LEAF)_ASAP7_75t_$flavour]
+    set hand_cells {}
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $placed [expr {$group * $per}] [expr {($group + 1) * $per - 1}]]
+        set x 0
+        set y 0
+        foreach member $members {
+            incr x [lindex $member 0]
+            incr y [lindex $member 1]
+        }
+        set leaf [odb::dbInst_create $block $leaf_master $::env(HAND_TREE_PORT)_leaf$group]
+        set leaf_net [odb::dbNet_create $block $::env(HAND_TREE_PORT)_leaf$group]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $root
+        [$leaf findITerm Y] connect $leaf_net
+        foreach member $members {
+            set term [lindex $member 2]
+            $term disconnect
+            $term connect $leaf_net
+        }
+        $leaf setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $leaf setPlacementStatus PLACED
+        lappend hand_cells [$leaf getName]
+    }
+    set pin [$port getBBox]
+    set root_cell [insert_buffer -net [get_nets [$root getName]] -buffer_cell BUF$::env(HAND_TREE_ROOT)_ASAP7_75t_$flavour \
+        -location [list [expr {[$pin xMin] / 1000.0}] [expr {[$pin yMax] / 1000.0 + 1.0}]] \
+        -buffer_name $::env(HAND_TREE_PORT)_root -net_name $::env(HAND_TREE_PORT)_root]
+    set_dont_touch $root_cell
+    foreach name $hand_cells {
+        set_dont_touch [get_cells $name]
+    }
+    puts "channel clock: [llength $sinks] sinks under $groups leaf cells"
+    global_connect
+    detailed_placement
+}
+
+# Channel clock muxes of the top: the builder may not buffer between a cclk<N> port, its mux and the partition's
+# pin, since the partition's own tree starts at the pin and the port budgets count this stretch as the top's.
+# Each mux's scan input hangs on the leaf of its partition's bclk pin behind a chain of delay cells, so that in
+# scan mode the partition's short cclk tree comes out level with its bclk tree; the partition's scan constraints
+# allow that pin 60 to 160 ps after the bclk pin.
+if {[info exists ::env(DIRECT_CLOCK_MUXES)]} {
+    set delay_master [[ord::get_db] findMaster $::env(SCAN_CLOCK_DELAY_CELL)_ASAP7_75t_$flavour]
+    foreach inst [$block getInsts] {
+        if {![string match $::env(DIRECT_CLOCK_MUXES) [$inst getName]]} {
+            continue
+        }
+        strip_tree [[$inst findITerm A1] getNet]
+        set pin_net [[$inst findITerm Y] getNet]
+        strip_tree $pin_net
+        set partition ""
+        foreach term [$pin_net getITerms] {
+            if {[[[$term getInst] getMaster] getName] eq $::env(PARTITION_MASTER)} {
+                set partition [$term getInst]
+            }
+        }
+        if {$partition eq ""} {
+            error "channel clock: [$inst getName] drives no partition"
+        }
+
+        # Take the scan input off the builder's tree, with a cell that then drives nothing
+        set scan_input [$inst findITerm B1]
+        set old_net [$scan_input getNet]
+        $scan_input disconnect
+        if {[llength [$old_net getITerms]] == 1} {
+            set driver [[lindex [$old_net getITerms] 0] getInst]
+            if {[string match clkbuf_* [$driver getName]] || [string match clkload* [$driver getName]]} {
+                set upstream [[$driver findITerm A] getNet]
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $old_net
+                puts "channel clock: removed [$upstream getName]'s unused branch"
+            }
+        }
+
+        # Chain from the partition's bclk leaf to the scan input, laid along the way from that pin to the mux
+        set leaf [[$partition findITerm bclk] getNet]
+        set from [[$partition findITerm bclk] getBBox]
+        set to [$inst getBBox]
+        set cells $::env(SCAN_CLOCK_DELAY_CELLS)
+        set net $leaf
+        for {set step 0} {$step < $cells} {incr step} {
+            set name [$inst getName]_scan_delay$step
+            set name [string map {. _} $name]
+            set cell [odb::dbInst_create $block $delay_master $name]
+            set next [odb::dbNet_create $block $name]
+            $next setSigType CLOCK
+            [$cell findITerm A] connect $net
+            [$cell findITerm Y] connect $next
+            set share [expr {($step + 1.0) / ($cells + 1)}]
+            set x [expr {int([$from xMin] + $share * ([$to xMin] - [$from xMin]))}]
+            set y [expr {int([$from yMin] + $share * ([$to yMin] - [$from yMin]))}]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            set_dont_touch [get_cells $name]
+            set net $next
+        }
+        $scan_input connect $net
+        set_dont_touch [get_cells [$inst getName]]
+        puts "channel clock: [$inst getName] drives [$partition getName]/cclk directly, scan input behind $cells cells"
+    }
+    global_connect
+    detailed_placement
 }
 
 # Read the constraints again, so that port delays count from the mean arrival at the port registers

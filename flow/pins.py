@@ -15,7 +15,7 @@ TRACK_OFFSET = {"M5": 0.012, "M3": 0.009, "M4": 0.012}
 
 # Edge order from west to east; bus bits go from bit 0 up
 SOUTH = ["cclk", "crst_n", "cmd_valid", "cmd_ready", "cmd_data", "rd_valid", "rd_data"]
-NORTH = ["scan_clk", "scan_mode", "scan_en", "scan_in", "scan_out",
+NORTH = ["scan_mode", "scan_en", "scan_in", "scan_out",
          "cfg_enable", "cfg_bank_map",
          "req_valid", "req_ready", "req_addr", "req_tag",
          "bclk", "brst_n",
@@ -28,8 +28,9 @@ TOP_NORTH = ["out_data"]
 TOP_NORTH_MIDDLE = ["out_valid", "out_ready"]
 TOP_WEST = ["apb_prdata", "apb_pready", "apb_pslverr", "apb_pwdata", "apb_paddr", "apb_pwrite", "apb_penable",
             "apb_psel", "presetn", "pclk", "grant_amount", "grant_queue", "grant_valid"]
-TOP_EAST = ["scan_clk", "scan_mode", "scan_en", "scan_in", "scan_out"]
-TOP_SOUTH_CENTRE = ["bclk", "brst_n"]
+TOP_EAST = ["scan_mode", "scan_en", "scan_in", "scan_out"]
+# The scan clock enters beside bclk, next to the root muxes
+TOP_SOUTH_CENTRE = ["bclk", "scan_clk", "brst_n"]
 
 
 def split_name(name):
@@ -77,7 +78,7 @@ def spread_between(names, low, high, layer, fixed, vertical_edge):
 
 def top_pins(settings, ports, die, plan, partition_lef):
     """South: channel ports under their partitions and bclk at the centre. North: the output over the ROB.
-    West: APB and grants. East: scan."""
+    West: APB and grants. East: scan data and controls."""
     layer = settings["PIN_LAYER"]
     side_layer = settings["SIDE_PIN_LAYER"]
     names = {f"{base}[{index}]" if index >= 0 else base for base, index in ports}
@@ -99,7 +100,7 @@ def top_pins(settings, ports, die, plan, partition_lef):
                 sys.exit(f"pins: {instance}/{pin} is on {pin_layer}, not {layer}")
             placed.append((top_name, round(block["x"] + x, 4), die[1]))
 
-    # Clock and reset at the centre of the south edge, in the channel between the middle partitions
+    # Clocks and reset at the centre of the south edge, in the channel between the middle partitions
     centre = (die[0] + die[2]) / 2
     south_centre = order_edge(ports, TOP_SOUTH_CENTRE, "south")
     placed += spread_between(south_centre, centre - 0.5, centre + 0.5, layer, die[1], False)
@@ -116,7 +117,7 @@ def top_pins(settings, ports, die, plan, partition_lef):
     low, high = plan["link_strip"][1], die[3] - (1 - span) * (die[3] - plan["link_strip"][1])
     sides = spread_between(order_edge(ports, TOP_WEST, "west")[::-1], low, high, side_layer, die[0], True)
 
-    # Scan on the east edge
+    # Scan data and controls on the east edge
     low, high = die[1] + (1 - span) * (die[3] - die[1]) / 2, die[3] - (1 - span) * (die[3] - die[1]) / 2
     sides += spread_between(order_edge(ports, TOP_EAST, "east"), low, high, side_layer, die[2], True)
 

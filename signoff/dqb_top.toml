@@ -54,13 +54,6 @@ modes = ["scan"]
 from = ["brst_n", "presetn", "crst*_n"]
 reason = "scan mode bypasses the reset synchronizers, and the tester holds the resets inactive through shift and capture"
 
-# The channel ports meet registers on scan_clk in scan mode, but the partition's view models its functional mode
-[[crossing]]
-scheme = "other"
-modes = ["scan"]
-from = ["ch*_rd_valid", "ch*_rd_data", "ch*_cmd_ready", "u_chan*.cmd_valid", "u_chan*.cmd_data", "u_chan*.scan_out"]
-reason = "in scan mode each partition's cclk mux selects scan_clk, so its channel ports meet scan_clk registers; its timing view models functional mode only, and the partition's own scan-mode sign-off times these ports"
-
 [[crossing]]
 scheme = "reset"
 modes = ["func"]

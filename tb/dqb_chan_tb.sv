@@ -10,7 +10,6 @@ module dqb_chan_tb;
   // Clocks and resets
   logic bclk     = 1'b0;
   logic cclk     = 1'b0;
-  logic scan_clk = 1'b0;
   logic brst_n   = 1'b0;
   logic crst_n   = 1'b0;
 
@@ -71,7 +70,6 @@ module dqb_chan_tb;
     .cfg_bank_map   (cfg_bank_map),
     .sts_down       (sts_down),
     .sts_drop_count (sts_drop_count),
-    .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
@@ -823,10 +821,6 @@ module dqb_chan_tb;
           #(cclk_period / 2.0);
           cclk = ~cclk;
         end
-      end
-      forever begin
-        #5.0;
-        scan_clk = ~scan_clk;
       end
     join_none
   end

@@ -15,7 +15,6 @@ module dqb_chan_xcheck_tb;
   real   cclk_period = 0.8381;
   logic  bclk        = 1'b0;
   logic  cclk        = 1'b0;
-  logic  scan_clk    = 1'b0;
   logic  brst_n;
   logic  crst_n;
   string skip_reset  = "";
@@ -74,7 +73,6 @@ module dqb_chan_xcheck_tb;
     .cfg_bank_map   (cfg_bank_map),
     .sts_down       (sts_down),
     .sts_drop_count (sts_drop_count),
-    .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
@@ -130,7 +128,7 @@ module dqb_chan_xcheck_tb;
     return skip_reset != name;
   endfunction
 
-  // Clocks, with scan_clk idle
+  // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", bclk_period));
     forever #(bclk_period / 2.0) bclk = ~bclk;

@@ -7,6 +7,11 @@ CTS_BUFFER_SIZES = x4 x8 x12f
 CTS_CLUSTER_SIZE = 24
 CTS_CLUSTER_DIAMETER = 30
 CTS_MAX_SKEW = 50
+# Channel clock by hand: a root cell at the pin and a leaf cell for each group of sinks along the south strip
+HAND_TREE_PORT = cclk
+HAND_TREE_GROUP = 28
+HAND_TREE_ROOT = x24
+HAND_TREE_LEAF = x12f
 CTS_SETUP_MARGIN = 10
 HOLD_MARGIN = 5
 # Percent of each slew and load limit kept in hand by the repairs

@@ -7,6 +7,11 @@ CTS_BUFFER_SIZES = x4 x8 x12f x16f x24
 CTS_CLUSTER_SIZE = 24
 CTS_CLUSTER_DIAMETER = 30
 CTS_MAX_SKEW = 50
+# Channel clock muxes, wired straight from their ports to the partitions' pins
+DIRECT_CLOCK_MUXES = u_cclk*_mux.u_mux
+# Delay of each mux's scan input: about 100 ps at the slow corner, the difference of the partition's two trees
+SCAN_CLOCK_DELAY_CELL = BUFx2
+SCAN_CLOCK_DELAY_CELLS = 5
 CTS_SETUP_MARGIN = 10
 HOLD_MARGIN = 5
 # Percent of each slew and load limit kept in hand by the repairs

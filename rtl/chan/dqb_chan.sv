@@ -31,7 +31,6 @@ module dqb_chan #(
   output logic         sts_down,
   output logic [15:0]  sts_drop_count,
 
-  input  logic         scan_clk,
   input  logic         scan_mode,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -40,7 +39,6 @@ module dqb_chan #(
   output logic [15:0]  scan_out
 );
 
-  logic              cclk_root;
   logic              enable_q;
   logic [1:0]        bank_map_q;
   logic              c_rst_n;
@@ -87,16 +85,9 @@ module dqb_chan #(
   logic              fifo_read;
   logic [127:0]      fifo_data;
 
-  // Clocks and resets
-  dqb_clock_mux u_cclk_mux (
-    .clk_func  (cclk),
-    .clk_scan  (scan_clk),
-    .scan_mode (scan_mode),
-    .clk_out   (cclk_root)
-  );
-
+  // Resets
   dqb_reset_sync u_crst_cclk (
-    .clk       (cclk_root),
+    .clk       (cclk),
     .rst_in_n  (crst_n),
     .scan_mode (scan_mode),
     .rst_out_n (c_rst_n)
@@ -133,7 +124,7 @@ module dqb_chan #(
   );
 
   chan_cclk_ctrl u_cclk_ctrl (
-    .clk       (cclk_root),
+    .clk       (cclk),
     .rst_n     (c_rst_n),
     .reset_req (reset_req),
     .stop      (b_stop),
@@ -247,7 +238,7 @@ module dqb_chan #(
     .write      (issue),
     .write_addr (issue_addr),
     .full       (cmd_full),
-    .cclk       (cclk_root),
+    .cclk       (cclk),
     .c_rst_n    (c_rst_n),
     .c_run      (c_run),
     .c_clear    (c_clear),
@@ -259,7 +250,7 @@ module dqb_chan #(
 
   // Returns
   chan_ret_fifo u_ret_fifo (
-    .cclk         (cclk_root),
+    .cclk         (cclk),
     .c_rst_n      (c_rst_n),
     .c_run        (c_run),
     .c_clear      (c_clear),

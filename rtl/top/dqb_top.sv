@@ -112,6 +112,7 @@ module dqb_top (
 
   logic              bclk_root;
   logic              pclk_root;
+  logic [7:0]        cclk_root;
   logic              brst_sync_n;
   logic              prst_n;
   logic [LEAVES-1:0] rst_leaf;
@@ -179,9 +180,7 @@ module dqb_top (
   logic [15:0]   rob_ret_beat;
   logic [7:0]    rob_ret_drop;
 
-  // Select the scan clock at the roots. Every partition takes its scan clock from the muxed bclk root too, so
-  // that in scan mode its cclk tree hangs on the bclk tree and its channel port registers stay level with the
-  // top's registers; with scan_clk straight from the port they ran about 350 ps early.
+  // Select the scan clock at the roots
   dqb_clock_mux u_bclk_mux (
     .clk_func  (bclk),
     .clk_scan  (scan_clk),
@@ -194,6 +193,65 @@ module dqb_top (
     .clk_scan  (scan_clk),
     .scan_mode (scan_mode),
     .clk_out   (pclk_root)
+  );
+
+  // Select each channel clock at its port. The scan input is the muxed bclk root, so that in scan mode every
+  // partition's cclk tree hangs on the bclk tree and its channel port registers stay level with the top's
+  // registers; with scan_clk straight from the port they ran about 350 ps early.
+  dqb_clock_mux u_cclk0_mux (
+    .clk_func  (cclk0),
+    .clk_scan  (bclk_root),
+    .scan_mode (scan_mode),
+    .clk_out   (cclk_root[0])
+  );
+
+  dqb_clock_mux u_cclk1_mux (
+    .clk_func  (cclk1),
+    .clk_scan  (bclk_root),
+    .scan_mode (scan_mode),
+    .clk_out   (cclk_root[1])
+  );
+
+  dqb_clock_mux u_cclk2_mux (
+    .clk_func  (cclk2),
+    .clk_scan  (bclk_root),
+    .scan_mode (scan_mode),
+    .clk_out   (cclk_root[2])
+  );
+
+  dqb_clock_mux u_cclk3_mux (
+    .clk_func  (cclk3),
+    .clk_scan  (bclk_root),
+    .scan_mode (scan_mode),
+    .clk_out   (cclk_root[3])
+  );
+
+  dqb_clock_mux u_cclk4_mux (
+    .clk_func  (cclk4),
+    .clk_scan  (bclk_root),
+    .scan_mode (scan_mode),
+    .clk_out   (cclk_root[4])
+  );
+
+  dqb_clock_mux u_cclk5_mux (
+    .clk_func  (cclk5),
+    .clk_scan  (bclk_root),
+    .scan_mode (scan_mode),
+    .clk_out   (cclk_root[5])
+  );
+
+  dqb_clock_mux u_cclk6_mux (
+    .clk_func  (cclk6),
+    .clk_scan  (bclk_root),
+    .scan_mode (scan_mode),
+    .clk_out   (cclk_root[6])
+  );
+
+  dqb_clock_mux u_cclk7_mux (
+    .clk_func  (cclk7),
+    .clk_scan  (bclk_root),
+    .scan_mode (scan_mode),
+    .clk_out   (cclk_root[7])
   );
 
   // Synchronize the resets
@@ -434,7 +492,7 @@ module dqb_top (
   dqb_chan u_chan0 (
     .bclk           (bclk_root),
     .brst_n         (rst_leaf[0]),
-    .cclk           (cclk0),
+    .cclk           (cclk_root[0]),
     .crst_n         (crst0_n),
     .cmd_valid      (ch0_cmd_valid),
     .cmd_ready      (ch0_cmd_ready),
@@ -455,7 +513,6 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[1:0]),
     .sts_down       (chan_sts_down[0]),
     .sts_drop_count (chan_drop_count[15:0]),
-    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[39:24]),
@@ -466,7 +523,7 @@ module dqb_top (
   dqb_chan u_chan1 (
     .bclk           (bclk_root),
     .brst_n         (rst_leaf[1]),
-    .cclk           (cclk1),
+    .cclk           (cclk_root[1]),
     .crst_n         (crst1_n),
     .cmd_valid      (ch1_cmd_valid),
     .cmd_ready      (ch1_cmd_ready),
@@ -487,7 +544,6 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[3:2]),
     .sts_down       (chan_sts_down[1]),
     .sts_drop_count (chan_drop_count[31:16]),
-    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[55:40]),
@@ -498,7 +554,7 @@ module dqb_top (
   dqb_chan u_chan2 (
     .bclk           (bclk_root),
     .brst_n         (rst_leaf[2]),
-    .cclk           (cclk2),
+    .cclk           (cclk_root[2]),
     .crst_n         (crst2_n),
     .cmd_valid      (ch2_cmd_valid),
     .cmd_ready      (ch2_cmd_ready),
@@ -519,7 +575,6 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[5:4]),
     .sts_down       (chan_sts_down[2]),
     .sts_drop_count (chan_drop_count[47:32]),
-    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[71:56]),
@@ -530,7 +585,7 @@ module dqb_top (
   dqb_chan u_chan3 (
     .bclk           (bclk_root),
     .brst_n         (rst_leaf[3]),
-    .cclk           (cclk3),
+    .cclk           (cclk_root[3]),
     .crst_n         (crst3_n),
     .cmd_valid      (ch3_cmd_valid),
     .cmd_ready      (ch3_cmd_ready),
@@ -551,7 +606,6 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[7:6]),
     .sts_down       (chan_sts_down[3]),
     .sts_drop_count (chan_drop_count[63:48]),
-    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[87:72]),
@@ -562,7 +616,7 @@ module dqb_top (
   dqb_chan u_chan4 (
     .bclk           (bclk_root),
     .brst_n         (rst_leaf[4]),
-    .cclk           (cclk4),
+    .cclk           (cclk_root[4]),
     .crst_n         (crst4_n),
     .cmd_valid      (ch4_cmd_valid),
     .cmd_ready      (ch4_cmd_ready),
@@ -583,7 +637,6 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[9:8]),
     .sts_down       (chan_sts_down[4]),
     .sts_drop_count (chan_drop_count[79:64]),
-    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[103:88]),
@@ -594,7 +647,7 @@ module dqb_top (
   dqb_chan u_chan5 (
     .bclk           (bclk_root),
     .brst_n         (rst_leaf[5]),
-    .cclk           (cclk5),
+    .cclk           (cclk_root[5]),
     .crst_n         (crst5_n),
     .cmd_valid      (ch5_cmd_valid),
     .cmd_ready      (ch5_cmd_ready),
@@ -615,7 +668,6 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[11:10]),
     .sts_down       (chan_sts_down[5]),
     .sts_drop_count (chan_drop_count[95:80]),
-    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[119:104]),
@@ -626,7 +678,7 @@ module dqb_top (
   dqb_chan u_chan6 (
     .bclk           (bclk_root),
     .brst_n         (rst_leaf[6]),
-    .cclk           (cclk6),
+    .cclk           (cclk_root[6]),
     .crst_n         (crst6_n),
     .cmd_valid      (ch6_cmd_valid),
     .cmd_ready      (ch6_cmd_ready),
@@ -647,7 +699,6 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[13:12]),
     .sts_down       (chan_sts_down[6]),
     .sts_drop_count (chan_drop_count[111:96]),
-    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[135:120]),
@@ -658,7 +709,7 @@ module dqb_top (
   dqb_chan u_chan7 (
     .bclk           (bclk_root),
     .brst_n         (rst_leaf[7]),
-    .cclk           (cclk7),
+    .cclk           (cclk_root[7]),
     .crst_n         (crst7_n),
     .cmd_valid      (ch7_cmd_valid),
     .cmd_ready      (ch7_cmd_ready),
@@ -679,7 +730,6 @@ module dqb_top (
     .cfg_bank_map   (chan_bank_map[15:14]),
     .sts_down       (chan_sts_down[7]),
     .sts_drop_count (chan_drop_count[127:112]),
-    .scan_clk       (bclk_root),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[151:136]),
