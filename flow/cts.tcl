@@ -153,10 +153,14 @@ if {[info exists ::env(HAND_TREE_PORT)]} {
 # allow that pin 60 to 160 ps after the bclk pin.
 if {[info exists ::env(DIRECT_CLOCK_MUXES)]} {
     set delay_master [[ord::get_db] findMaster $::env(SCAN_CLOCK_DELAY_CELL)_ASAP7_75t_$flavour]
+    set muxes {}
     foreach inst [$block getInsts] {
-        if {![string match $::env(DIRECT_CLOCK_MUXES) [$inst getName]]} {
-            continue
+        if {[string match $::env(DIRECT_CLOCK_MUXES) [$inst getName]]} {
+            lappend muxes [$inst getName]
         }
+    }
+    foreach mux $muxes {
+        set inst [$block findInst $mux]
         strip_tree [[$inst findITerm A1] getNet]
         set pin_net [[$inst findITerm Y] getNet]
         strip_tree $pin_net

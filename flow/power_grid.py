@@ -109,6 +109,16 @@ def top_grid(settings, plan):
     m6_pitch = float(settings["M6_STRAP_PITCH"])
     m6_count = int((core[3] - core[1] - m6_low) // m6_pitch)
 
+    # One M6 pair along the rows under the partitions, clear of their edge. It meets every M7 strap and every M5
+    # strap's stub below the row, so that those rows and the channels' M5 pairs are fed from the south too; without
+    # it they reached the upper grid only through the M5 pairs, north of the partitions.
+    block_bottom = min(entry["y"] for entry in blocks)
+    m6_pair = 2 * float(settings["M6_STRAP_WIDTH"]) + float(settings["M6_STRAP_SPACING"])
+    strip_room = block_bottom - core[1]
+    if m6_pair + 0.2 > strip_room:
+        raise SystemExit(f"power grid: no room for an M6 pair in the {strip_room:.2f} um under the partitions")
+    strip_offset = (strip_room - m6_pair) / 2
+
     lines = [
         "# Power grid, written by flow/power_grid.py",
         "",
@@ -124,6 +134,7 @@ def top_grid(settings, plan):
         f"add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch {settings['RAIL_PITCH']} -offset 0 -followpins",
         stripe(settings, "core", "M5", m5_offset, pitch=m5_pitch),
         stripe(settings, "core", "M6", m6_low, count=m6_count),
+        stripe(settings, "core", "M6", strip_offset, count=1),
         stripe(settings, "core", "M7", m5_offset),
         stripe(settings, "core", "M8", float(settings["M8_STRAP_OFFSET"])),
         stripe(settings, "core", "M9", float(settings["M9_STRAP_OFFSET"])),
@@ -151,7 +162,7 @@ def top_grid(settings, plan):
         "pdngen",
     ]
     print(f"power grid: M5 pairs every {m5_pitch:.3f} um, one in each partition channel; "
-          f"{m6_count} M6 pairs north of the partitions")
+          f"{m6_count} M6 pairs north of the partitions and one under them")
     return lines
 
 
