@@ -293,7 +293,7 @@ $(1)/9_final.gds: $(1)/9_final.stamp
 		EMPTY_CELLS="$$(EMPTY_CELLS)" $$(ROUTER_RUN) flow/final.tcl 2>&1 | tee $(1)/9_final.log
 	@test -s $(1)/9_final.spef
 
-$(1)/9_final.lef $(1)/9_final.spef $(1)/9_final.v $(1)/9_final.def: $(1)/9_final.gds ;
+$(1)/9_final.spef $(1)/9_final.v $(1)/9_final.def: $(1)/9_final.gds ;
 endef
 
 # Layouts of the kit's cells; the kit's SRAM models have no layout
@@ -302,6 +302,9 @@ EMPTY_CELLS := fake.*
 
 $(eval $(call finish_stages,$(CHAN),dqb_chan,CHAN_ENV,CHAN_FAST_LIBS,$(CHAN_FINISH),CHAN_STAGE_SCRIPTS,constraints/dqb_chan.scan.sdc,$(CELL_GDS)))
 $(eval $(call finish_stages,$(TOP),dqb_top,TOP_ENV,TOP_FAST_LIBS,$(TOP_FINISH),TOP_STAGE_SCRIPTS,constraints/dqb_top.scan.sdc,$(CELL_GDS) $(CHAN)/9_final.gds))
+
+# The partition's hand-off stage writes its abstract; the top's comes from its own rule below
+$(CHAN_LEF): $(CHAN)/9_final.gds ;
 
 # A script of your own on a saved stage of the top: make top-script SCRIPT=FILE STAGE=6_cts
 top-script:
@@ -318,6 +321,57 @@ $(TOP)/9_final.png: $(TOP)/9_final.gds flow/image.tcl
 	@echo "picture: routed dqb_top"
 	@QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_STAGE_LEFS)" DEF=$(TOP)/9_final.def IMAGE=$@ \
 		openroad -exit -no_splash flow/image.tcl 2>&1 | tail -n 3
+
+## Hand-off
+
+# Views of both levels for chip integration, a folder a level: GDS, abstract, netlist, Liberty and SPEF at each
+# corner, and the constraints of both modes
+HANDOFF := build/handoff
+CORNERS := slow typical fast
+corner_tag_slow := SS
+corner_tag_typical := TT
+corner_tag_fast := FF
+
+# Timing views of the routed top, built as the partition's are, each partition read by its own view of the corner
+$(TOP)/9_final.view.sdc: $(TOP_SDC)
+	@grep -v '^set_driving_cell' $< > $@
+
+top_view_libs = $(subst _SS_,_$(corner_tag_$(1))_,$(SLOW_CELL_LIBS)) $(TOP_MACRO_LIBS) $(CHAN)/9_final.$(1).lib
+
+$(TOP)/9_final.%.lib: $(TOP)/9_final.gds $(TOP)/9_final.view.sdc $(CHAN)/9_final.%.lib flow/timing_view.tcl
+	@echo "timing view: dqb_top, $* corner"
+	@env $(TOP_ENV) STAGE_INPUT=$(TOP)/8_route.odb VIEW_SDC=$(TOP)/9_final.view.sdc VIEW_LIBRARY=dqb_top_$* \
+		VIEW_LIBS="$(call top_view_libs,$*)" TREES_BUILT=1 \
+		VIEW_OUTPUT=$@ $(ROUTER_RUN) flow/timing_view.tcl 2>&1 | tee $(TOP)/9_final.$*.view.log
+	@test -s $@
+
+# Abstract of the routed top
+$(TOP)/9_final.lef: $(TOP)/9_final.gds flow/abstract.tcl
+	@echo "abstract: dqb_top"
+	@env $(TOP_ENV) STAGE_INPUT=$(TOP)/8_route.odb ABSTRACT_OUTPUT=$@ \
+		$(ROUTER_RUN) flow/abstract.tcl 2>&1 | tee $(TOP)/9_final.abstract.log
+	@test -s $@
+
+# Copy one level's views under the level's name: $(call handoff_level,DIR,NAME,FOLDER)
+handoff_level = mkdir -p $(HANDOFF)/$(3); \
+	cp $(1)/9_final.gds $(HANDOFF)/$(3)/$(2).gds; \
+	cp $(1)/9_final.lef $(HANDOFF)/$(3)/$(2).lef; \
+	cp $(1)/9_final.v $(HANDOFF)/$(3)/$(2).v; \
+	for corner in $(CORNERS); do \
+		cp $(1)/9_final.$$corner.lib $(HANDOFF)/$(3)/$(2).$$corner.lib; \
+		cp $(1)/9_final.spef $(HANDOFF)/$(3)/$(2).$$corner.spef; \
+	done; \
+	cp constraints/$(2).func.sdc constraints/$(2).scan.sdc $(HANDOFF)/$(3)/
+
+handoff: final-chan $(TOP)/9_final.gds $(TOP)/9_final.lef $(foreach corner,$(CORNERS),$(TOP)/9_final.$(corner).lib)
+	@rm -rf $(HANDOFF)
+	@echo "hand-off: copying the views of dqb_chan and dqb_top to $(HANDOFF)"
+	@$(call handoff_level,$(CHAN),dqb_chan,chan)
+	@$(call handoff_level,$(TOP),dqb_top,top)
+	@$(PYTHON) flow/handoff_readme.py --out $(HANDOFF)/README.rst \
+		--level dqb_chan $(CHAN) $(HANDOFF)/chan --level dqb_top $(TOP) $(HANDOFF)/top
+
+.PHONY: handoff
 
 ## Sign-off
 

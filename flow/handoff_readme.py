@@ -1,0 +1,123 @@
+#!/usr/bin/env python3
+# Hand-off folder's README
+
+import argparse
+import subprocess
+import sys
+from datetime import datetime, timezone
+from pathlib import Path
+
+CORNERS = {
+    "slow": "SS, 0.63 V, 100 C",
+    "typical": "TT, 0.7 V, 25 C",
+    "fast": "FF, 0.77 V, 0 C",
+}
+MODES = {"func": "functional mode", "scan": "scan shift and capture"}
+
+
+def log(text):
+    print(f"hand-off: {text}", flush=True)
+
+
+def date_of(path):
+    return datetime.fromtimestamp(path.stat().st_mtime, timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+
+
+def level_files(name, build):
+    """Each handed-over file of a level with its source and contents."""
+    level = "partition" if name == "dqb_chan" else "top"
+    files = [
+        (f"{name}.gds", build / "9_final.gds",
+         "Layout, with the kit's cell layouts merged in" +
+         (" and the routed partition's layout for its eight instances" if level == "top" else "") +
+         ". The kit's SRAM macros have no layout and stay empty cells."),
+        (f"{name}.lef", build / "9_final.lef",
+         "Abstract: outline, pins and routing blockages" +
+         (", with the M6 spine bands left open for the top's wiring." if level == "partition" else ".")),
+        (f"{name}.v", build / "9_final.v", "Routed netlist."),
+    ]
+    for corner, conditions in CORNERS.items():
+        files.append((f"{name}.{corner}.lib", build / f"9_final.{corner}.lib",
+                      f"Timing view as one cell at {conditions}, clocks propagated, from the functional-mode "
+                      "constraints without input drivers."))
+    for corner in CORNERS:
+        files.append((f"{name}.{corner}.spef", build / "9_final.spef",
+                      f"Parasitics of every net for the {corner} corner, a copy of the level's one extraction."))
+    for mode, text in MODES.items():
+        files.append((f"{name}.{mode}.sdc", Path("constraints") / f"{name}.{mode}.sdc", f"Constraints, {text}."))
+    return files
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", action="append", nargs=3, required=True, metavar=("NAME", "BUILD", "FOLDER"),
+                        help="level name, its build folder and its hand-off folder")
+    parser.add_argument("--out", type=Path, required=True)
+    options = parser.parse_args()
+
+    commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True)
+    if commit.returncode != 0 or not commit.stdout.strip():
+        sys.exit(f"hand-off: git describe failed: {commit.stderr.strip()}")
+    commit = commit.stdout.strip()
+
+    sections = []
+    runs = []
+    for name, build, folder in options.level:
+        build = Path(build)
+        folder = Path(folder)
+        database = build / "8_route.odb"
+        if not database.is_file():
+            sys.exit(f"hand-off: {database} is missing")
+        runs.append([name, str(database), date_of(database)])
+
+        # Check each copy against its source
+        rows = []
+        for file_name, source, contents in level_files(name, build):
+            copy = folder / file_name
+            if not copy.is_file() or not source.is_file():
+                sys.exit(f"hand-off: {copy} or its source {source} is missing")
+            if copy.stat().st_size != source.stat().st_size:
+                sys.exit(f"hand-off: {copy} differs from {source}")
+            rows.append([f"``{folder.name}/{file_name}``", contents, f"``{source}``, {date_of(source)}"])
+        expected = {row[0] for row in rows}
+        extra = sorted(path.name for path in folder.iterdir() if f"``{folder.name}/{path.name}``" not in expected)
+        if extra:
+            sys.exit(f"hand-off: {folder} holds files that no rule made: {', '.join(extra)}")
+        sections.append((name, rows))
+        log(f"{name}: {len(rows)} files in {folder}")
+
+    lines = ["Hand-off views", "==============", ""]
+    lines += [f"These are the views of the dequeue batcher's two levels, the channel partition ``dqb_chan`` and the "
+              f"top ``dqb_top``, as ``make handoff`` built them at commit ``{commit}`` from the routing-stage "
+              "databases below. The build runs a stage again whenever the content of its inputs changes, so "
+              "the databases are those of the sources at that commit. The design is not signed off, and the "
+              "repository's ``signoff/pending`` lists its open items.", ""]
+    lines += list_table(["level", "routed database", "written"], runs)
+    for name, rows in sections:
+        lines += [name, "-" * len(name), ""]
+        lines += list_table(["file", "contents", "made from"], rows)
+    lines += ["Notes", "-----", "",
+              "The kit has one set of extraction rules, so the three SPEF files of a level are copies of one "
+              "extraction. Corner differences come from the cell libraries alone.", "",
+              "The kit's SRAM and register-file macros have a typical view only, which the constraints derate by "
+              "10% at every corner. Every figure in the timing views that rests on a macro is therefore an "
+              "estimate. The top's views read each partition by the partition's own view of the same corner, so "
+              "their arcs through a partition are estimates as well. The partitions' views model functional "
+              "mode only, so the top's views carry no scan arcs through a partition.", "",
+              "The constraints source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the "
+              "port delays from the layout's mean clock arrival at the port registers. You need that file, or "
+              "the same procedure, to read them elsewhere.", ""]
+    options.out.write_text("\n".join(lines))
+    log(f"wrote {options.out}")
+
+
+def list_table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines + [""]
+
+
+if __name__ == "__main__":
+    main()
