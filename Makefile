@@ -440,12 +440,14 @@ HOLD_BUFFER_PCT_CHAN := 8
 HOLD_BUFFER_PCT_TOP := 10
 SLVT_PCT := 32
 
-# Figures of one level in both modes, skipped with a note when the level has no routed database:
-# $(call hold_figures,ENV,DIR,NAME,FILE)
+# Figures of one level in both modes, skipped with a note when the level has no routed database. The return
+# FIFO's macro and the channel inputs name where bclk and cclk meet:
+# $(call hold_figures,ENV,DIR,NAME,FILE,FIFO_MASTER,CHANNEL_INPUTS)
 hold_figures = if [ -f $(2)/8_route.odb ]; then \
 	for mode in func scan; do \
 	echo "hold report: $(3), mode $$mode"; \
 	env $($(1)) SDC_FILE=constraints/$(3).$$mode.sdc TREES_BUILT=1 STAGE_INPUT=$(2)/8_route.odb \
+		HOLD_FIFO_MASTER="$(5)" HOLD_CHANNEL_INPUTS="$(6)" HOLD_PARTITION_MASTER=dqb_chan \
 		REPORT_OUTPUT=$(REPORT)/$(4).$$mode.txt $(ROUTER_RUN) checks/hold_report.tcl \
 		> $(REPORT)/$(4).$$mode.log 2>&1 || { tail -n 5 $(REPORT)/$(4).$$mode.log; exit 1; }; \
 	done; \
@@ -455,8 +457,8 @@ hold-report: THREADS := 4
 hold-report:
 	@mkdir -p $(REPORT)
 	@rm -f $(REPORT)/hold_chan.* $(REPORT)/hold_top.* $(REPORT)/hold_report.*
-	@$(call hold_figures,CHAN_ENV,$(CHAN),dqb_chan,hold_chan)
-	@$(call hold_figures,TOP_ENV,$(TOP),dqb_top,hold_top)
+	@$(call hold_figures,CHAN_ENV,$(CHAN),dqb_chan,hold_chan,fakeregfile_128x64,cmd_ready rd_valid rd_data[*])
+	@$(call hold_figures,TOP_ENV,$(TOP),dqb_top,hold_top,,ch*_cmd_ready ch*_rd_valid ch*_rd_data[*])
 	@$(PYTHON) checks/hold_report.py --slvt-pct $(SLVT_PCT) --out $(REPORT)/hold_report \
 		--level dqb_chan $(CHAN) $(REPORT)/hold_chan $(HOLD_BUFFER_PCT_CHAN) \
 		--level dqb_top $(TOP) $(REPORT)/hold_top $(HOLD_BUFFER_PCT_TOP)
