@@ -424,6 +424,18 @@ def level_section(name, hold_limit, slvt_limit, cells, history, tables, causes):
     ])
 
     lines += heading("Hold buffers by clock pair and cause", "~")
+    merged = {}
+    for (stage, mode, launch, capture, place), entry in causes.items():
+        total = merged.setdefault((mode, launch, capture, place), {"count": 0, "area": 0.0, "views": set()})
+        total["count"] += entry["count"]
+        total["area"] += entry["area"]
+        total["views"] |= entry["views"]
+    rows = [[mode or "none", launch, capture, PLACES[place], f"{entry['count']:,}", f"{entry['area']:.2f}",
+             f"{100.0 * entry['area'] / cells['std_cell_area_um2']:.2f}%", estimate_text(entry["views"])]
+            for (mode, launch, capture, place), entry in sorted(merged.items(), key=lambda item: -item[1]["area"])]
+    lines += table(["mode", "launch", "capture", "path ends at", "buffers", "area (um2)", "share of cells",
+                    "estimate"], rows)
+    lines += ["The same buffers by the stage that inserted them:", ""]
     rows = []
     for key in sorted(causes, key=lambda key: (REPAIR_STAGES.index(key[0]), -causes[key]["area"])):
         stage, mode, launch, capture, place = key
