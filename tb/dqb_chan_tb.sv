@@ -99,6 +99,10 @@ module dqb_chan_tb;
   int  feed_bank      = 7;
   bit  strict_first   = 1'b0;
   bit  measure_on     = 1'b0;
+  bit  ret_hold       = 1'b0;
+  int  ret_take_left  = 0;
+  bit  fast_first     = 1'b0;
+  bit  ret_first      = 1'b0;
 
   // Random streams, one per process
   int unsigned rng_prog;
@@ -205,6 +209,12 @@ module dqb_chan_tb;
   int          issued_total  = 0;
   int          stale_cmds    = 0;
   longint      last_progress = 0;
+  int          fast_returns  = 0;
+  int          first_brst_ok = 0;
+  int          first_ret_ok  = 0;
+  int          boundary_issued  = 0;
+  int          boundary_dropped = 0;
+  int          drop_wraps       = 0;
 
   // Reset bookkeeping
   bit          in_brst         = 1'b0;
@@ -252,6 +262,7 @@ module dqb_chan_tb;
   logic [33:0] cmd_held_data    = '0;
   realtime     cmd_present_time = 0.0;
   int          cmd_count        = 0;
+  logic [33:0] last_cmd_addr    = '0;
   longint      measure_start    = 0;
   bit          figure_done      = 1'b0;
   real         figure_value     = 0.0;
@@ -266,6 +277,8 @@ module dqb_chan_tb;
   // Order of commands across banks
   bit          order_check = 1'b0;
   int          order_seq   = -1;
+  bit          exposed_on  = 1'b0;
+  int          exposed_tags[$];
 
   // Request generator
   logic [33:0] gen_q[$];
@@ -363,9 +376,15 @@ module dqb_chan_tb;
       if (ret_beat != 2'd0 || ret_data != '0) begin
         fail($sformatf("drop for tag %0d with beat %0d or data not 0", tag, ret_beat));
       end
-      if (!(tag_in_crst[tag] || tag_boundary[tag] || tag_crst_seq[tag] != crst_seq ||
-            ((tag_disabled[tag] || tag_dis_seq[tag] != dis_seq) && !tag_issued[tag]))) begin
-        fail($sformatf("tag %0d dropped where the specification allows no drop (issued %0d)", tag, tag_issued[tag]));
+      // A read taken at the edge of a reset or of cfg_enable may be issued or
+      // dropped, but once issued only a later channel reset may drop it
+      if (!(tag_in_crst[tag] || tag_crst_seq[tag] != crst_seq ||
+            ((tag_boundary[tag] || tag_disabled[tag] || tag_dis_seq[tag] != dis_seq) && !tag_issued[tag]))) begin
+        fail($sformatf("tag %0d dropped where the specification allows no drop (issued %0d, boundary %0d)",
+                       tag, tag_issued[tag], tag_boundary[tag]));
+      end
+      if (tag_boundary[tag] || (tag_disabled[tag] && !tag_must_drop[tag])) begin
+        boundary_dropped++;
       end
       if (tag_issued[tag]) begin
         foreach (issue_q[i]) begin
@@ -387,6 +406,9 @@ module dqb_chan_tb;
     if (issue_q[0] != tag) begin
       fail($sformatf("beat for tag %0d out of issue order, tag %0d is next (%s)", tag, issue_q[0], beat_origin(ret_data)));
       return;
+    end
+    if (tag_crst_seq[tag] != crst_seq && !crst_active) begin
+      fail($sformatf("beat for tag %0d, taken before the last crst_n, after the channel came up", tag));
     end
     if (int'(ret_beat) != tag_beats[tag]) begin
       fail($sformatf("tag %0d beat %0d where beat %0d is next", tag, ret_beat, tag_beats[tag]));
@@ -444,8 +466,16 @@ module dqb_chan_tb;
     entry.due     = cclk_cycle + ctrl_lat_min + int'(next_rand(rng_ctrl) % unsigned'(ctrl_lat_max - ctrl_lat_min + 1));
     entry.current = 1'b1;
     cmd_count++;
+    last_cmd_addr = addr;
     if (tag_of_addr.exists(addr)) begin
       tag = tag_of_addr[addr];
+
+      // Return the first read after a reset from the next edge on
+      if (fast_first) begin
+        fast_first = 1'b0;
+        entry.due  = cclk_cycle;
+        fast_returns++;
+      end
       if (!pend[tag] || tag_addr[tag] != addr) begin
         fail($sformatf("command %h for a read that already completed or was dropped", addr));
       end
@@ -469,6 +499,12 @@ module dqb_chan_tb;
           fail($sformatf("bank %0d issued tag %0d ahead of an older request", tag_bank[tag], tag));
         end
         last_bank_seq[tag_bank[tag]] = tag_seq[tag];
+      end
+      if (tag_boundary[tag] || (tag_disabled[tag] && !tag_must_drop[tag])) begin
+        boundary_issued++;
+      end
+      if (exposed_on) begin
+        exposed_tags.push_back(tag);
       end
       tag_issued[tag] = 1'b1;
       issued_addr[addr] = 1'b1;
@@ -505,10 +541,37 @@ module dqb_chan_tb;
     ctrl_beat    = 0;
     ctrl_current = 0;
     rd_valid     = 1'b0;
+    fast_first   = 1'b1;
   end
 
+  // The controller leaves reset with no beat on the port
   always @(posedge crst_n) begin
     crst_rise_time = $realtime;
+    rd_valid       = 1'b0;
+  end
+
+  // Check that no beat reaches the port without a command taken since the
+  // last channel reset. A controller that is not reset with the channel
+  // would return old beats here, and the partition would label them with
+  // the tags of new reads.
+  int cmds_since_crst  = 0;
+  int beats_since_crst = 0;
+
+  always @(posedge cclk or negedge crst_n) begin
+    if (!crst_n) begin
+      cmds_since_crst  <= 0;
+      beats_since_crst <= 0;
+    end else begin
+      if (rd_valid) begin
+        late_beat: assert (beats_since_crst < 4 * cmds_since_crst)
+          else fail($sformatf("beat on the channel port with %0d commands taken since crst_n and %0d beats returned",
+                              cmds_since_crst, beats_since_crst));
+        beats_since_crst <= beats_since_crst + 1;
+      end
+      if (cmd_valid && cmd_ready) begin
+        cmds_since_crst <= cmds_since_crst + 1;
+      end
+    end
   end
 
   // Channel controller and channel port checks
@@ -640,6 +703,8 @@ module dqb_chan_tb;
         brst_seq++;
         brst_fall_time = $realtime;
         stall_flag     = cmd_valid && crst_n && crst_edges >= 4;
+        fast_first     = 1'b1;
+        ret_first      = 1'b1;
         clear_scoreboard();
       end else begin
         if (req_ready) begin
@@ -681,7 +746,15 @@ module dqb_chan_tb;
         if (req_ready && !ack_seen) begin
           ack_seen    = 1'b1;
           ready_delay = bclk_cycle - brst_rise_cycle;
-          $display("  req_ready %0d bclk cycles after brst_n release", ready_delay);
+          $display("  req_ready %0d bclk cycles after brst_n release, request %0d", ready_delay, req_valid);
+
+          // The request held since the release is taken in the first cycle of req_ready
+          if (strict_first) begin
+            if (!req_valid) begin
+              fail("bench presented no request in the first cycle of req_ready after brst_n");
+            end
+            first_brst_ok++;
+          end
         end
         if (ack_seen && !sts_down) begin
           brst_wait = 1'b0;
@@ -739,6 +812,13 @@ module dqb_chan_tb;
       ret_held_word = {ret_valid, ret_data, ret_tag, ret_beat, ret_drop};
       if (ret_valid && ret_ready) begin
         take_return();
+        if (ret_take_left > 0) begin
+          ret_take_left--;
+        end
+        if (ret_first) begin
+          ret_first = 1'b0;
+          first_ret_ok++;
+        end
       end
 
       // Check the drop counter against the drops seen
@@ -747,6 +827,11 @@ module dqb_chan_tb;
         lead = $signed(sts_drop_count - drops_seen[15:0]);
         if (sts_drop_count - drop_count_prev > 16'd8) begin
           fail("sts_drop_count went backwards or jumped");
+        end
+        if (sts_drop_count < drop_count_prev) begin
+          drop_wraps++;
+          $display("[%0d] sts_drop_count wraps from %0d to %0d, %0d drops seen", bclk_cycle, drop_count_prev,
+                   sts_drop_count, drops_seen);
         end
         if (lead < -16'sd4 || int'(lead) > pend_count + 1) begin
           fail($sformatf("sts_drop_count %0d far from the %0d drops seen", sts_drop_count, drops_seen));
@@ -793,7 +878,11 @@ module dqb_chan_tb;
           req_tag   <= next_rand(rng_disp) & 10'h3FF;
         end
       end
-      ret_ready <= disp_chance(ret_ready_pct);
+      if (ret_hold) begin
+        ret_ready <= ret_take_left > 0;
+      end else begin
+        ret_ready <= ret_first || disp_chance(ret_ready_pct);
+      end
     end
   end
 
@@ -967,6 +1056,77 @@ module dqb_chan_tb;
     order_check = 1'b0;
   endtask
 
+  // Check the pick for a head exposed by a pop. Thirty-two reads fill the tag
+  // FIFO behind a held return port, bank A then takes several reads and the
+  // other banks one each. The return port takes one read, so bank A's first
+  // read is issued and its second becomes the head. Once bank A is ready
+  // again, every other head has waited longer at the front, so they go first
+  // although bank A's reads arrived before them.
+  task automatic exposed_round(string phase, int bank_a, int depth_a, int others[$], int settle);
+    int expect_tags[$];
+    int seen_tags[$];
+    int first_tag;
+    int count_before;
+    ret_hold = 1'b1;
+    wait_bclk(4);
+
+    // Fill the tag FIFO and wait until the controller has taken every read
+    count_before = cmd_count;
+    for (int i = 0; i < RETURN_READS; i++) begin
+      push_bank(i % 16);
+    end
+    wait_sent();
+    while (cmd_count - count_before < RETURN_READS) begin
+      @(posedge bclk);
+    end
+    wait_bclk(6);
+
+    // Queue bank A deep, then one read in each other bank
+    first_tag = next_tag;
+    for (int i = 0; i < depth_a; i++) begin
+      push_bank(bank_a);
+    end
+    foreach (others[i]) begin
+      push_bank(others[i]);
+    end
+    wait_sent();
+    wait_bclk(settle);
+
+    // Let one read leave, then wait until bank A is ready again
+    count_before = cmd_count;
+    ret_take_left = 4;
+    while (cmd_count == count_before) begin
+      @(posedge bclk);
+    end
+    wait_bclk(24 + settle);
+
+    // Expected order: bank A's first read, the other heads in arrival order, then bank A's rest
+    expect_tags.push_back(first_tag);
+    foreach (others[i]) begin
+      expect_tags.push_back((first_tag + depth_a + i) % TAGS);
+    end
+    for (int i = 1; i < depth_a; i++) begin
+      expect_tags.push_back((first_tag + i) % TAGS);
+    end
+    exposed_on = 1'b1;
+    exposed_tags.delete();
+    if (cmd_count - count_before != 1) begin
+      fail($sformatf("%s: %0d commands after one read left a full tag FIFO", phase, cmd_count - count_before));
+    end
+    exposed_tags.push_back(tag_of_addr[last_cmd_addr]);
+    ret_hold = 1'b0;
+    quiesce(phase);
+    exposed_on = 1'b0;
+    foreach (exposed_tags[i]) begin
+      if (exposed_tags[i] inside {expect_tags}) begin
+        seen_tags.push_back(exposed_tags[i]);
+      end
+    end
+    if (seen_tags != expect_tags) begin
+      fail($sformatf("%s: tags issued in order %p, expected %p", phase, seen_tags, expect_tags));
+    end
+  endtask
+
   // Initial reset of both domains
   task automatic initial_reset();
     brst_n = 1'b0;
@@ -979,6 +1139,18 @@ module dqb_chan_tb;
     @(posedge bclk);
     wait_up();
     $display("[%0d] out of reset", bclk_cycle);
+  endtask
+
+  // Check that each reset was followed by a transfer in the first cycle on its ports
+  task automatic check_first(string phase, int brst_count, int crst_count);
+    $display("  %s: first request in the first req_ready cycle after %0d block resets, first return taken at once %0d times, %0d reads returned from the edge after their command",
+             phase, first_brst_ok, first_ret_ok, fast_returns);
+    if (first_brst_ok < brst_count || first_ret_ok < brst_count) begin
+      fail($sformatf("%s: %0d of %0d block resets checked for a first request and return", phase, first_brst_ok, brst_count));
+    end
+    if (fast_returns < brst_count + crst_count) begin
+      fail($sformatf("%s: %0d fast first returns for %0d resets", phase, fast_returns, brst_count + crst_count));
+    end
   endtask
 
   // Tests
@@ -1044,6 +1216,26 @@ module dqb_chan_tb;
         end
         oldest_round("oldest ready bank", banks, prog_range(8, 15));
       end
+
+      // Heads exposed by a pop against heads that arrived later
+      exposed_round("exposed head", 1, 2, '{2, 3}, 8);
+      exposed_round("exposed head", 4, 3, '{0, 9, 6, 12}, 11);
+      for (int round = 0; round < 4; round++) begin
+        int others[$];
+        int bank_a;
+        int count;
+        bank_a = prog_range(0, 15);
+        count  = prog_range(1, 5);
+        others.delete();
+        for (int i = 0; i < 16 && others.size() < count; i++) begin
+          int b;
+          b = spread_bank(rng_prog);
+          if (b != bank_a && !(b inside {others})) begin
+            others.push_back(b);
+          end
+        end
+        exposed_round("exposed head", bank_a, prog_range(2, 4), others, prog_range(6, 14));
+      end
     end
   endtask
 
@@ -1097,6 +1289,7 @@ module dqb_chan_tb;
     if (first_access_ok != 5) begin
       fail("a channel reset came up without a request in its first cycle");
     end
+    check_first("crst_n pulses", 0, 5);
   endtask
 
   task automatic test_crst_long();
@@ -1115,9 +1308,11 @@ module dqb_chan_tb;
     wait_up();
     wait_bclk(300);
     quiesce("long crst_n");
+    check_first("long crst_n", 0, 2);
   endtask
 
   task automatic test_brst_returns();
+    strict_first  = 1'b1;
     feed_mode     = 2;
     ret_ready_pct = 80;
     ctrl_lat_min  = 20;
@@ -1135,6 +1330,7 @@ module dqb_chan_tb;
     wait_up();
     wait_bclk(300);
     quiesce("brst_n in traffic");
+    check_first("brst_n in traffic", 5, 0);
   endtask
 
   task automatic test_brst_wait();
@@ -1146,9 +1342,10 @@ module dqb_chan_tb;
 
     // Hold cmd_ready low until a command waits with returns in flight
     for (int round = 0; round < 2; round++) begin
+      // cmd_ready is registered, so it falls one edge after the hold
       ctrl_hold = 1'b1;
       start = cclk_cycle;
-      @(posedge cclk);
+      wait_cclk(2);
       while (!cmd_valid || ctrl_current == 0) begin
         @(posedge cclk);
       end
@@ -1163,10 +1360,12 @@ module dqb_chan_tb;
     end
 
     // Block reset with returns in flight and cmd_ready high
+    strict_first = 1'b1;
     pulse_brst(2);
     wait_up();
     wait_bclk(400);
     quiesce("brst_n with a waiting command");
+    check_first("brst_n with a waiting command", 1, 0);
   endtask
 
   task automatic test_disable();
@@ -1210,6 +1409,24 @@ module dqb_chan_tb;
     if (drops_total == 0) begin
       fail("cfg_enable test saw no drop");
     end
+
+    // Run sts_drop_count past its wrap with the channel disabled
+    max_cycles = bclk_cycle + 200000;
+    set_enable(1'b0);
+    wait_bclk(4);
+    feed_mode = 2;
+    while (drops_seen < 65536 + 300) begin
+      @(posedge bclk);
+    end
+    quiesce("drop count wrap");
+    if (drop_wraps != 1) begin
+      fail($sformatf("sts_drop_count wrapped %0d times in %0d drops", drop_wraps, drops_seen));
+    end
+    set_enable(1'b1);
+    for (int i = 0; i < 40; i++) begin
+      push_bank(prog_range(0, 15));
+    end
+    quiesce("enabled after the wrap");
   endtask
 
   task automatic test_bank_map();
