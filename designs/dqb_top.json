@@ -79,7 +79,8 @@
       "+test=apb",
       "+test=brst_wait",
       "+test=crst_pulse",
-      "+test=bundle_change"
+      "+test=bundle_change",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

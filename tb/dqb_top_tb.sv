@@ -149,6 +149,15 @@ module dqb_top_tb;
   realtime channel_up_at [CHANNELS];
   longint commands_after_up [CHANNELS];
   bit count_commands_as_error [CHANNELS];
+  int commanded [logic [33:0]];
+  bit cut_short [logic [33:0]];
+  int crst_count [CHANNELS];
+  bit fast_first [CHANNELS];
+  int fast_returns [CHANNELS];
+  bit span_on = 1'b0;
+  int span_count [CHANNELS];
+  realtime span_first [CHANNELS];
+  realtime span_last [CHANNELS];
 
   initial begin
     for (int n = 0; n < CHANNELS; n++) begin
@@ -158,6 +167,9 @@ module dqb_top_tb;
       return_latency[n] = 20;
       commands_after_up[n] = 0;
       count_commands_as_error[n] = 1'b0;
+      crst_count[n] = 0;
+      fast_first[n] = 1'b0;
+      fast_returns[n] = 0;
     end
   end
 
@@ -201,6 +213,38 @@ module dqb_top_tb;
       end
     end
 
+    // Check that no beat leaves the controller without a command taken since
+    // its last reset. The controller is reset with the channel, so that no
+    // read issued before a short crst_n pulse returns after it.
+    int commands_since_reset = 0;
+    int beats_since_reset = 0;
+
+    always @(posedge clock or negedge crst_n[n]) begin
+      if (!crst_n[n]) begin
+        commands_since_reset <= 0;
+        beats_since_reset <= 0;
+      end else begin
+        if (rd_valid[n]) begin
+          late_beat: assert (beats_since_reset < 4 * commands_since_reset)
+            else fail($sformatf("ch%0d beat with %0d commands taken since crst%0d_n and %0d beats returned",
+                                n, commands_since_reset, n, beats_since_reset));
+          beats_since_reset <= beats_since_reset + 1;
+        end
+        if (cmd_valid[n] && cmd_ready[n])
+          commands_since_reset <= commands_since_reset + 1;
+      end
+    end
+
+    // Mark the reads whose return the reset cuts short
+    always @(negedge crst_n[n]) begin
+      crst_count[n] = crst_count[n] + 1;
+      fast_first[n] = 1'b1;
+      foreach (queue_address[i])
+        cut_short[queue_address[i]] = 1'b1;
+      if (busy)
+        cut_short[busy_address] = 1'b1;
+    end
+
     always @(posedge clock or negedge crst_n[n]) begin
       if (!crst_n[n]) begin
         queue_address.delete();
@@ -237,7 +281,24 @@ module dqb_top_tb;
           if (trace)
             $display("trace cycle %0d ch%0d command %h", cycle, n, cmd_data[n]);
           queue_address.push_back(cmd_data[n]);
-          queue_due.push_back(channel_cycle + return_latency[n]);
+          commanded[cmd_data[n]] = crst_count[n];
+
+          // Return the first read after a reset from the next edge on
+          if (fast_first[n]) begin
+            queue_due.push_back(channel_cycle);
+            fast_first[n] = 1'b0;
+            fast_returns[n]++;
+          end else begin
+            queue_due.push_back(channel_cycle + return_latency[n]);
+          end
+
+          // Record the span of commands for the bank mapping check
+          if (span_on) begin
+            if (span_count[n] == 0)
+              span_first[n] = $realtime;
+            span_last[n] = $realtime;
+            span_count[n]++;
+          end
           outstanding[n] = outstanding[n] + 1;
           if ($realtime > channel_up_at[n])
             commands_after_up[n] = commands_after_up[n] + 1;
@@ -407,6 +468,8 @@ module dqb_top_tb;
       channel_skipped[n] = 0;
       granules_by_channel_after_up[n] = 0;
     end
+    commanded.delete();
+    cut_short.delete();
   endfunction
 
   function automatic void check_granule(logic [511:0] data);
@@ -421,6 +484,11 @@ module dqb_top_tb;
     // Reads skipped in a queue's order are drops on a channel allowed to drop
     steps = 0;
     while (expected != address && steps < 64 && drop_channels[channel_of(expected)]) begin
+      if (commanded.exists(expected) && commanded[expected] == crst_count[channel_of(expected)])
+        fail($sformatf("queue %0d read %h was taken by channel %0d and returned, but gave no granule",
+                       q, expected, channel_of(expected)));
+      if (trace)
+        $display("trace cycle %0d skip %h", cycle, expected);
       skipped[q]++;
       channel_skipped[channel_of(expected)]++;
       expected = advance(expected);
@@ -431,6 +499,8 @@ module dqb_top_tb;
       return;
     end
 
+    if (cut_short.exists(address))
+      fail($sformatf("queue %0d granule %h of a read whose return crst%0d_n cut short", q, address, channel_of(address)));
     for (int beat = 0; beat < 4; beat++)
       if (data[128 * beat +: 128] != beat_data(address, 2'(beat)))
         fail($sformatf("queue %0d granule %h beat %0d data %h", q, address, beat, data[128 * beat +: 128]));
@@ -600,6 +670,7 @@ module dqb_top_tb;
         reads++;
         address = advance(address);
       end
+      next_address[q] = address;
       if (reads != expected)
         fail($sformatf("queue %0d: %0d reads (%0d granules), expected %0d from %0d bytes at bundle_size %0d",
                        q, reads, granules[q], expected, credit[q], size));
@@ -1081,14 +1152,25 @@ module dqb_top_tb;
     if (granules_by_channel_after_up[6] == 0)
       fail("channel 6 serves no read after it came up");
 
-    // Disable channel 2, then enable it under traffic
-    drop_channels[2] = 1'b1;
-    apb_write(CTRL, 32'h0000_FB02);
-    repeat (16) @(posedge pclk);
-    count_commands_as_error[2] = 1'b1;
-    for (int round = 0; round < 3; round++)
-      for (int i = 0; i < 32; i++)
-        send_grant(128 + i, 256);
+    // Disable channel 2 in mid-traffic, behind a slow controller so that its
+    // bank queues hold reads. Commands taken before the disable must still
+    // deliver their granules, and the reads left in the queues are dropped.
+    ready_mode[2] = 1;
+    fork
+      for (int round = 0; round < 5; round++)
+        for (int i = 0; i < 32; i++)
+          send_grant(128 + i, 256);
+      begin
+        idle_cycles(120);
+        drop_channels[2] = 1'b1;
+        $display("crst_pulse: channel 2 disabled with %0d reads outstanding at its controller", outstanding[2]);
+        apb_write(CTRL, 32'h0000_FB02);
+        repeat (8) @(posedge pclk);
+        ready_mode[2] = 0;
+        idle_cycles(64);
+        count_commands_as_error[2] = 1'b1;
+      end
+    join
     idle_cycles(500);
     apb_expect(STATUS, 32'h0000_FF01, 32'h0000_0001, "STATUS with channel 2 disabled");
     count_commands_as_error[2] = 1'b0;
@@ -1109,6 +1191,166 @@ module dqb_top_tb;
     if (channel_skipped[4] < 32)
       fail($sformatf("only %0d reads of channel 4 dropped, 32 were outstanding", channel_skipped[4]));
     check_status_idle("crst_pulse");
+  endtask
+
+  // Pulse one channel reset and wait until STATUS shows the channel up again
+  task automatic pulse_channel(input int n, input realtime width);
+    logic [31:0] status;
+    drop_channels[n] = 1'b1;
+    @(posedge cclk[n]);
+    #0.1;
+    $display("resets: crst%0d_n for %0.2f ns with %0d reads outstanding at its controller", n, width, outstanding[n]);
+    crst_n[n] = 1'b0;
+    #(width);
+    crst_n[n] = 1'b1;
+    for (int i = 0; i < 80; i++) begin
+      apb_read(STATUS, status);
+      if (!status[8 + n])
+        break;
+    end
+    if (status[8 + n])
+      fail($sformatf("channel %0d stays down after crst%0d_n", n, n));
+    if (status[15:8] & ~(8'd1 << n))
+      fail($sformatf("STATUS.chan_down %b shows other channels during crst%0d_n", status[15:8], n));
+    mark_up(n);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] rdata;
+    logic [31:0] ignored_before;
+    bit traffic_on;
+    longint start;
+
+    // Traffic on every channel through all of the resets below
+    for (int n = 0; n < CHANNELS; n++)
+      return_gaps[n] = n % 2 == 0;
+    spread_heads(200, 64, 1, 2);
+    traffic_on = 1'b1;
+    fork
+      begin
+        int i;
+        i = 0;
+        while (traffic_on) begin
+          send_grant(200 + (i * 5) % 64, 64 + 64 * (i % 4));
+          i++;
+          if (i % 3 == 0)
+            idle_cycles(1);
+        end
+      end
+      begin
+        // Each channel reset alone, a sub-cycle pulse on even channels
+        idle_cycles(200);
+        for (int n = 0; n < CHANNELS; n++) begin
+          pulse_channel(n, n % 2 == 0 ? 0.25 : 0.8303 * (3 + 10 * n));
+          idle_cycles(150);
+        end
+        traffic_on = 1'b0;
+      end
+    join
+    wait_quiet(400, 40000);
+    for (int n = 0; n < CHANNELS; n++) begin
+      if (commands_after_up[n] == 0 || granules_by_channel_after_up[n] == 0)
+        fail($sformatf("channel %0d serves no read after crst%0d_n", n, n));
+      if (fast_returns[n] == 0)
+        fail($sformatf("channel %0d returned no read from the edge after its first command", n));
+    end
+    check_conserved(4);
+    check_drops("channel resets");
+
+    // Non-default configuration, then brst_n alone in mid-traffic
+    apb_write(CTRL, 32'h0002_DF03);
+    bundle_size = 3;
+    repeat (10) @(posedge pclk);
+    fork
+      for (int round = 0; round < 6; round++)
+        for (int i = 0; i < 32; i++)
+          send_grant(300 + i, 192 + 64 * (i % 5));
+      begin
+        idle_cycles(250);
+        brst_n = 1'b0;
+        $display("resets: brst_n asserted with %0d reads outstanding on channel 0", outstanding[0]);
+      end
+    join
+    idle_cycles(3);
+    scoreboard_on = 1'b0;
+    idle_cycles(5);
+    clear_scoreboard();
+    drop_channels = 8'h00;
+    scoreboard_on = 1'b1;
+    brst_n = 1'b1;
+
+    // A status copy may be 8 pclk cycles old, so poll only once it was taken after the release
+    repeat (9) @(posedge pclk);
+    wait_ready(60);
+
+    // The first grants after STATUS.ready run under the values that CTRL reads back
+    apb_read(CTRL, rdata);
+    $display("resets: CTRL reads %h after brst_n", rdata);
+    if (rdata != 32'h0002_DF03)
+      fail($sformatf("CTRL reads %h after brst_n alone, %h was written", rdata, 32'h0002_DF03));
+    bundle_size = int'(rdata[3:0]);
+    drop_channels = ~rdata[15:8];
+    for (int n = 0; n < CHANNELS; n++) begin
+      count_commands_as_error[n] = !rdata[8 + n];
+    end
+
+    // Queues 128k start at granule 0, so bank_map 2 puts the first 32 granules of all eight in bank 0 of
+    // every channel, and each channel must space those reads by the bank cycle
+    if (rdata[17:16] != 2'd2)
+      fail("the bank mapping check below needs bank_map 2");
+    for (int n = 0; n < CHANNELS; n++)
+      span_count[n] = 0;
+    span_on = 1'b1;
+    for (int k = 0; k < 8; k++)
+      send_grant(128 * k, 2048);
+    wait_quiet(400, 40000);
+    span_on = 1'b0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      real low;
+      if (!rdata[8 + n])
+        continue;
+      low = real'((span_count[n] - 1) * 16 - 8) * bclk_period;
+      $display("resets: channel %0d %0d reads to one bank over %0.1f ns, at least %0.1f ns", n, span_count[n],
+               span_last[n] - span_first[n], low);
+      if (span_count[n] < 24 || span_last[n] - span_first[n] < low)
+        fail($sformatf("channel %0d: %0d reads to one bank under bank_map 2 over %0.1f ns, at least %0.1f ns",
+                       n, span_count[n], span_last[n] - span_first[n], low));
+    end
+    for (int round = 0; round < 4; round++)
+      for (int i = 0; i < 48; i++)
+        send_grant(400 + i, 128 + 64 * ((i + round) % 7));
+    wait_quiet(400, 40000);
+    check_reads_rule(bundle_size);
+    check_drops("brst_n with a configuration");
+
+    // presetn alone in mid-traffic: CTRL returns to its defaults, counters keep their values
+    apb_read(GRANTS_IGNORED, ignored_before);
+    fork
+      for (int round = 0; round < 6; round++)
+        for (int i = 0; i < 48; i++)
+          send_grant(400 + i, 64 + 64 * ((i + round) % 5));
+      begin
+        idle_cycles(120);
+        @(posedge pclk);
+        #1.3;
+        presetn = 1'b0;
+        repeat (2) @(posedge pclk);
+        #1.1;
+        presetn = 1'b1;
+        for (int n = 0; n < CHANNELS; n++)
+          count_commands_as_error[n] = 1'b0;
+        apb_waits_allowed = 3;
+        apb_read(CTRL, rdata);
+        if (rdata != 32'h0000_FF04)
+          fail($sformatf("CTRL reads %h in the first access after presetn", rdata));
+        apb_expect(GRANTS_IGNORED, 32'hFFFF_FFFF, ignored_before, "GRANTS_IGNORED after presetn");
+      end
+    join
+    bundle_size = 4;
+    wait_quiet(400, 40000);
+    check_conserved(4);
+    check_drops("presetn");
+    check_status_idle("resets");
   endtask
 
   task automatic run_bundle_change();
@@ -1222,6 +1464,7 @@ module dqb_top_tb;
       "brst_wait": run_brst_wait();
       "crst_pulse": run_crst_pulse();
       "bundle_change": run_bundle_change();
+      "resets": run_resets();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
