@@ -505,7 +505,8 @@ module dqb_top_tb;
       if (data[128 * beat +: 128] != beat_data(address, 2'(beat)))
         fail($sformatf("queue %0d granule %h beat %0d data %h", q, address, beat, data[128 * beat +: 128]));
 
-    if (!saturated_queue[q] && longint'(granules[q] + skipped[q] + 1) * 64 > credit[q])
+    // Saturation only loses credit, so even a saturated queue reads no more than its grants
+    if (longint'(granules[q] + skipped[q] + 1) * 64 > credit[q])
       fail($sformatf("queue %0d granule %h beyond its credit of %0d bytes", q, address, credit[q]));
     granules[q]++;
     next_address[q] = advance(address);
@@ -792,6 +793,22 @@ module dqb_top_tb;
     for (int n = 0; n < CHANNELS; n += 2)
       ready_mode[n] = 1;
     run_case("forwarding", "", 0.0);
+
+    // Passes of one queue one, two and three cycles apart in every balance lane, with other queues of the
+    // lane between them, so that each of the three forwarding registers serves the add
+    for (int lane = 0; lane < 4; lane++)
+      for (int gap = 1; gap <= 3; gap++)
+        for (int round = 0; round < 6; round++) begin
+          int q;
+          q = 256 * lane + 16 * gap + round;
+          send_grant(q, 100 + 28 * round);
+          for (int other = 1; other < gap; other++)
+            send_grant(q + 64 + other, 36 + 20 * other);
+          send_grant(q, 164);
+        end
+    wait_quiet(400, 40000);
+    check_reads_rule(bundle_size);
+    check_drops("forwarding lanes");
   endtask
 
   task automatic run_single_queue();
@@ -965,6 +982,8 @@ module dqb_top_tb;
     check_status_idle("hot_queue");
   endtask
 
+  realtime grant_sent_at [400];
+
   task automatic run_brst_wait();
     logic [31:0] rdata;
     int sent;
@@ -977,14 +996,21 @@ module dqb_top_tb;
       for (int q = 1; q <= 40; q++)
         send_grant(q, 1024);
 
-    // Saturate one balance, then clear the sticky bit
-    for (int i = 0; i < 257; i++)
+    // Saturate one balance, then clear the sticky bit. 256 grants of 65535
+    // stay below 2^24 - 1 whatever the order of debits, and the 257th passes
+    // it unless more than a thousand reads of the queue came between.
+    for (int i = 0; i < 256; i++)
       send_grant(1000, 16'hFFFF);
+    #(8.0 * PCLK_PERIOD + 6.0);
+    apb_expect(STATUS, 32'h0000_0002, 32'h0000_0000, "STATUS.saturated after 256 grants of 65535");
+    send_grant(1000, 16'hFFFF);
     saturated_queue[1000] = 1'b1;
 
-    // A status read may give a copy up to 8 pclk cycles old
-    repeat (10) @(posedge pclk);
-    apb_expect(STATUS, 32'h0000_0003, 32'h0000_0003, "STATUS.saturated after 257 grants of 65535");
+    // A status read gives a copy at most 8 pclk cycles old. The read below
+    // completes on its third pclk edge, 8 pclk cycles and 6 ns after the
+    // saturating grant, which leaves the grant seven bclk cycles to set the bit.
+    #(8.0 * PCLK_PERIOD + 6.0 - 2.0 * PCLK_PERIOD);
+    apb_expect(STATUS, 32'h0000_0003, 32'h0000_0003, "STATUS.saturated 8 pclk cycles after the 257th grant of 65535");
     apb_write(STATUS, 32'h0000_0002);
     repeat (10) @(posedge pclk);
     apb_expect(STATUS, 32'h0000_0003, 32'h0000_0001, "STATUS.saturated after a write of 1");
@@ -1026,9 +1052,33 @@ module dqb_top_tb;
         idle_cycles(16);
         sent = 0;
         for (int i = 0; i < 400; i++) begin
+          grant_sent_at[i] = $realtime;
           send_grant(700, 64);
           sent++;
         end
+      end
+      begin
+        // Read GRANTS_IGNORED while the memories clear: the copy is at most 8 pclk cycles old, so it
+        // counts every grant sent before then, less those of the last few bclk cycles of its pipeline
+        logic [31:0] count;
+        realtime read_at;
+        int older;
+        int newer;
+        idle_cycles(170);
+        apb_read(GRANTS_IGNORED, count);
+        read_at = $realtime;
+        older = 0;
+        newer = 0;
+        for (int i = 0; i < sent; i++) begin
+          if (grant_sent_at[i] < read_at - 8.0 * PCLK_PERIOD - 6.0)
+            older++;
+          if (grant_sent_at[i] < read_at)
+            newer++;
+        end
+        $display("brst_wait: GRANTS_IGNORED reads %0d while clearing, %0d to %0d grants sent within the copy's age",
+                 count, older, newer);
+        if (int'(count) < older || int'(count) > newer)
+          fail($sformatf("GRANTS_IGNORED reads %0d while clearing, expected %0d to %0d", count, older, newer));
       end
       begin
         idle_cycles(100);
@@ -1424,8 +1474,11 @@ module dqb_top_tb;
     // Every grant of the lane-0 and lane-1 queues is read at size 1
     check_conserved(1);
 
-    // Change the size with no grant after it, so only the sweep finds the queues
-    set_bundle_size(8);
+    // Change the size with no grant after it, so only the sweep finds the queues. The grants follow
+    // 8 pclk cycles and 6 ns after the write's last APB cycle, when the new size must have taken effect.
+    apb_write(CTRL, 32'h0000_FF08);
+    bundle_size = 8;
+    #(8.0 * PCLK_PERIOD + 6.0);
     for (int q = 640; q < 672; q++)
       send_grant(q, 300);
     wait_quiet(200, 20000);
