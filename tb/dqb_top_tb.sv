@@ -807,6 +807,16 @@ module dqb_top_tb;
           send_grant(q, 164);
         end
     wait_quiet(400, 40000);
+
+    // Grant one queue of each lane every third cycle while it is picked, so
+    // that its debit passes fall one or two cycles behind a grant pass and
+    // the add sees the queue in two forwarding registers at once
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < 60; i++) begin
+        send_grant(256 * lane + 200, 64 + 64 * (i % 3));
+        idle_cycles(1 + i % 2);
+      end
+    wait_quiet(400, 40000);
     check_reads_rule(bundle_size);
     check_drops("forwarding lanes");
   endtask
