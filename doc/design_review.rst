@@ -53,7 +53,7 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
      - A one-cycle ``crst4_n`` pulse with 32 tags in the tag FIFO is seen on bclk for about three cycles, so three tags are dropped and 29 stale ones stay. The next return is written to a stale slot, the new slot never completes, and the output stops.
      - high
      - On any channel reset the bclk side drops every tag up to the tag FIFO's write pointer and every queued or arriving request, and holds both FIFOs in reset until the drain is done and ``crst_n`` is released.
-     - tag-order model with a channel reset, ``chan test=crst_pulse`` and ``top test=crst_pulse``, each with a request in the first cycle after the channel comes up
+     - tag-order model with a channel reset, ``chan test=crst_pulse`` and ``top test=crst_pulse``, each with a request in the first cycle after the channel comes up, and ``top test=resets``, which resets every channel alone under traffic
    * - R9
      - The top's tree was to balance its own registers to the partition pins. Partition leaves then lag the top's registers by a partition's insertion (160 to 350 ps), beyond the 100 ps skew on bclk over the hierarchy. A bclk scan mux in each partition would also put top and partition registers on different trees in scan mode.
      - high
@@ -73,7 +73,7 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
      - After ``brst_n`` a partition's bclk side could restart before its cclk side had reset the FIFO pointers. Stale beats were then read out with tag 0.
      - high
      - The cclk side acknowledges its pointer reset through a synchronizer, and the bclk side keeps ``req_ready`` at 0 until the acknowledge arrives, unless ``crst_n`` has taken the channel down.
-     - tag-order model, ``chan test=brst_wait`` with a slow cclk and ``top test=brst_wait``, each with a request in the first cycle ``req_ready`` is 1
+     - tag-order model, ``chan test=brst_wait`` with a slow cclk, ``chan test=brst_returns`` and ``top test=brst_wait``, each with a request in the first cycle ``req_ready`` is 1 and the first return taken at once
    * - R13
      - Grants in every cycle to different queues of one balance macro (queues 256m to 256m+255) leave that macro's lane no free cycle. Debits of the lane's other queues wait, its debit queue fills and picks of queues in that lane stop until the grants pause.
      - medium
@@ -114,6 +114,21 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
      - low
      - Both documents describe the mux at the top, the partition without a ``scan_clk`` pin, and the port budgets from the pin.
      - :doc:`specification`, :doc:`interface`
+   * - R21
+     - ``CTRL`` holds ``bundle_size`` 3, channel 5 disabled and ``bank_map`` 2 when ``brst_n`` alone is pulsed under traffic. The bclk copy of the configuration returns to its defaults, while ``CTRL``, which only ``presetn`` resets, still reads the written values. Grants after ``STATUS.ready`` would then be picked in bundles of 4, issued to channel 5 and placed in banks by ``addr[12:9]`` until a handshake round brought the word back.
+     - high
+     - None needed: the configuration handshake runs its rounds back to back, so the bclk side takes the word again within a few pclk cycles of the release, well inside the 256-cycle memory clear that keeps ``STATUS.ready`` at 0.
+     - ``top test=resets``, which reads ``CTRL`` back after ``STATUS.ready`` and checks the read counts at that size, that channel 5 takes no command, and that each channel spaces 32 reads of one ``bank_map`` 2 bank by the bank cycle
+   * - R22
+     - A ``crst4_n`` pulse of 0.25 ns comes while four reads are outstanding at the controller. If the controller is not reset with the channel, their late beats arrive after the pulse, the cleared outstanding count lets them into the return FIFO, and they are delivered under the tags of the first reads issued after the channel comes up.
+     - high
+     - None in the design: the specification requires ``crst<N>_n`` to reset the channel's controller too. Both benches assert that no beat reaches a channel port without a command taken since that channel's last reset, and check that no beat (partition) or granule (top) of a read that the reset cut short appears once the channel is up.
+     - assertion ``late_beat`` in both benches, with sub-cycle pulses in ``chan test=first_access``, ``chan test=random`` and ``top test=resets``
+   * - R23
+     - Channel 2 is disabled in mid-traffic while its controller holds commands and its bank queues hold reads. A read already issued that is then dropped loses its granule, and a queued read issued after the disable breaks the rule that a disabled channel issues no new commands.
+     - medium
+     - None needed: the bank queues drop their reads while ``cfg_enable`` is 0, and commands already in the command FIFO are issued and return. The benches check each outcome, and ``DROPS<N>`` against the reads that gave no granule.
+     - ``chan test=disable`` and ``top test=crst_pulse``, where the scoreboard fails on any dropped read whose command the controller took with no channel reset since
 
 The review also recomputed these figures and found no fault:
 
