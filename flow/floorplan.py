@@ -152,7 +152,7 @@ def top_plan(settings, macros, sizes, partition):
     bank_width, bank_height, _ = sizes[settings["ROB_MASTER"]]
     rob_channel = snap_up(float(settings["ROB_CHANNEL"]), SITE_WIDTH)
     pairs = len(banks) // 2
-    rob_width = pairs * 2 * bank_width + (pairs - 1) * rob_channel
+    rob_width = pairs * (2 * bank_width + float(settings["ROB_PAIR_GAP"])) + (pairs - 1) * rob_channel
     left = snap(die_width / 2 - rob_width / 2, BLOCK_GRID)
     rob_left = left
     placed = []
@@ -160,7 +160,8 @@ def top_plan(settings, macros, sizes, partition):
         lane = pair // (groups // 2)
         first_group = 2 * (pair % (groups // 2))
         members = [banks[lanes * group + lane] for group in (first_group, first_group + 1)]
-        pair_macros, right = mirrored_pair(members[0], members[1], left, macro_y, 0.0, facing=False)
+        pair_macros, right = mirrored_pair(members[0], members[1], left, macro_y, float(settings["ROB_PAIR_GAP"]),
+                                           facing=False)
         placed += pair_macros
         left = right + rob_channel
     rob_right = left - rob_channel

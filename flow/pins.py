@@ -164,6 +164,21 @@ def main():
     for name, x, y in placed:
         lines.append(f"place_pin -pin_name {{{name}}} -layer {layers[name]} -location {{{x:.3f} {y:.3f}}}{size} "
                      f"-force_to_die_boundary")
+
+    # With its pins in place, a partition keeps its own wires off the pin layer in the bands along its pin edges,
+    # which the top's wires reach into, between the pins; there the top meets only the pins
+    if "PIN_ACCESS_BAND" in settings:
+        band = float(settings["PIN_ACCESS_BAND"])
+        clear = 5 * float(settings["PIN_WIDTH"])
+        half = float(settings["PIN_WIDTH"]) / 2
+        lines += ["", "# Pin bands, blocked between the pins"]
+        for edge_y, low, high in ((die[1], die[1], die[1] + band), (die[3], die[3] - band, die[3])):
+            xs = sorted(x for _, x, y in placed if y == edge_y)
+            edges = [die[0] - half - clear] + xs + [die[2] + half + clear]
+            for left, right in zip(edges, edges[1:]):
+                x0, x1 = left + half + clear, right - half - clear
+                if x1 > x0:
+                    lines.append(f"create_obstruction -layer {layer} -region {{{x0:.3f} {low:.3f} {x1:.3f} {high:.3f}}}")
     Path(options.tcl).write_text("\n".join(lines) + "\n")
     edges = {}
     for name, x, y in placed:

@@ -22,6 +22,8 @@ PIN_WIDTH = 0.024
 PIN_DEPTH = 0.8
 # M6 of this block stays this far from its pin edges, for the top's vias onto the pins
 PIN_EDGE_KEEPOUT = 0.8
+# The top's wires reach 0.5 um into a partition on the pin layer, so its own wires there keep 0.6 um clear
+PIN_ACCESS_BAND = 0.6
 
 # Routing layers
 MIN_ROUTING_LAYER = M2
