@@ -255,7 +255,7 @@ early-top-placed: $(TOP)/5_place.odb
 # Stages after placement of one level: $(call finish_stages,DIR,NAME,ENV,FAST_LIBS,SETTINGS,STAGE_SCRIPTS,SCAN_SDC,GDS)
 define finish_stages
 $(1)/6_cts.stamp: $(1)/5_place.odb FORCE
-	@$$(call stamp,$$@,$$($(4)),$$< flow/cts.tcl flow/open_corners.tcl $(5) $$($(6)))
+	@$$(call stamp,$$@,$$($(4)),$$< flow/cts.tcl flow/scan_order.tcl flow/open_corners.tcl $(5) $$($(6)))
 
 $(1)/6_cts.odb: $(1)/6_cts.stamp
 	@echo "clock trees: $(2)"

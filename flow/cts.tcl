@@ -120,7 +120,7 @@ if {[info exists ::env(HAND_TREE_PORT)]} {
             incr y [lindex $member 1]
         }
         set leaf [odb::dbInst_create $block $leaf_master $::env(HAND_TREE_PORT)_leaf$group]
-        set leaf_net [odb::dbNet_create $block $::env(HAND_TREE_PORT)_leaf$group]
+        set leaf_net [odb::dbNet_create $block $::env(HAND_TREE_PORT)_leaf${group}_clock]
         $leaf_net setSigType CLOCK
         [$leaf findITerm A] connect $root
         [$leaf findITerm Y] connect $leaf_net
@@ -136,7 +136,7 @@ if {[info exists ::env(HAND_TREE_PORT)]} {
     set pin [$port getBBox]
     set root_cell [insert_buffer -net [get_nets [$root getName]] -buffer_cell BUF$::env(HAND_TREE_ROOT)_ASAP7_75t_$flavour \
         -location [list [expr {[$pin xMin] / 1000.0}] [expr {[$pin yMax] / 1000.0 + 1.0}]] \
-        -buffer_name $::env(HAND_TREE_PORT)_root -net_name $::env(HAND_TREE_PORT)_root]
+        -buffer_name $::env(HAND_TREE_PORT)_root -net_name $::env(HAND_TREE_PORT)_root_clock]
     set_dont_touch $root_cell
     foreach name $hand_cells {
         set_dont_touch [get_cells $name]
@@ -161,7 +161,13 @@ if {[info exists ::env(DIRECT_CLOCK_MUXES)]} {
     }
     foreach mux $muxes {
         set inst [$block findInst $mux]
-        strip_tree [[$inst findITerm A1] getNet]
+        # Start from the port's own net, above any cell the builder put between the port and the mux
+        set port_net [[$inst findITerm A1] getNet]
+        while {[set driver [$port_net getFirstOutput]] ne "NULL"
+               && ([string match clkbuf_* [[$driver getInst] getName]] || [string match clkload* [[$driver getInst] getName]])} {
+            set port_net [[[$driver getInst] findITerm A] getNet]
+        }
+        strip_tree $port_net
         set pin_net [[$inst findITerm Y] getNet]
         strip_tree $pin_net
         set partition ""
@@ -198,7 +204,7 @@ if {[info exists ::env(DIRECT_CLOCK_MUXES)]} {
             set name [$inst getName]_scan_delay$step
             set name [string map {. _} $name]
             set cell [odb::dbInst_create $block $delay_master $name]
-            set next [odb::dbNet_create $block $name]
+            set next [odb::dbNet_create $block ${name}_clock]
             $next setSigType CLOCK
             [$cell findITerm A] connect $net
             [$cell findITerm Y] connect $next
@@ -217,6 +223,37 @@ if {[info exists ::env(DIRECT_CLOCK_MUXES)]} {
     global_connect
     detailed_placement
 }
+
+# Give the partitions' scan_en pins a branch of their own from the port buffer. Behind the flops' buffer tree, which
+# placement built for fanout alone, they saw scan_en 4.7 ns after the port, past the top's 25% of the scan cycle
+# (run top-r7); the repairs below put repeaters on the branch's long wire.
+if {[info exists ::env(PARTITION_MASTER)]} {
+    set port_net [[$block findBTerm scan_en] getNet]
+    set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+    set source [[$port_buffer findITerm Y] getNet]
+    set branch_net [odb::dbNet_create $block scan_en_partitions]
+    set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour] scan_en_branch]
+    [$branch findITerm A] connect $source
+    [$branch findITerm Y] connect $branch_net
+    $branch setLocation {*}[$port_buffer getLocation]
+    $branch setPlacementStatus PLACED
+    set pins 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
+            set pin [$inst findITerm scan_en]
+            $pin disconnect
+            $pin connect $branch_net
+            incr pins
+        }
+    }
+    set_dont_touch [get_cells scan_en_branch]
+    puts "scan enable: $pins partition pins on a branch of their own"
+    global_connect
+    detailed_placement
+}
+
+# Walk every scan chain again by clock leaf, now that the leaves are known
+source $::env(FLOW_DIR)/scan_order.tcl
 
 # Read the constraints again, so that port delays count from the mean arrival at the port registers
 set ::clock_tree_built 1
