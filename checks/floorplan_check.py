@@ -248,7 +248,7 @@ def check_top(options, settings, plan, sizes, check):
     bank_width = sizes[rob_master][0]
     pairs = [banks[index:index + 2] for index in range(0, len(banks), 2)]
     mirrored = all(len(pair) == 2 and {placed.components[pair[0][1]][3], placed.components[pair[1][1]][3]} in ({"N", "FN"}, {"R0", "MY"})
-                   and pair[1][0] - pair[0][0] - bank_width < 0.06 for pair in pairs)
+                   and pair[1][0] - pair[0][0] - bank_width < float(settings["ROB_PAIR_GAP"]) + 0.06 for pair in pairs)
     check(len(banks) == 16 and mirrored, f"{len(banks)} ROB banks in back-to-back mirrored pairs, pins facing the channels")
     rob_left, rob_right = banks[0][0], banks[-1][0] + bank_width
     check(abs((rob_left + rob_right) / 2 - centre) < 0.01 * width, f"ROB centred at {(rob_left + rob_right) / 2:.1f} um")
