@@ -113,11 +113,24 @@ def top_grid(settings, plan):
     # strap's stub below the row, so that those rows and the channels' M5 pairs are fed from the south too; without
     # it they reached the upper grid only through the M5 pairs, north of the partitions.
     block_bottom = min(entry["y"] for entry in blocks)
-    m6_pair = 2 * float(settings["M6_STRAP_WIDTH"]) + float(settings["M6_STRAP_SPACING"])
+    strip_width = float(settings.get("STRIP_M6_STRAP_WIDTH", settings["M6_STRAP_WIDTH"]))
+    m6_pair = 2 * strip_width + float(settings["M6_STRAP_SPACING"])
     strip_room = block_bottom - core[1]
     if m6_pair + 0.2 > strip_room:
         raise SystemExit(f"power grid: no room for an M6 pair in the {strip_room:.2f} um under the partitions")
     strip_offset = (strip_room - m6_pair) / 2
+
+    # A wide M5 pair in every channel between partitions, beside the cell strap pair at its centre, for the rows
+    # there, which the M5 pairs reach only from the M6 straps at the channel's two ends
+    channel_lines = []
+    if settings.get("CHANNEL_M5_STRAP_WIDTH"):
+        width = float(settings["CHANNEL_M5_STRAP_WIDTH"])
+        spacing = float(settings["M5_STRAP_SPACING"])
+        channel_pair = 2 * width + spacing
+        gap = float(settings["CHANNEL_M5_STRAP_GAP"])
+        channel_offset = channel_centre + m5_pair / 2 + gap - core[0]
+        channel_lines.append(f"add_pdn_stripe -grid core -layer M5 -width {width} -spacing {spacing} "
+                             f"-pitch {partition_pitch:.3f} -offset {channel_offset:.3f} -number_of_straps {len(blocks) - 1}")
 
     lines = [
         "# Power grid, written by flow/power_grid.py",
@@ -133,8 +146,9 @@ def top_grid(settings, plan):
         f"add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch {settings['RAIL_PITCH']} -offset 0 -followpins",
         f"add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch {settings['RAIL_PITCH']} -offset 0 -followpins",
         stripe(settings, "core", "M5", m5_offset, pitch=m5_pitch),
+        *channel_lines,
         stripe(settings, "core", "M6", m6_low, count=m6_count),
-        stripe(settings, "core", "M6", strip_offset, count=1),
+        stripe(dict(settings, M6_STRAP_WIDTH=strip_width), "core", "M6", strip_offset, count=1),
         stripe(settings, "core", "M7", m5_offset),
         stripe(settings, "core", "M8", float(settings["M8_STRAP_OFFSET"])),
         stripe(settings, "core", "M9", float(settings["M9_STRAP_OFFSET"])),
