@@ -13,3 +13,6 @@ TAKEN_BACK = re.compile(r"The repair is taken back")
 
 # A round of repair on routed wires that the router undid, with all the cells it had added
 ROUND_UNDONE = re.compile(r"Round \d+ undone")
+
+# A repair that wrote cones of logic anew, hold buffers inside them included, without counting them
+CONES_REBUILT = re.compile(r"Rebuilt [1-9]\d* cones of logic")
