@@ -13,7 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tools"))
 from router_messages import BUFFERS_REMOVED as REMOVED  # noqa: E402
 from router_messages import HOLD_INSERTED as INSERTED  # noqa: E402
 from router_messages import NO_HOLD_VIOLATION as NO_VIOLATION  # noqa: E402
-from router_messages import ROUND_UNDONE, SETUP_TABLE, TAKEN_BACK  # noqa: E402
+from router_messages import CONES_REBUILT, ROUND_UNDONE, SETUP_TABLE, TAKEN_BACK  # noqa: E402
 
 MODES = ("func", "scan")
 CORNERS = ("slow", "fast")
@@ -175,6 +175,11 @@ def repair_history(build):
         # insertions were in it, so any of the stage's may be gone
         if ROUND_UNDONE.search(text):
             undone = inserted
+
+        # A repair that rebuilt cones of logic may have taken out any hold buffer inside them, of this stage or an
+        # earlier one, and its log doesn't count them
+        if CONES_REBUILT.search(text):
+            undone = count + inserted
         found = set(NETLIST_HOLD.findall(netlist.read_text()))
         after = len(found)
         origin.update((name, stage) for name in found - names)
