@@ -553,7 +553,7 @@ clock-report:
 		--partition-modes func=constraints/dqb_chan.func.sdc scan=constraints/dqb_chan.scan.sdc \
 		--top-modes func=constraints/dqb_top.func.sdc scan=constraints/dqb_top.scan.sdc --crossing-modes func \
 		--partition-domains func=bclk,cclk scan=scan_clk --top-domains func=bclk,pclk scan=scan_clk \
-		--hierarchy-domains func=bclk scan=scan_clk \
+		--hierarchy-domains func=bclk scan=scan_clk --root u_bclk_mux.u_mux/Y \
 		--slow-libs $(TIMING_SLOW_LIBS) --fast-libs $(TIMING_FAST_LIBS) $(CLOCK_LIMITS) --levels $(CLOCK_LEVELS) \
 		$(TIMING_SESSIONS) --out $(FLAT)/clocks --report $(REPORT) $(CLOCK_REPORT_OPTIONS)
 

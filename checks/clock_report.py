@@ -149,6 +149,7 @@ def main():
     parser.add_argument("--partition-insertion", type=float, required=True, help="ps")
     parser.add_argument("--hierarchy-skew", type=float, required=True, help="ps")
     parser.add_argument("--hierarchy-insertion", type=float, required=True, help="ps")
+    parser.add_argument("--root", help="pin of the hierarchy's tree root, from which its insertion is judged")
     parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=LEVELS)
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
     parser.add_argument("--jobs", type=int, default=4)
@@ -205,6 +206,8 @@ def main():
                        "TIMING_PARASITICS": " ".join(parasitics), "TIMING_SDC": sdc}
                 if level == "flat":
                     env["CLOCK_ENTRIES"] = " ".join(args.partitions)
+                    if args.root:
+                        env["CLOCK_ROOT"] = args.root
                     if mode in args.crossing_modes:
                         env["TIMING_CROSSINGS"] = " ".join(args.partitions)
                 sessions.append((level, mode, corner, Session(f"{level}_{mode}_{corner}", SCRIPT, env)))
@@ -252,7 +255,18 @@ def main():
                 row[f"path_pair_{side}"] = (f"{register_name(entry['source'])} to {register_name(entry['target'])}"
                                             if entry and entry["source"] else "")
 
-            # Judge the partition's domains at its own pins, and the named domain over the whole hierarchy
+            # Across the hierarchy, the insertion counts from the tree's root as well as from the clock's port
+            row["insertion_from_root"] = None
+            if level == "flat" and args.root:
+                roots = [sink for sink in sinks if sink["kind"] == "root" and clock in sink["clocks"]
+                         and sink["late"] is not None]
+                if clock in judged and not roots:
+                    failures.append(f"{where} {clock}: the clock does not reach the root {args.root}")
+                elif roots:
+                    row["insertion_from_root"] = latest["late"] - roots[0]["late"]
+
+            # Judge the partition's domains at its own pins, and the named domain over the whole hierarchy from its
+            # root where one is given
             row["skew_limit"] = row["insertion_limit"] = None
             if clock in judged and level == "partition":
                 row["skew_limit"], row["insertion_limit"] = args.partition_skew, args.partition_insertion
@@ -265,8 +279,10 @@ def main():
                 if row["skew"] > row["skew_limit"]:
                     misses.append(f"skew {row['skew']:.1f} ps over {row['skew_limit']:.0f} "
                                   f"({row['earliest']} to {row['latest']})")
-                if row["insertion_max"] > row["insertion_limit"]:
-                    misses.append(f"insertion {row['insertion_max']:.1f} ps over {row['insertion_limit']:.0f} "
+                insertion = row["insertion_max"] if row["insertion_from_root"] is None else row["insertion_from_root"]
+                if insertion > row["insertion_limit"]:
+                    where_from = "from the port" if row["insertion_from_root"] is None else "from the root"
+                    misses.append(f"insertion {insertion:.1f} ps {where_from} over {row['insertion_limit']:.0f} "
                                   f"({row['latest']})")
                 row["status"] = "FAIL" if misses else "pass"
                 failures += [f"{where} {clock}: {miss}" for miss in misses]
@@ -294,8 +310,8 @@ def main():
     report = Path(args.report)
     report.mkdir(parents=True, exist_ok=True)
     columns = ["level", "mode", "corner", "domain", "source", "registers", "insertion_min", "insertion_mean",
-               "insertion_max", "skew", "path_skew_setup", "path_skew_hold", "insertion_limit", "skew_limit",
-               "status", "earliest", "latest", "path_pair_setup", "path_pair_hold"]
+               "insertion_max", "insertion_from_root", "skew", "path_skew_setup", "path_skew_hold", "insertion_limit",
+               "skew_limit", "status", "earliest", "latest", "path_pair_setup", "path_pair_hold"]
     with open(report / "clock_report.csv", "w", newline="") as table:
         writer = csv.writer(table)
         writer.writerow([column + ("_ps" if column.startswith(("insertion", "skew", "path_skew")) else "")
@@ -310,13 +326,14 @@ def main():
     lines = ["Clock insertion and skew (late arrivals with the constraints' derates, ps, from the clock's source "
              "ports; path skew as the timer's clock skew report gives it, with uncertainty and CRPR)", ""]
     lines.append(f"{'level':9} {'mode':4} {'corner':6} {'domain':8} {'source':14} {'regs':>6} {'ins min':>8} "
-                 f"{'mean':>7} {'max':>7} {'skew':>6} {'path setup':>10} {'hold':>7} {'limits':>8}  status")
+                 f"{'mean':>7} {'max':>7} {'root':>7} {'skew':>6} {'path setup':>10} {'hold':>7} {'limits':>8}  status")
     shown = [row for row in rows if row["level"] != "flat" or row["domain"] in expected["flat"][row["mode"]]]
     for row in shown:
         limits = (f"{row['skew_limit']:.0f}/{row['insertion_limit']:.0f}" if row["skew_limit"] is not None else "-")
         lines.append(f"{row['level']:9} {row['mode']:4} {row['corner']:6} {row['domain']:8} {row['source']:14} "
                      f"{row['registers']:6d} {row['insertion_min']:8.1f} {row['insertion_mean']:7.1f} "
-                     f"{row['insertion_max']:7.1f} {row['skew']:6.1f} {figure(row['path_skew_setup']):>10} "
+                     f"{row['insertion_max']:7.1f} {figure(row['insertion_from_root']):>7} {row['skew']:6.1f} "
+                     f"{figure(row['path_skew_setup']):>10} "
                      f"{figure(row['path_skew_hold']):>7} {limits:>8}  {row['status']}")
     if len(shown) < len(rows):
         lines.append("(the other domains across the hierarchy are in clock_report.csv)")
@@ -330,7 +347,8 @@ def main():
     lines += ["", f"limits: partition domains skew <= {args.partition_skew:.0f} ps and insertion <= "
                   f"{args.partition_insertion:.0f} ps from its own pins; over the whole hierarchy ({hierarchy}) "
                   f"skew <= {args.hierarchy_skew:.0f} ps and insertion <= {args.hierarchy_insertion:.0f} ps from the "
-                  f"top's clock port"]
+                  + (f"tree's root {args.root} (column root; max counts from the clock's port)" if args.root
+                     else "top's clock port")]
     for failure in failures:
         lines.append(f"FAIL: {failure}")
     lines.append(f"CLOCK REPORT {'FAIL' if failures else 'PASS'} ({time.time() - started:.0f} s)")

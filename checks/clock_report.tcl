@@ -60,6 +60,15 @@ foreach instance [dict values $macros] {
     }
 }
 
+# Write the root of the tree, where each clock leaves its mux
+if {[info exists ::env(CLOCK_ROOT)]} {
+    set root [get_pins $::env(CLOCK_ROOT)]
+    if {![llength $root]} {
+        error "no clock root pin $::env(CLOCK_ROOT)"
+    }
+    puts $results [sink_line root $root]
+}
+
 # Write where the clocks enter each partition across the hierarchy
 if {[info exists ::env(CLOCK_ENTRIES)]} {
     foreach instance $::env(CLOCK_ENTRIES) {

@@ -14,18 +14,64 @@ Levels and units
    * - level
      - module
      - instances
-     - own cells (estimate)
+     - own cells
      - SRAMs
    * - top
      - ``dqb_top``
      - 1
-     - 18,000
+     - 69,000 (planned 18,000, corrected at RTL freeze)
      - 24
    * - partition
      - ``dqb_chan``
      - 8 (``u_chan0`` to ``u_chan7``)
-     - 24,000 each
+     - 24,000 each (23,321 at ``BANK_QUEUE_DEPTH`` 6)
      - 2 each
+
+The top's planned 18,000 cells were an estimate made before any unit was written. At RTL freeze the synthesized units gave about 69,000, and the plan was corrected to that figure, with nothing padded or cut. The sign-off ceiling is twice the corrected figure. The cells of each unit, as synthesis counts them with its buffers (``build/top/1_synth.counts`` of the RTL at commit e0e262f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - what sets the size
+   * - reorder buffer with the output stage (``u_rob``)
+     - 32,880
+     - 9,337
+     - done and dropped bits for 1,024 slots, per-lane write arbitration over eight inputs, the 512-bit output with its two entries, and the register in front of each of the 16 banks
+   * - credit accumulator (``u_credit``)
+     - 13,533
+     - 3,350
+     - the eligibility bitmap of 1,024 bits, the pending map, four balance lanes with forwarding from three passes, and the debit FIFOs
+   * - bundle former (``u_bundle``)
+     - 6,160
+     - 841
+     - the two-level pick over 32 groups of 32 and the bundle queue of eight head pointers
+   * - dispatcher and request links (``u_dispatch``)
+     - 4,738
+     - 1,662
+     - register slices with two-entry skid buffers to each partition
+   * - return links (``gen_return``)
+     - 7,550
+     - 3,420
+     - register slices of 141 bits from each partition to the reorder buffer, more for the far channels
+   * - APB and configuration (``u_apb``, ``u_cfg_sync``, ``gen_span``)
+     - 1,873
+     - 706
+     - the configuration and status words, their handshake across pclk and bclk, and the slices that carry them to the partitions
+   * - clock muxes, reset synchronizers and reset tree
+     - 68
+     - 31
+     - 
+   * - top-level glue
+     - 2,723
+     - 0
+     - gates that synthesis left outside the units
+   * - total
+     - 69,525
+     - 19,347
+     - 
 
 Top units:
 
@@ -229,7 +275,7 @@ The partition has 16 chains and the top 24 for its own flops. The top brings the
 
 Partition N's bits are 24+16N to 39+16N, and partition chain i is top bit 24+16N+i.
 
-A chain stays inside one clock tree where it can. Where it passes from one tree to another (cclk to bclk in a partition, or pclk to bclk at the top) it passes a lockup latch, which holds the last bit of the launching tree for half a cycle. No chain ends on the first stage of a synchronizer. The reset synchronizer flops and the reset-bypass mux are the only flops that are not scanned. The bypass holds each synchronized reset inactive while ``scan_mode`` is 1, so that the chains alone set every functional flop. Chain lengths are fixed by the scan insertion run.
+Every chain stays inside one clock tree: the chains are shared out over the clock domains by flop count, so no chain passes from one tree to another and none needs a lockup latch. Once the trees are built, each chain is walked again leaf by leaf, so that most shift paths join two flops on one leaf of the tree and need no hold delay for the skew between leaves. No chain ends on the first stage of a synchronizer. The reset synchronizer flops and the reset-bypass mux are the only flops that are not scanned. The bypass holds each synchronized reset inactive while ``scan_mode`` is 1, so that the chains alone set every functional flop. Chain lengths are fixed by the scan insertion run.
 
 Resets
 ------
@@ -593,6 +639,14 @@ Power and IR drop
 -----------------
 
 The top's grid runs M8 and M9 over the die and joins each partition's M6 straps. IR drop is analysed with feeds at bump sites every 50 um on M9 (about 21 by 4 sites over the die).
+
+The top's own cells and macros draw about 150 mW at the slow corner by the router's estimate with an activity of 0.1, about 240 mA at 0.63 V over a core of 1,108 x 214 um, and each partition about 21 mW of its own (its sign-off run). Three regions of the top are fed differently, and each got the straps that its current needs:
+
+- North of the partitions (about 1,108 x 144 um, nearly all of the top's current). M8 and M9 straps of 2 um every 12.48 um carry the current across the die with under 0.5% of lateral drop. M7 straps of 1.088 um every 22.464 um take it down to M6 straps of 0.576 um every 10.8 um, and M5 strap pairs every 11.412 um reach the rails. With the M7, M6, M8 and M9 straps at the widths and pitches of the first layout, the router's estimate gave 4.5% at the worst cell and 1.1% on average; at these widths it gives 2.6% and 0.6%.
+- The 12 um channels between the partitions (12 x 62 um each, a few hundred cells of link repeaters). Besides the cell straps at its centre, each channel has an M5 pair of 0.6 um, which the M6 straps meet at both of its ends, so that no row of the channel is more than 31 um of wide M5 from M6. The worst cell in a channel dropped 3.2% with the 0.12 um pair alone and 1.0% with the wide pair.
+- The four rows under the partitions (1.08 um high, the channel port buffers and the channel clock muxes). An M6 pair of 0.288 um runs along them, clear of the partitions' edge, and meets every M7 strap above it and the stub of every M5 strap below it, so that no rail runs more than half an M5 pitch from a strap. Without it these rows reached the grid only through the channels' M5 pairs, 66 um north, and dropped 10.7% at sign-off (run top-s2); with it, 0.8% by the router's estimate.
+
+The router's estimate spreads one activity over every net and takes the macros' power from their Liberty views, so it stands above sign-off's, which uses the workload's activity and the macro powers of the table below. The figures of each run are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
