@@ -1,75 +1,82 @@
 Integration
 ===========
 
-The dequeue batcher is handed over as one hard block, ``dqb_top``, which contains its eight channel partitions (``dqb_chan``) already placed and routed. The chip carries eight copies, one for each group of eight HBM3 pseudo-channels. The planned outline was about 1,030 x 185 um; the placed top measures 1,107 x 189.5 um. The LEF of the hand-off is the final word on the outline and every pin position. The block's function, budgets and floorplan are given in :doc:`specification`, and its ports, registers and reset behaviour in :doc:`interface`.
+The dequeue batcher is handed over as one hard block, ``dqb_top``, with its eight channel partitions (``dqb_chan``, instances ``u_chan0`` to ``u_chan7``) placed and routed inside it. The chip carries eight copies. The die is 1,110.402 x 216.0 um and each partition 125.01 x 63.72 um, as derived in the Floorplan section of :doc:`specification`. The LEF abstract of the hand-off is the final word on the outline and on every pin's place and layer. The block's function and budgets are given in :doc:`specification`, and its ports, registers and reset behaviour in :doc:`interface`.
+
+The block is not signed off. Its open items, each with its figure and cause, are listed in ``signoff/pending``. The measured figures below name the run that gave them (``runs/README.rst``). The last recorded runs of the whole block are chan-s8 and top-r6. Since then the channel clock muxes have moved to the top, ``scan_clk`` has moved to the south edge, the top's grid has gained straps and the scan chains are walked again by clock leaf, and no recorded run covers those changes yet. The views that you receive from ``make handoff`` describe the sources they were built from, so read timing and pin positions from them.
 
 Placement
 ---------
 
-You place the block with its south edge facing the HBM PHY. Partition N stands over pseudo-channel N, channel 0 at the west end, and each channel's port pins lie on the south edge directly below its partition, so that the channel wires run straight south to the controller. Grants and APB enter on the west edge, the cell-packer output leaves from the centre of the north edge, and the scan ports are on the east edge.
+You place the block with its south edge facing the HBM PHY. Partition N stands over pseudo-channel N, ``u_chan0`` at the west end, in a row 2.16 um above the south edge on a pitch of 136.944 um. Each channel's ports lie on the south edge straight below its partition's own pins, so the channel wires run straight south to the controller.
 
-The block routes signals on M1 to M7 and its power grid on M8 and M9. You route no chip signals over the block. The block's IR-drop analysis assumes supply feeds at bump sites every 50 um on M9, and it takes 3% of each rail from those feeds to the cells (2% in the top's grid and 1% inside a partition). The drop from the package to the bumps is the chip's own. If your bumps are on a different grid, the block's IR drop must be analysed again with your sites.
+Two features inside the block are fixed, because the top's build relies on them. Every partition's south edge faces the PHY, which puts its cclk logic and return FIFOs next to its channel pins. Every partition leaves a third of its M6 tracks free, in horizontal bands at the same height in all eight, for the top's return and grant wiring. A partition hardened again must keep both, or the top must be built again.
 
-Two constraints inside the block are fixed, because the top's build relies on them. Every partition's south edge faces the PHY, which puts its cclk logic and return FIFOs next to its channel pins. Every partition leaves a third of its M6 tracks free, in horizontal bands at the same height in all eight, for the top's return and grant spine. A partition hardened again must keep both, or the top must be built again.
-
-Ports by edge
--------------
+Pins
+----
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
+     - layer
      - pins
    * - south, under partition N
      - ``cclk<N>``, ``crst<N>_n``, ``ch<N>_cmd_valid``, ``ch<N>_cmd_ready``, ``ch<N>_cmd_data[33:0]``, ``ch<N>_rd_valid``, ``ch<N>_rd_data[127:0]``
-     - 167 per channel
-   * - south, centre (channel between ``u_chan3`` and ``u_chan4``)
-     - ``bclk``, ``brst_n``
-     - 2
+     - M5
+     - 167 a channel, 1,336 in all
+   * - south, centre
+     - ``bclk``, ``scan_clk``, ``brst_n``
+     - M5
+     - 3
    * - north, centre
-     - ``out_valid``, ``out_ready``, ``out_data[511:0]``
+     - ``out_data[511:0]``, with ``out_valid`` and ``out_ready`` in the middle of the row
+     - M5
      - 514
    * - west
      - ``grant_valid``, ``grant_queue[9:0]``, ``grant_amount[15:0]``
+     - M4
      - 27
-   * - west
+   * - west, above the grants
      - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - M4
      - 83
    * - east
-     - ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in[151:0]``, ``scan_out[151:0]``
-     - 307
+     - ``scan_mode``, ``scan_en``, ``scan_in[151:0]``, ``scan_out[151:0]``
+     - M4
+     - 306
 
-The block has 2,269 pins. On the south edge each channel's pins follow the controller's pin order from west to east: ``cclk<N>``, ``crst<N>_n``, ``ch<N>_cmd_valid``, ``ch<N>_cmd_ready``, ``ch<N>_cmd_data`` from bit 0, ``ch<N>_rd_valid``, ``ch<N>_rd_data`` from bit 0. Exact positions and layers of every pin are to be filled from the pin placement run, and the LEF gives them.
+The block has 2,269 pins. The counts follow from the port widths in :doc:`interface`. Each channel's pins follow the controller's pin order from west to east: ``cclk<N>``, ``crst<N>_n``, ``ch<N>_cmd_valid``, ``ch<N>_cmd_ready``, ``ch<N>_cmd_data`` from bit 0, ``ch<N>_rd_valid``, ``ch<N>_rd_data`` from bit 0. Each stands at the same x as the partition pin that it feeds.
 
-Port timing is shared between the block and the chip as a fraction of the port's clock period, counted from the clock edge at the port:
+``bclk``, ``scan_clk`` and ``brst_n`` stand beside each other within 0.5 um of the centre of the south edge, in the channel between ``u_chan3`` and ``u_chan4``, next to the clock muxes at the root of the tree. The layouts up to run top-r6 had ``scan_clk`` on the east edge, so a LEF from those runs is out of date. ``out_data`` spans the reorder buffer's banks at the centre of the north edge, bit 0 at the west.
+
+Routing layers and power
+------------------------
+
+The block uses M1 to M7 for signals and M8 and M9 for its power grid. Nothing of the chip routes over the block. The partitions inside use M1 to M6.
+
+The top's grid ends in M8 and M9 straps of 2 um every 12.48 um, and its supply pins are on M9. You connect VDD and VSS from the chip's bumps onto the M9 straps. The block's IR-drop analysis assumes bumps every 50 um on M9, about 21 by 4 sites over the die, and counts the drop from those sites. If your bumps lie on a different grid, the block's IR drop must be analysed again with your sites.
+
+The 3% of each rail is shared between the levels, since their drops add:
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - clock
-     - your share (mode ``func``)
-   * - channel inputs (``cmd_ready``, ``rd_valid``, ``rd_data``)
-     - ``cclk<N>``
-     - input delay up to 50%
-   * - channel outputs (``cmd_valid``, ``cmd_data``)
-     - ``cclk<N>``
-     - output delay up to 45%
-   * - ``out_valid``, ``out_data``, ``out_ready``
-     - ``bclk``
-     - output and input delay up to 45%
-   * - ``grant_valid``, ``grant_queue``, ``grant_amount``
-     - ``bclk``
-     - input delay up to 40%
-   * - APB
-     - ``pclk``
-     - 50%
-   * - scan ports (mode ``scan``)
-     - ``scan_clk``
-     - 50%
+   * - stretch
+     - share
+     - at 0.63 V
+   * - top, bumps to partition pins
+     - 2%
+     - 12.6 mV
+   * - inside a partition
+     - 1%
+     - 6.3 mV
+   * - together
+     - 3%
+     - 18.9 mV
 
-Inside the block these budgets count from the mean clock arrival at the port registers. The insertion delay from each clock pin to those registers is in the Liberty view, and you balance the controller's, packer's and scheduler's clocks against it. The channel outputs are the exception: their 45% counts from the clock at the ``cclk<N>`` pin, as the specification's section on port budgets explains.
+The partition met its 1% at sign-off in run chan-s8. The top dropped 10.7% at worst in run top-s2, in the short rows below and between the partitions, on the grid of run top-r6. The current grid adds an M6 pair along those rows, a wide M5 pair in every channel between partitions and wider straps above. The specification gives the router's estimates for it: 2.6% at the worst cell north of the partitions, 1.0% in the channels and 0.8% under the partitions. Sign-off has not yet analysed that grid.
 
 Clocks
 ------
@@ -79,24 +86,98 @@ Clocks
 
    * - clock
      - frequency
+     - source
      - relation
    * - ``bclk``
-     - 1.2 GHz, memory-subsystem PLL at HBM pin rate / 4
+     - 1.2 GHz
+     - memory-subsystem PLL at HBM pin rate / 4
      - main clock of the block
    * - ``cclk0`` to ``cclk7``
-     - 1.2 GHz nominal, from each pseudo-channel controller
+     - 1.2 GHz nominal
+     - pseudo-channel controller N
      - asynchronous to bclk and to each other
    * - ``pclk``
-     - 100 MHz, control fabric
+     - 100 MHz
+     - SoC control fabric
      - asynchronous
    * - ``scan_clk``
      - 100 MHz
-     - test only, replaces every clock when ``scan_mode`` is 1
+     - tester
+     - scan shift and capture only
 
-The block assumes no phase or frequency relation between these clocks. Every crossing is synchronized inside the block. ``cclk<N>`` must be the clock on which controller N launches ``cmd_ready``, ``rd_valid`` and ``rd_data`` and captures the command.
+The block assumes no phase or frequency relation between these clocks, and every crossing is synchronized inside it. ``cclk<N>`` must be the clock on which controller N launches ``cmd_ready``, ``rd_valid`` and ``rd_data`` and captures the command. The reset handshake between a partition's two clock sides needs ``cclk<N>`` above a third of the bclk frequency (about 400 MHz).
 
-Modes and case analysis
------------------------
+Every clock passes a mux at the top that selects ``scan_clk`` while ``scan_mode`` is 1. ``bclk`` and ``pclk`` are muxed at their roots (``u_bclk_mux``, ``u_pclk_mux``), and the muxed bclk drives the top's registers and every partition's ``bclk`` pin, so both levels share one balanced tree. Each ``cclk<N>`` is muxed beside its port (``u_cclk<N>_mux``), straight below partition N's ``cclk`` pin, with no buffer between port, mux and pin. The scan input of that mux hangs on the leaf of the top's bclk tree that drives partition N's ``bclk`` pin, behind five delay cells. In scan mode the partition's short cclk tree then comes out level with its bclk tree, and its ``cclk`` pin sees ``scan_clk`` 60 to 160 ps after its ``bclk`` pin, as the specification states.
+
+The clock latency from each clock pin to the registers is in the Liberty view. The targets are the specification's. The figures are the last measured, at the slow corner in mode ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - target, insertion and skew
+     - measured
+     - run
+   * - bclk over the hierarchy, from the top's root
+     - 595 ps, 100 ps
+     - 584.5 ps from the ``bclk`` pin, 79.3 ps
+     - top-r6, ``make clock-report``
+   * - bclk in a partition, from its pin
+     - 350 ps, 80 ps
+     - 229.0 ps, 18.2 ps
+     - chan-s8, ``make clock-report``
+   * - cclk in a partition, from its pin
+     - 350 ps, 80 ps
+     - 182.9 ps, 2.0 ps, from the stock tree that the hand-built two-level tree has since replaced
+     - chan-s8, ``make clock-report``
+
+Scan-mode insertion was 851.8 ps from the old east-edge ``scan_clk`` pin in run top-r6, and it has not been measured from the new pin.
+
+Port budgets
+------------
+
+The block assumes the external delays below, each a fraction of the port's clock period. Minimum delays are 0 at every port. At the channel ports the delay counts from the clock at the ``cclk<N>`` pin, because the top has no cclk registers of its own. At every other port it counts from the clock as the block's port registers see it (their mean arrival), so the block's insertion delay is not taken out of your share, and you align your launching and capturing clock with that arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay (yours)
+     - counted from
+   * - ``ch<N>_cmd_ready``, ``ch<N>_rd_valid``, ``ch<N>_rd_data``
+     - ``cclk<N>``
+     - input 50%, 416.7 ps
+     - ``cclk<N>`` pin
+   * - ``ch<N>_cmd_valid``, ``ch<N>_cmd_data``
+     - ``cclk<N>``
+     - output 45%, 375.0 ps
+     - ``cclk<N>`` pin
+   * - ``out_valid``, ``out_data``, ``out_ready``
+     - ``bclk``
+     - output and input 45%, 375.0 ps
+     - port registers' mean arrival
+   * - ``grant_valid``, ``grant_queue``, ``grant_amount``
+     - ``bclk``
+     - input 40%, 333.3 ps
+     - port registers' mean arrival
+   * - APB
+     - ``pclk``
+     - input and output 50%, 5 ns
+     - port registers' mean arrival
+   * - every data port, mode ``scan``
+     - ``scan_clk``
+     - input and output 50%, 5 ns
+     - port registers' mean arrival
+
+The block keeps the rest of each cycle, less 25 ps of uncertainty. At a channel port the block's part is split between the top and the partition as the specification's Channel port budgets table gives it. The top owns the clock's way from ``cclk<N>`` through its mux to the partition's pin (at most 40 ps late at the slow corner, at least 10 ps early at the fast one) and each data port's buffer and wire (at most 40 ps, at least 5 ps). The partition owns everything from its ``cclk`` pin and repairs hold on the channel inputs alone.
+
+``brst_n``, ``presetn`` and ``crst<N>_n`` are asynchronous. The constraints bound their wires to one 833.3 ps cycle and check no hold on them, because they reach only reset synchronizers.
+
+In run top-s2 the channel outputs missed their budget by up to 86.9 ps and the channel inputs by up to 64.1 ps, on the layout of run top-r6, before the channel clock muxes moved to the top. The Liberty views of your build give the arcs that apply.
+
+Modes
+-----
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +185,7 @@ Modes and case analysis
    * - mode
      - ``scan_mode``
      - ``scan_en``
-     - SDC
+     - constraints
    * - ``func``
      - 0 (case analysis)
      - 0 (case analysis)
@@ -114,129 +195,92 @@ Modes and case analysis
      - free, timed on ``scan_clk``
      - ``dqb_top.scan.sdc``, ``dqb_chan.scan.sdc``
 
-In mode ``scan`` every flop is clocked by ``scan_clk`` through the clock muxes, and shift and capture are both timed at 100 MHz. The reset synchronizers hold their outputs inactive, so the block's resets do not act and the chains set every functional flop. In functional operation you tie ``scan_mode`` and ``scan_en`` to 0, and ``scan_out`` is then 0.
+In functional operation you tie ``scan_mode`` and ``scan_en`` to 0 and hold ``scan_in`` at 0. The functional constraints set ``scan_in`` to 0 by case analysis, so its wires are timed only in scan mode. ``scan_out`` is then 0. In mode ``scan`` every flop runs on ``scan_clk`` through the clock muxes, and shift and capture are both timed at 100 MHz. The reset synchronizers hold their outputs inactive, so the block's resets do not act and the chains set every functional flop.
 
 Scan chains
 -----------
 
-The block has 152 chains, on ``scan_in[151:0]`` and ``scan_out[151:0]``. Bits 23:0 are the top's 24 chains, and bits 24+16N to 39+16N are the 16 chains of partition N (``u_chan0`` in 39:24 up to ``u_chan7`` in 151:136). Chain i of partition N is on bit 24+16N+i. Each chain shifts on the rising edge of ``scan_clk`` while ``scan_en`` is 1, and the scan ports use half of the ``scan_clk`` period on each side. Each chain's flops share one clock tree, because the chains are shared out over the clock domains by flop count, so no chain needs a lockup latch, and no chain ends on a synchronizer's first stage. Every flop inverts the data it shifts (the kit's scan flop has only an inverted output), so a chain of odd length returns its input inverted. The chain lengths of the routed block are given below; ``make scan-shift-chan`` and ``make scan-shift-top`` shift patterns through every chain of a netlist and check them.
+The block has 152 chains, 24 of the top's own and 16 in each partition, on ``scan_in[151:0]`` and ``scan_out[151:0]``.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
-     - domain
-     - flops each
-   * - top bits 0 to 21
-     - bclk
-     - 831
-   * - top bit 22
-     - bclk
-     - 823
-   * - top bit 23
-     - pclk
-     - 238
-   * - partition chains 0 to 13
-     - bclk
-     - 393
-   * - partition chain 14
-     - bclk
-     - 383
-   * - partition chain 15
-     - cclk
-     - 219
+   * - bits
+     - chains of
+   * - 23:0
+     - top
+   * - 24+16N to 39+16N
+     - partition N (``u_chan0`` in 39:24, up to ``u_chan7`` in 151:136)
+
+Chain i of partition N is on bit 24+16N+i. A chain shifts on the rising edge of ``scan_clk`` while ``scan_en`` is 1. The chains are shared out over the clock domains by flop count, so each chain stays within one clock tree and none needs a lockup latch. Once the trees are built, each chain is walked again by clock leaf, so the order of flops in a chain is that of the netlist you receive. No chain ends on a synchronizer's first stage. The reset synchronizer flops and the reset-bypass muxes are the only flops that are not scanned. Every ``scan_out`` is gated by ``scan_mode``. Every flop shifts its inverted output (the kit's scan flop has only QN), so a chain of odd length returns its input inverted.
+
+The partition's 16 chains held 219 to 393 flops in run chan-p2. No run record gives the lengths of the top's chains, which the hand-off netlist holds. ``make scan-shift-chan`` and ``make scan-shift-top`` shift patterns through every chain of a netlist. They passed 16 of 16 and 152 of 152 chains on the routed netlists of runs chan-s8 and top-r6, before the chains were walked by clock leaf.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own domain. What each does alone is specified in :doc:`interface`. To bring the block up:
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. Functional flops take the synchronized reset synchronously, so a reset acts within two edges of its domain's clock. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does alone
+   * - ``brst_n``
+     - Clears every bclk flop of the top and of all partitions (balances, head pointers, pending work, reorder buffer, counters). It reaches each partition's cclk side through a synchronizer, where a command already presented completes its handshake before the FIFO pointers are reset. Channel port registers and the count of reads outstanding at the controller are not cleared. After release the top clears its memories in 256 bclk cycles, and grants are ignored and counted until ``STATUS.ready`` is 1.
+   * - ``crst<N>_n``
+     - Resets channel N's cclk side, port registers and outstanding count included. ``ch<N>_cmd_valid`` falls at once, without waiting for a cclk edge. However short the pulse, the bclk side then takes the channel down and drops its reads until the drain is done and the release is seen on bclk. Other channels are not affected.
+   * - ``presetn``
+     - Returns the APB registers to their defaults, which reach bclk through the configuration handshake, and traffic goes on under them. Counters on bclk keep their values.
+
+To bring the block up:
 
 #. Start ``bclk``, every ``cclk<N>`` and ``pclk`` with ``brst_n``, every ``crst<N>_n`` and ``presetn`` asserted, and ``scan_mode`` and ``scan_en`` at 0.
 #. Release ``presetn`` and write ``CTRL`` (``bundle_size``, ``chan_enable``, ``bank_map``). A write takes effect on bclk within 8 pclk cycles.
 #. Release ``crst<N>_n`` of each channel whose controller is ready, and ``brst_n``, in either order.
-#. Keep every ``cclk<N>`` running until ``STATUS.chan_down`` is 0 for that channel and ``STATUS.ready`` is 1. The memory clear takes 256 bclk cycles after the release of ``brst_n``.
+#. Keep every ``cclk<N>`` running until ``STATUS.chan_down`` is 0 for that channel and ``STATUS.ready`` is 1.
 #. Start granting.
 
 The block relies on you for these:
 
+- Reset controller N together with ``crst<N>_n``, so that no command issued before the reset returns after it.
 - Keep ``cclk<N>`` running through a ``brst_n`` until partition N has acknowledged it. A partition whose cclk side has not acknowledged keeps its request port closed, and reads to that channel then hold up the dispatcher for every channel. To stop a channel's clock, assert ``crst<N>_n`` first. The channel then goes down and its reads are dropped.
 - Let controller N take a command that is presented on its port, also while ``brst_n`` is asserted, because the partition finishes that handshake before it resets its FIFO pointers. If the controller cannot take it, assert ``crst<N>_n``.
 - Return exactly four beats for every command taken, in command order, and none for a command not taken. Returns have no back-pressure.
 - Configure ``CTRL`` before you grant. Grants sent while ``STATUS.ready`` is 0 are ignored and counted in ``GRANTS_IGNORED``. A change of ``bundle_size`` under traffic is allowed.
-- Write ``CTRL`` again after a ``presetn`` alone, because it returns the defaults (``bundle_size`` 4, every channel enabled, ``bank_map`` 0) and traffic goes on under them.
+- Write ``CTRL`` again after a ``presetn`` alone, because it returns the defaults (``bundle_size`` 4, every channel enabled, ``bank_map`` 0). After a ``brst_n`` alone the bclk side takes the written ``CTRL`` again before ``STATUS.ready`` rises.
 - Expect no granule for a dropped read. A channel reset or a disabled channel drops reads, and ``DROPS<N>`` counts them.
 
-Hand-off
---------
+Hand-off views
+--------------
+
+``make handoff`` copies the views of both levels from their routed databases into ``build/handoff/chan`` and ``build/handoff/top``, and writes a ``README.rst`` there that names the commit and gives each file's source and date.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - levels
-     - corners or modes
-   * - GDS
-     - ``dqb_top`` with the partitions merged, ``dqb_chan``
-     - none
-   * - LEF abstract
-     - ``dqb_top``, ``dqb_chan``
-     - none
-   * - Liberty timing model
-     - ``dqb_top``, ``dqb_chan``
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-   * - netlist (Verilog, after routing)
-     - ``dqb_top``, ``dqb_chan``
-     - none
-   * - SPEF
-     - ``dqb_top``, ``dqb_chan``
-     - one per corner
-   * - SDC
-     - ``dqb_top``, ``dqb_chan``
-     - ``func`` and ``scan``
+   * - file
+     - contents
+   * - ``NAME.gds``
+     - Layout with the kit's cell layouts merged in, and at the top the routed partition's layout for its eight instances. The kit's SRAM macros have no layout and stay empty cells.
+   * - ``NAME.lef``
+     - Abstract: outline, pins and routing blockages. The partition's leaves its M6 bands open for the top.
+   * - ``NAME.v``
+     - Netlist after routing.
+   * - ``NAME.slow.lib``, ``NAME.typical.lib``, ``NAME.fast.lib``
+     - Timing view as one cell at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), with propagated clocks and extracted wires.
+   * - ``NAME.slow.spef``, ``NAME.typical.spef``, ``NAME.fast.spef``
+     - Parasitics of every net.
+   * - ``NAME.func.sdc``, ``NAME.scan.sdc``
+     - Constraints of each mode.
 
-The Makefile builds every view from the routed databases. Timing in the Liberty views rests on the kit's typical-only SRAM views with a 10% derate, so it is an estimate.
+Each Liberty view is written in a router session of its own, with one corner's libraries loaded, from the level's functional constraints with the ``set_driving_cell`` lines removed, since a view would otherwise count the driver into every arc. The partition's view also gives ``crst_n`` an arrival on cclk and leaves ``scan_en`` and ``scan_mode`` free, so that it carries the shift arcs as well. The top's view reads each partition by the partition's view of the same corner. It holds ``scan_mode`` and ``scan_en`` at 0 and carries functional arcs only, so you time scan mode at the chip against the 50% budgets above.
+
+The kit has one set of extraction rules, so the three SPEF files of a level are one extraction written under each corner's name, and the corners differ in their cell libraries alone. The kit's SRAM and register-file macros have a typical view only, which the constraints derate by 10% at every corner. Every figure in the views that rests on a macro is therefore an estimate, and so is every arc of the top's views through a partition.
+
+The constraints source the ``sdc.tcl`` of the sign-off installation for ``at_mean_arrival``, which sets the port delays from the layout's mean clock arrival at the port registers. You need that file, or a procedure that does the same, to read them elsewhere.
 
 Hold report
 -----------
 
-The hand-off includes a hold report for each level. It gives the hold-buffer area against the level's budget, and the worst hold slack for each clock pair in each mode, at both corners.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - hold-buffer area
-     - share of standard-cell area
-     - budget
-   * - ``dqb_chan``
-     - to be filled by the sign-off run
-     - to be filled by the sign-off run
-     - under 8%
-   * - ``dqb_top``
-     - to be filled by the sign-off run
-     - to be filled by the sign-off run
-     - under 10%
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - mode
-     - launch and capture clock
-     - worst hold slack, SS and FF
-   * - ``dqb_chan``
-     - ``func``
-     - ``bclk`` to ``bclk``, ``cclk`` to ``cclk``
-     - to be filled by the sign-off run
-   * - ``dqb_chan``
-     - ``scan``
-     - ``scan_clk`` to ``scan_clk``
-     - to be filled by the sign-off run
-   * - ``dqb_top``
-     - ``func``
-     - ``bclk`` to ``bclk``, ``cclk<N>`` to ``cclk<N>``, ``pclk`` to ``pclk``
-     - to be filled by the sign-off run
-   * - ``dqb_top``
-     - ``scan``
-     - ``scan_clk`` to ``scan_clk``
-     - to be filled by the sign-off run
+``make hold-report``, which ``make signoff`` runs and ``make handoff`` does not, writes ``build/report/hold_report.rst``. It is handed over beside the views. It gives each level's hold-buffer area against its budget and the worst hold slack for each clock pair in each mode at both corners. On the layouts of runs chan-s8 and top-r6, hold buffers took 3.14% of the partition's standard-cell area against its 8% and 9.47% of the top's against its 10%.
