@@ -102,8 +102,9 @@ def main():
               "The kit's SRAM and register-file macros have a typical view only, which the constraints derate by "
               "10% at every corner. Every figure in the timing views that rests on a macro is therefore an "
               "estimate. The top's views read each partition by the partition's own view of the same corner, so "
-              "their arcs through a partition are estimates as well. The partitions' views model functional "
-              "mode only, so the top's views carry no scan arcs through a partition.", "",
+              "their arcs through a partition are estimates as well. The partitions' views are written with "
+              "``scan_en`` and ``scan_mode`` free, so they carry the shift arcs of both modes; the top's own "
+              "views are written from its functional constraints.", "",
               "The constraints source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the "
               "port delays from the layout's mean clock arrival at the port registers. You need that file, or "
               "the same procedure, to read them elsewhere.", ""]

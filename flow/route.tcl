@@ -17,8 +17,10 @@ report_worst_slack -min -digits 1
 # Repair on the global routes, then route the changes. Slew and load keep a margin, and the nets of ports
 # under case analysis, such as scan_en, are repaired too, since sign-off judges their slew in every mode.
 set margins [list -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN) -case_ports]
+# Setup repair keeps every buffer: in this mode the hold buffers of scan shift paths look like spare delay, and
+# taking them out left 13 shift paths missing hold by up to 104 ps in the partition (run chan-s9)
 repair_design {*}$margins
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
@@ -27,7 +29,7 @@ global_route -end_incremental
 
 # Detailed route, then repair on extracted wires and route again
 detailed_route -output_drc $reports.drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT)
-repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -design_args $margins
+repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -design_args $margins -repair_args -skip_buffer_removal
 
 # Fill the rows and join the fillers to the supplies
 filler_placement $::env(FILL_CELLS)
