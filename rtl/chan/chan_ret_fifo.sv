@@ -23,6 +23,8 @@ module chan_ret_fifo (
   logic         read_done;
   logic [5:0]   outstanding;
   logic [5:0]   outstanding_next;
+  logic [5:0]   outstanding_up;
+  logic [5:0]   outstanding_same;
   logic [5:0]   discard;
   logic         write;
   logic [7:0]   write_bin;
@@ -42,15 +44,18 @@ module chan_ret_fifo (
     end
   end
 
+  // Take the data in every cycle and qualify it by beat_valid. With rd_valid as the enable of all 128 flops, its
+  // buffer tree and the enable muxes left no room for the hold delay that the channel inputs need.
   always_ff @(posedge cclk) begin
-    if (rd_valid) begin
-      beat_data <= rd_data;
-    end
+    beat_data <= rd_data;
   end
 
-  // Count reads outstanding at the controller
+  // Count reads outstanding at the controller. The transfer only selects among counts worked out ahead, so that
+  // cmd_ready passes one mux level to the count and the discard.
   assign read_done        = beat_valid && (beat_pos == 2'd3);
-  assign outstanding_next = outstanding + 6'(cmd_transfer) - 6'(read_done);
+  assign outstanding_up   = read_done ? outstanding : outstanding + 6'd1;
+  assign outstanding_same = read_done ? outstanding - 6'd1 : outstanding;
+  assign outstanding_next = cmd_transfer ? outstanding_up : outstanding_same;
 
   always_ff @(posedge cclk) begin
     if (!c_rst_n) begin
