@@ -25,26 +25,29 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The top's channel clock mux drives the cclk pin, and its load, the leaves of the port registers, is a long one
+set_driving_cell -lib_cell AO22x2_ASAP7_75t_L -pin Y [get_ports cclk]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Channel port on cclk, from the clock at the cclk pin
-# The top sees this partition as one cell and times the channel ports from its cclk<N> port, so the port's 50% and
-# 45% of the cycle count from the clock at that port. Its share lies outside this pin: the channel clock's scan mux
-# and wire, and each port's buffer and wire (Channel port budgets in the specification). Both limits count from the
-# clock at the pin, so this partition alone repairs hold on its channel inputs.
+# Channel port on cclk
+# The top sees this partition as one cell and times the channel ports from its cclk<N> port. The top's share of each
+# port lies outside this pin: the channel clock's scan mux and wire, and each port's buffer and wire (Channel port
+# budgets in the specification). Input setup counts from the registers' mean arrival, with the top's data share
+# added; input hold counts from the clock at this pin, with the top's clock share taken out, so that this partition
+# alone repairs hold on its channel inputs. Output setup counts from the clock at this pin, with both of the top's
+# shares added; output hold counts from the mean arrival.
 set top_clock_max 40
-set top_clock_min 10
 set top_data_max 40
 set top_data_min 5
+set outside [at_mean_arrival cclk]
 set channel_inputs [get_ports {cmd_ready rd_valid rd_data[*]}]
 set channel_outputs [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay -clock cclk -max [expr {0.50 * $cclk_period + $top_data_max - $top_clock_min}] $channel_inputs
+set_input_delay {*}$outside -max [expr {0.50 * $cclk_period + $top_data_max}] $channel_inputs
 set_input_delay -clock cclk -min [expr {$top_data_min - $top_clock_max}] $channel_inputs
 set_output_delay -clock cclk -max [expr {0.45 * $cclk_period + $top_data_max + $top_clock_max}] $channel_outputs
-# The top's share would let hold start before this pin's edge; none of it is taken
-set_output_delay -clock cclk -min 0 $channel_outputs
+set_output_delay {*}$outside -min 0 $channel_outputs
 
 # Links to the top on bclk
 # The top's register slices stand in the strip beside the north edge, so the wire outside is short: each side

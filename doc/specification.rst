@@ -554,7 +554,7 @@ The partition's constraints hold it to the rest, in ps from the clock at its ``c
      - data 5 early, clock 10 early
      - output delay 0; the top's 15 ps are left as margin
 
-The partition's cclk tree is built by hand in two levels, a root cell at the pin and a leaf cell for each group of about 28 registers along the south strip, because its 223 sinks lie in one row of cells. The stock tree builder took five levels and 183 ps for them (run ``chan-s8``), which the inputs' hold repair then had to match.
+The partition's cclk tree is built by hand in one level, a leaf cell for each group of about 28 registers along the south strip, all driven straight from the pin, because its 223 sinks lie in one row of cells. The stock tree builder took five levels and 183 ps for them (run ``chan-s8``), which the inputs' hold repair then had to match.
 
 Clock trees and cells
 ^^^^^^^^^^^^^^^^^^^^^

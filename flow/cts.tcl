@@ -94,54 +94,81 @@ proc strip_tree {root} {
     return $sinks
 }
 
-# Channel clock of a partition: one root cell at the pin and one leaf cell for each group of sinks, sorted along
-# the south strip. Its sinks lie in one row of cells, so two levels reach them all, where the builder's balanced
-# tree took five and 180 ps; a short tree here keeps the channel inputs' hold repair small.
-if {[info exists ::env(HAND_TREE_PORT)]} {
-    set port [$block findBTerm $::env(HAND_TREE_PORT)]
-    set root [$port getNet]
-    set sinks [strip_tree $root]
+# Channel clock of a partition, in two groups of leaf cells along the south strip, each leaf over about the same
+# number of sinks. The channel port registers hang on leaves driven straight from the pin, so that the inputs need
+# the least hold delay, and the rest on leaves behind one root cell at the pin, which keeps the pin's load small.
+# The sinks lie in one row of cells; the builder's balanced tree took five levels and 180 ps (run chan-s8).
+proc hand_leaves {members driver prefix} {
+    set block [ord::get_db_block]
     set placed {}
-    foreach term $sinks {
+    foreach term $members {
         set box [[$term getInst] getBBox]
         lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $term]
     }
     set placed [lsort -integer -index 0 $placed]
     set groups [expr {int(ceil(double([llength $placed]) / $::env(HAND_TREE_GROUP)))}]
     set per [expr {int(ceil(double([llength $placed]) / $groups))}]
-    set leaf_master [[ord::get_db] findMaster BUF$::env(HAND_TREE_LEAF)_ASAP7_75t_$flavour]
-    set hand_cells {}
+    set leaf_master [[ord::get_db] findMaster BUF$::env(HAND_TREE_LEAF)_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
     for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $placed [expr {$group * $per}] [expr {($group + 1) * $per - 1}]]
+        set share [lrange $placed [expr {$group * $per}] [expr {($group + 1) * $per - 1}]]
         set x 0
         set y 0
-        foreach member $members {
+        foreach member $share {
             incr x [lindex $member 0]
             incr y [lindex $member 1]
         }
-        set leaf [odb::dbInst_create $block $leaf_master $::env(HAND_TREE_PORT)_leaf$group]
-        set leaf_net [odb::dbNet_create $block $::env(HAND_TREE_PORT)_leaf${group}_clock]
+        set leaf [odb::dbInst_create $block $leaf_master ${prefix}$group]
+        set leaf_net [odb::dbNet_create $block ${prefix}${group}_clock]
         $leaf_net setSigType CLOCK
-        [$leaf findITerm A] connect $root
+        [$leaf findITerm A] connect $driver
         [$leaf findITerm Y] connect $leaf_net
-        foreach member $members {
+        foreach member $share {
             set term [lindex $member 2]
             $term disconnect
             $term connect $leaf_net
         }
-        $leaf setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $leaf setLocation [expr {$x / [llength $share]}] [expr {$y / [llength $share]}]
         $leaf setPlacementStatus PLACED
-        lappend hand_cells [$leaf getName]
+        set_dont_touch [get_cells [$leaf getName]]
     }
+    return $groups
+}
+
+if {[info exists ::env(HAND_TREE_PORT)]} {
+    set name $::env(HAND_TREE_PORT)
+    set port [$block findBTerm $name]
+    set pin_net [$port getNet]
+    set sinks [strip_tree $pin_net]
+    set direct {}
+    set rooted {}
+    foreach term $sinks {
+        set hit 0
+        foreach pattern [expr {[info exists ::env(HAND_TREE_DIRECT)] ? $::env(HAND_TREE_DIRECT) : ""}] {
+            if {[string match $pattern [[$term getInst] getName]]} {
+                set hit 1
+            }
+        }
+        if {$hit} {
+            lappend direct $term
+        } else {
+            lappend rooted $term
+        }
+    }
+
+    # Root cell beside the pin
+    set root_cell [odb::dbInst_create $block [[ord::get_db] findMaster BUF$::env(HAND_TREE_ROOT)_ASAP7_75t_$flavour] ${name}_root]
+    set root_net [odb::dbNet_create $block ${name}_root_clock]
+    $root_net setSigType CLOCK
+    [$root_cell findITerm A] connect $pin_net
+    [$root_cell findITerm Y] connect $root_net
     set pin [$port getBBox]
-    set root_cell [insert_buffer -net [get_nets [$root getName]] -buffer_cell BUF$::env(HAND_TREE_ROOT)_ASAP7_75t_$flavour \
-        -location [list [expr {[$pin xMin] / 1000.0}] [expr {[$pin yMax] / 1000.0 + 1.0}]] \
-        -buffer_name $::env(HAND_TREE_PORT)_root -net_name $::env(HAND_TREE_PORT)_root_clock]
-    set_dont_touch $root_cell
-    foreach name $hand_cells {
-        set_dont_touch [get_cells $name]
-    }
-    puts "channel clock: [llength $sinks] sinks under $groups leaf cells"
+    $root_cell setLocation [$pin xMin] [expr {[$pin yMax] + 1080}]
+    $root_cell setPlacementStatus PLACED
+    set_dont_touch [get_cells [$root_cell getName]]
+
+    set port_leaves [expr {[llength $direct] ? [hand_leaves $direct $pin_net ${name}_port_leaf] : 0}]
+    set other_leaves [hand_leaves $rooted $root_net ${name}_leaf]
+    puts "channel clock: [llength $direct] port registers under $port_leaves leaves from the pin, [llength $rooted] sinks under $other_leaves leaves behind the root"
     global_connect
     detailed_placement
 }
@@ -217,6 +244,9 @@ if {[info exists ::env(DIRECT_CLOCK_MUXES)]} {
             set net $next
         }
         $scan_input connect $net
+
+        # Drive the partition's pin from the stronger mux of the same function, inside the top's 40 ps share
+        $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_MUX_CELL)_ASAP7_75t_$flavour]
         set_dont_touch [get_cells [$inst getName]]
         puts "channel clock: [$inst getName] drives [$partition getName]/cclk directly, scan input behind $cells cells"
     }

@@ -7,11 +7,13 @@ CTS_BUFFER_SIZES = x4 x8 x12f
 CTS_CLUSTER_SIZE = 24
 CTS_CLUSTER_DIAMETER = 30
 CTS_MAX_SKEW = 50
-# Channel clock by hand: a root cell at the pin and a leaf cell for each group of sinks along the south strip
+# Channel clock by hand: leaf cells along the south strip behind a root cell at the pin; registers that match a
+# pattern of HAND_TREE_DIRECT hang on leaves straight from the pin instead
 HAND_TREE_PORT = cclk
 HAND_TREE_GROUP = 28
 HAND_TREE_ROOT = x24
 HAND_TREE_LEAF = x12f
+HAND_TREE_DIRECT =
 CTS_SETUP_MARGIN = 10
 HOLD_MARGIN = 5
 # Percent of each slew and load limit kept in hand by the repairs

@@ -9,6 +9,7 @@ CTS_CLUSTER_DIAMETER = 30
 CTS_MAX_SKEW = 50
 # Channel clock muxes, wired straight from their ports to the partitions' pins
 DIRECT_CLOCK_MUXES = u_cclk*_mux.u_mux
+CLOCK_MUX_CELL = AO22x2
 # Delay of each mux's scan input: about 100 ps at the slow corner, the difference of the partition's two trees
 SCAN_CLOCK_DELAY_CELL = BUFx2
 SCAN_CLOCK_DELAY_CELLS = 5
