@@ -216,13 +216,34 @@ def main():
     if failed:
         return give_up(f"sessions {', '.join(failed)} did not finish")
 
+    # Each register's functional clock at each level and corner. In scan mode a partition's bclk and cclk trees both
+    # carry scan_clk from pins that the top drives at different times, so each tree counts as a domain of its own.
+    read = {}
+    for level, mode, corner, session in sessions:
+        try:
+            read[session.name] = read_session(session)
+        except SessionError as error:
+            return give_up(error)
+    trees = {}
+    for level, mode, corner, session in sessions:
+        if mode == "func" and level == "partition":
+            trees[corner] = {sink["pin"]: sink["clocks"][0] for sink in read[session.name][0]
+                             if sink["kind"] == "register" and len(sink["clocks"]) == 1}
+
     # Measure each clock domain
     rows, notes, failures = [], [], []
     for level, mode, corner, session in sessions:
-        try:
-            sinks, sources, skews, annotation = read_session(session)
-        except SessionError as error:
-            return give_up(error)
+        sinks, sources, skews, annotation = read[session.name]
+        if level == "partition" and mode != "func":
+            if corner not in trees:
+                return give_up(f"partition {mode} {corner}: no functional session to tell the trees apart")
+            for sink in sinks:
+                if sink["kind"] == "register" and len(sink["clocks"]) == 1:
+                    tree = trees[corner].get(sink["pin"])
+                    if tree is None:
+                        failures.append(f"partition {mode} {corner}: {sink['pin']} has no functional clock")
+                    else:
+                        sink["tree"] = tree
         where = f"{level} {mode} {corner}"
         if annotation["loaded"]:
             failures.append(f"{where}: {annotation['loaded']} loaded nets without parasitics "
@@ -240,12 +261,18 @@ def main():
             if clock not in found:
                 failures.append(f"{where}: no register on clock {clock}")
         judged = expected[level][mode]
-        for clock in sorted(found, key=lambda name: (name not in judged, name)):
-            members = [sink for sink in registers if sink["clocks"] == [clock] and sink["late"] is not None]
+        groups = {}
+        for sink in registers:
+            if len(sink["clocks"]) == 1 and sink["late"] is not None:
+                name = sink["clocks"][0] + (f" ({sink['tree']} tree)" if "tree" in sink else "")
+                groups.setdefault(name, []).append(sink)
+        for domain in sorted(groups, key=lambda name: (name.split()[0] not in judged, name)):
+            members = groups[domain]
+            clock = domain.split()[0]
             earliest = min(members, key=lambda sink: sink["late"])
             latest = max(members, key=lambda sink: sink["late"])
             mean = sum(sink["late"] for sink in members) / len(members)
-            row = {"level": level, "mode": mode, "corner": corner, "domain": clock, "source": sources.get(clock, ""),
+            row = {"level": level, "mode": mode, "corner": corner, "domain": domain, "source": sources.get(clock, ""),
                    "registers": len(members), "insertion_min": earliest["late"], "insertion_mean": mean,
                    "insertion_max": latest["late"], "skew": latest["late"] - earliest["late"],
                    "earliest": register_name(earliest["pin"]), "latest": register_name(latest["pin"])}
@@ -285,7 +312,7 @@ def main():
                     misses.append(f"insertion {insertion:.1f} ps {where_from} over {row['insertion_limit']:.0f} "
                                   f"({row['latest']})")
                 row["status"] = "FAIL" if misses else "pass"
-                failures += [f"{where} {clock}: {miss}" for miss in misses]
+                failures += [f"{where} {domain}: {miss}" for miss in misses]
             rows.append(row)
 
             # Note the macro and partition clock pins and, across the hierarchy, where the top's own registers and
@@ -325,12 +352,12 @@ def main():
 
     lines = ["Clock insertion and skew (late arrivals with the constraints' derates, ps, from the clock's source "
              "ports; path skew as the timer's clock skew report gives it, with uncertainty and CRPR)", ""]
-    lines.append(f"{'level':9} {'mode':4} {'corner':6} {'domain':8} {'source':14} {'regs':>6} {'ins min':>8} "
+    lines.append(f"{'level':9} {'mode':4} {'corner':6} {'domain':22} {'source':14} {'regs':>6} {'ins min':>8} "
                  f"{'mean':>7} {'max':>7} {'root':>7} {'skew':>6} {'path setup':>10} {'hold':>7} {'limits':>8}  status")
     shown = [row for row in rows if row["level"] != "flat" or row["domain"] in expected["flat"][row["mode"]]]
     for row in shown:
         limits = (f"{row['skew_limit']:.0f}/{row['insertion_limit']:.0f}" if row["skew_limit"] is not None else "-")
-        lines.append(f"{row['level']:9} {row['mode']:4} {row['corner']:6} {row['domain']:8} {row['source']:14} "
+        lines.append(f"{row['level']:9} {row['mode']:4} {row['corner']:6} {row['domain']:22} {row['source']:14} "
                      f"{row['registers']:6d} {row['insertion_min']:8.1f} {row['insertion_mean']:7.1f} "
                      f"{row['insertion_max']:7.1f} {figure(row['insertion_from_root']):>7} {row['skew']:6.1f} "
                      f"{figure(row['path_skew_setup']):>10} "
