@@ -25,8 +25,6 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-# The top's channel clock mux drives the cclk pin, and its load, the leaves of the port registers, is a long one
-set_driving_cell -lib_cell AO22x2_ASAP7_75t_L -pin Y [get_ports cclk]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -34,19 +32,22 @@ source /opt/signoff/sdc.tcl
 # Channel port on cclk
 # The top sees this partition as one cell and times the channel ports from its cclk<N> port. The top's share of each
 # port lies outside this pin: the channel clock's scan mux and wire, and each port's buffer and wire (Channel port
-# budgets in the specification). Input setup counts from the registers' mean arrival, with the top's data share
-# added; input hold counts from the clock at this pin, with the top's clock share taken out, so that this partition
-# alone repairs hold on its channel inputs. Output setup counts from the clock at this pin, with both of the top's
-# shares added; output hold counts from the mean arrival.
-set top_clock_max 40
+# budgets in the specification). A port's delays count from its registers' mean clock arrival. The inputs' hold
+# limit lies 15 ps before the clock at the pin, which is that arrival less the cclk tree's mean insertion: 40 ps at
+# the fast corner, where hold binds (run chan-r16). At the slow corner the tree takes 90 ps, but the same hold cells
+# take about twice as long too. So this partition alone repairs hold on its channel inputs. The outputs' setup counts from the mean arrival too, which is
+# later than the budget needs by that insertion.
+set top_clock_slow_max 40
+set top_clock_fast_max 20
 set top_data_max 40
 set top_data_min 5
+set cclk_tree_mean 40
 set outside [at_mean_arrival cclk]
 set channel_inputs [get_ports {cmd_ready rd_valid rd_data[*]}]
 set channel_outputs [get_ports {cmd_valid cmd_data[*]}]
 set_input_delay {*}$outside -max [expr {0.50 * $cclk_period + $top_data_max}] $channel_inputs
-set_input_delay -clock cclk -min [expr {$top_data_min - $top_clock_max}] $channel_inputs
-set_output_delay -clock cclk -max [expr {0.45 * $cclk_period + $top_data_max + $top_clock_max}] $channel_outputs
+set_input_delay {*}$outside -min [expr {$top_data_min - $top_clock_fast_max - $cclk_tree_mean}] $channel_inputs
+set_output_delay {*}$outside -max [expr {0.45 * $cclk_period + $top_data_max + $top_clock_slow_max}] $channel_outputs
 set_output_delay {*}$outside -min 0 $channel_outputs
 
 # Links to the top on bclk

@@ -517,13 +517,13 @@ The die's external delays are 50% of cclk on the inputs and 45% on the outputs, 
    * - ``cclk<N>`` port to the partition's ``cclk`` pin (mux and wire)
      - top
      - at most 40
-     - at least 10
+     - at least 10, at most 20
    * - die pin to partition pin, or back (port buffer and wire)
      - top
      - at most 40
      - at least 5
 
-The partition's constraints hold it to the rest, in ps from the clock at its ``cclk`` pin:
+The partition's constraints hold it to the rest, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -536,23 +536,23 @@ The partition's constraints hold it to the rest, in ps from the clock at its ``c
    * - ``cmd_ready``, ``rd_valid``, ``rd_data``
      - setup
      - input 50%, 416.7
-     - data 40 late, clock 10 early
-     - input delay 446.7, so 361.7 of the cycle inside after 25 of uncertainty
+     - data 40 late
+     - input delay 456.7 from the registers' mean clock arrival, since ports' setup budgets count from there
    * - ``cmd_ready``, ``rd_valid``, ``rd_data``
      - hold
      - input 0
-     - data 5 early, clock 40 late
-     - input delay -35, repaired inside the partition
+     - data 5 early, clock 20 late, both at the fast corner
+     - input delay -55 from the registers' mean clock arrival: -15 from the clock at the pin, less the cclk tree's mean insertion at the fast corner (40), where hold binds; repaired inside the partition
    * - ``cmd_valid``, ``cmd_data``
      - setup
      - output 45%, 375.0
      - data 40, clock 40, both late
-     - output delay 455, so 353.3 of the cycle inside after 25 of uncertainty
+     - output delay 455 from the registers' mean clock arrival, so 353.3 of the cycle from there after 25 of uncertainty; the budget would allow the cclk insertion on top
    * - ``cmd_valid``, ``cmd_data``
      - hold
      - output 0
      - data 5 early, clock 10 early
-     - output delay 0; the top's 15 ps are left as margin
+     - output delay 0 from the registers' mean clock arrival; the top's 15 ps are left as margin
 
 The partition's cclk tree is built by hand in one level, a leaf cell for each group of about 28 registers along the south strip, all driven straight from the pin, because its 223 sinks lie in one row of cells. The stock tree builder took five levels and 183 ps for them (run ``chan-s8``), which the inputs' hold repair then had to match.
 

@@ -100,17 +100,29 @@ proc strip_tree {root} {
 # The sinks lie in one row of cells; the builder's balanced tree took five levels and 180 ps (run chan-s8).
 proc hand_leaves {members driver prefix} {
     set block [ord::get_db_block]
-    set placed {}
+    set units [$block getDefUnits]
+
+    # Sinks in bands by height, each band west to east, so that no leaf reaches far up and along at once
+    set bands [dict create]
     foreach term $members {
         set box [[$term getInst] getBBox]
-        lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $term]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend bands [expr {int($y / ($::env(HAND_TREE_BAND) * $units))}] [list $x $y $term]
     }
-    set placed [lsort -integer -index 0 $placed]
-    set groups [expr {int(ceil(double([llength $placed]) / $::env(HAND_TREE_GROUP)))}]
-    set per [expr {int(ceil(double([llength $placed]) / $groups))}]
+    set shares {}
+    foreach band [lsort -integer [dict keys $bands]] {
+        set placed [lsort -integer -index 0 [dict get $bands $band]]
+        set count [expr {int(ceil(double([llength $placed]) / $::env(HAND_TREE_GROUP)))}]
+        set per [expr {int(ceil(double([llength $placed]) / $count))}]
+        for {set group 0} {$group < $count} {incr group} {
+            lappend shares [lrange $placed [expr {$group * $per}] [expr {($group + 1) * $per - 1}]]
+        }
+    }
+    set groups [llength $shares]
     set leaf_master [[ord::get_db] findMaster BUF$::env(HAND_TREE_LEAF)_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
     for {set group 0} {$group < $groups} {incr group} {
-        set share [lrange $placed [expr {$group * $per}] [expr {($group + 1) * $per - 1}]]
+        set share [lindex $shares $group]
         set x 0
         set y 0
         foreach member $share {

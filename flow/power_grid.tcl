@@ -29,7 +29,8 @@ if {[info exists ::env(PARTITION_MASTER)]} {
         set x0 [expr {[$core xMin] + int(ceil(double([$box xMin] - [$core xMin]) / $site_width)) * $site_width}]
         set x1 [expr {[$core xMin] + int(floor(double([$box xMax] - [$core xMin]) / $site_width)) * $site_width}]
         set sites [expr {($x1 - $x0) / $site_width}]
-        for {set y [$core yMin]} {$y + $row_height <= [$box yMin]} {incr y $row_height} {
+        # The row against the partition's edge stays out: its upper rail would lie on that edge, under the partition
+        for {set y [$core yMin]} {$y + 2 * $row_height <= [$box yMin]} {incr y $row_height} {
             # Take the orientation of the rows beside it at the same height
             set orient ""
             foreach row $rows {
@@ -54,7 +55,7 @@ if {[info exists ::env(PARTITION_MASTER)]} {
                 set tap [odb::dbInst_create $block $tap_master "${name}_tap$x"]
                 $tap setOrient $orient
                 $tap setLocation $x $y
-                $tap setPlacementStatus FIXED
+                $tap setPlacementStatus FIRM
             }
             incr added
         }

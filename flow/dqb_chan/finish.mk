@@ -11,17 +11,21 @@ CTS_MAX_SKEW = 50
 # pattern of HAND_TREE_DIRECT hang on leaves straight from the pin instead
 HAND_TREE_PORT = cclk
 HAND_TREE_GROUP = 28
+# Height of the bands in which the sinks are grouped, um
+HAND_TREE_BAND = 6
 HAND_TREE_ROOT = x24
-HAND_TREE_LEAF = x12f
+HAND_TREE_LEAF = x16f
 HAND_TREE_DIRECT =
-CTS_SETUP_MARGIN = 10
+# The channel inputs carry the hold delay of their whole budget, and sign-off's extraction read their setup about
+# 20 ps worse than the router's (run chan-q3)
+CTS_SETUP_MARGIN = 30
 HOLD_MARGIN = 5
 # Percent of each slew and load limit kept in hand by the repairs
 ELECTRICAL_MARGIN = 10
 
 # Routing
 ROUTING_ADJUSTMENT = 0.25
-ROUTE_SETUP_MARGIN = 5
+ROUTE_SETUP_MARGIN = 25
 ROUTE_TIME_LIMIT = 3600
 # Rows take the implant of their cells, so each flavour brings its own fillers
 FILL_CELLS = FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_SL
