@@ -107,7 +107,8 @@ def top_grid(settings, plan):
     # Keep the top's M6 straps north of the partition row; over a partition M6 belongs to it and to the spine
     m6_low = block_top + plan["macro_halo_um"] - core[1]
     m6_pitch = float(settings["M6_STRAP_PITCH"])
-    m6_count = int((core[3] - core[1] - m6_low) // m6_pitch)
+    m6_width_pair = 2 * float(settings["M6_STRAP_WIDTH"]) + float(settings["M6_STRAP_SPACING"])
+    m6_count = int((core[3] - core[1] - m6_low - m6_width_pair) // m6_pitch) + 1
 
     # One M6 pair along the rows under the partitions, clear of their edge. It meets every M7 strap and every M5
     # strap's stub below the row, so that those rows and the channels' M5 pairs are fed from the south too; without
@@ -132,6 +133,33 @@ def top_grid(settings, plan):
         channel_lines.append(f"add_pdn_stripe -grid core -layer M5 -width {width} -spacing {spacing} "
                              f"-pitch {partition_pitch:.3f} -offset {channel_offset:.3f} -number_of_straps {len(blocks) - 1}")
 
+    # M7 pairs on a pitch that divides the partition pitch, one pair over each partition's centre: the partition's
+    # current is drawn over its M6 pins from there, and it climbed 10 um of them to the nearest M7 pair (run top-r11)
+    m7_pitch = partition_pitch / round(partition_pitch / float(settings["M7_STRAP_PITCH"]))
+    m7_pair = 2 * float(settings["M7_STRAP_WIDTH"]) + float(settings["M7_STRAP_SPACING"])
+    partition_centre = blocks[0]["x"] + blocks[0]["width"] / 2
+    m7_offset = (partition_centre - m7_pair / 2 - core[0]) % m7_pitch
+    m7_places = [core[0] + m7_offset + step * m7_pitch for step in range(int((core[2] - core[0]) // m7_pitch) + 1)]
+
+    # And an M7 pair in each gap between side-by-side SRAMs that no pair of the pitch reaches: the core's M6 straps
+    # are cut at the SRAMs, and a gap's pieces had no way up but M5 (2.4% at sign-off, run top-r11)
+    srams = sorted((entry for entry in plan["macros"] if entry.get("master") in settings["SRAM_MASTERS"].split()),
+                   key=lambda entry: entry["x"])
+    gap_lines = []
+    halo = float(settings["SRAM_GRID_HALO"])
+    for left, right in zip(srams, srams[1:]):
+        if abs(left["y"] - right["y"]) > 1e-3:
+            continue
+        low, high = left["x"] + left["width"] + halo, right["x"] - halo
+        if high - low < m7_pair + 2:
+            continue
+        if any(low <= place and place + m7_pair <= high for place in m7_places):
+            continue
+        centre = (low + high) / 2 - m7_pair / 2
+        if any(abs(centre - place) < m7_pair + float(settings["M7_STRAP_SPACING"]) for place in m7_places):
+            continue
+        gap_lines.append(stripe(settings, "core", "M7", centre - core[0], count=1))
+
     lines = [
         "# Power grid, written by flow/power_grid.py",
         "",
@@ -149,7 +177,8 @@ def top_grid(settings, plan):
         *channel_lines,
         stripe(settings, "core", "M6", m6_low, count=m6_count),
         stripe(dict(settings, M6_STRAP_WIDTH=strip_width), "core", "M6", strip_offset, count=1),
-        stripe(settings, "core", "M7", m5_offset),
+        stripe(settings, "core", "M7", m7_offset, pitch=m7_pitch),
+        *gap_lines,
         stripe(settings, "core", "M8", float(settings["M8_STRAP_OFFSET"])),
         stripe(settings, "core", "M9", float(settings["M9_STRAP_OFFSET"])),
         "add_pdn_connect -grid core -layers {M1 M2}",
@@ -176,7 +205,8 @@ def top_grid(settings, plan):
         "pdngen",
     ]
     print(f"power grid: M5 pairs every {m5_pitch:.3f} um, one in each partition channel; "
-          f"{m6_count} M6 pairs north of the partitions and one under them")
+          f"{m6_count} M6 pairs north of the partitions and one under them; M7 pairs every {m7_pitch:.3f} um and "
+          f"{len(gap_lines)} more between SRAMs")
     return lines
 
 

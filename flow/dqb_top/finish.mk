@@ -10,9 +10,11 @@ CTS_MAX_SKEW = 50
 # Channel clock muxes, wired straight from their ports to the partitions' pins
 DIRECT_CLOCK_MUXES = u_cclk*_mux.u_mux
 CLOCK_MUX_CELL = AO22x2
-# Delay of each mux's scan input: about 100 ps at the slow corner, the difference of the partition's two trees
+# Delay of each mux's scan input, short of the difference of the partition's two trees: with five cells the cclk pin
+# came too late in scan mode, and the channel inputs took hold buffers that cost setup (run top-r11); with three,
+# the partitions' cclk registers stood 105 ps after the top's earliest in scan mode (run top-r12)
 SCAN_CLOCK_DELAY_CELL = BUFx2
-SCAN_CLOCK_DELAY_CELLS = 5
+SCAN_CLOCK_DELAY_CELLS = 2
 CTS_SETUP_MARGIN = 10
 HOLD_MARGIN = 5
 # Percent of each slew and load limit kept in hand by the repairs
