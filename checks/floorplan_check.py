@@ -263,18 +263,30 @@ def check_top(options, settings, plan, sizes, check):
     check(len(west) == 8 and facing and max(x for x, _ in west) < rob_left,
           f"{len(west)} credit and head-pointer macros west of the ROB, in pairs facing a shared channel")
 
-    # Keep-out around every macro and partition
+    # Keep-out around every macro and partition, but for the rows under the partitions, which hold the channel
+    # ports' buffers and clock muxes and end one row short of the partition's edge
     halo = float(settings["MACRO_HALO"])
-    boxes = [(entry[1], entry[2], entry[1] + sizes[entry[0]][0], entry[2] + sizes[entry[0]][1])
+    boxes = [(entry[1], entry[2], entry[1] + sizes[entry[0]][0], entry[2] + sizes[entry[0]][1], entry[0])
              for entry in placed.components.values() if sizes.get(entry[0], (0, 0, ""))[2] == "BLOCK"]
+    row_height = 0.27
     intruders = 0
+    under = 0
     for name, (master, x, y, _) in placed.components.items():
         if x is None or master not in sizes or sizes[master][2] == "BLOCK":
             continue
         cell_width, cell_height, _ = sizes[master]
-        intruders += any(x < box[2] + halo - 1e-3 and x + cell_width > box[0] - halo + 1e-3 and
-                         y < box[3] + halo - 1e-3 and y + cell_height > box[1] - halo + 1e-3 for box in boxes)
-    check(not intruders, f"keep-out of {halo} um around macros and partitions ({intruders} cells inside)")
+        for box in boxes:
+            if not (x < box[2] + halo - 1e-3 and x + cell_width > box[0] - halo + 1e-3 and
+                    y < box[3] + halo - 1e-3 and y + cell_height > box[1] - halo + 1e-3):
+                continue
+            if box[4] == partition_master and box[0] - 1e-3 <= x and x + cell_width <= box[2] + 1e-3 \
+                    and y + cell_height <= box[1] - row_height + 1e-3:
+                under += 1
+            else:
+                intruders += 1
+            break
+    check(not intruders, f"keep-out of {halo} um around macros and partitions ({intruders} cells inside, "
+                         f"{under} in the rows under the partitions)")
     unplaced = [name for name, entry in placed.components.items() if entry[1] is None]
     check(not unplaced, f"every instance placed ({len(unplaced)} not)")
 
