@@ -107,7 +107,7 @@ Clocks
 
 The block assumes no phase or frequency relation between these clocks, and every crossing is synchronized inside it. ``cclk<N>`` must be the clock on which controller N launches ``cmd_ready``, ``rd_valid`` and ``rd_data`` and captures the command. The reset handshake between a partition's two clock sides needs ``cclk<N>`` above a third of the bclk frequency (about 400 MHz).
 
-Every clock passes a mux at the top that selects ``scan_clk`` while ``scan_mode`` is 1. ``bclk`` and ``pclk`` are muxed at their roots (``u_bclk_mux``, ``u_pclk_mux``), and the muxed bclk drives the top's registers and every partition's ``bclk`` pin, so both levels share one balanced tree. Each ``cclk<N>`` is muxed beside its port (``u_cclk<N>_mux``), straight below partition N's ``cclk`` pin, with no buffer between port, mux and pin. The scan input of that mux hangs on the leaf of the top's bclk tree that drives partition N's ``bclk`` pin, behind five delay cells. In scan mode the partition's short cclk tree then comes out level with its bclk tree, and its ``cclk`` pin sees ``scan_clk`` 60 to 160 ps after its ``bclk`` pin, as the specification states.
+Every clock passes a mux at the top that selects ``scan_clk`` while ``scan_mode`` is 1. ``bclk`` and ``pclk`` are muxed at their roots (``u_bclk_mux``, ``u_pclk_mux``), and the muxed bclk drives the top's registers and every partition's ``bclk`` pin, so both levels share one balanced tree. Each ``cclk<N>`` is muxed beside its port (``u_cclk<N>_mux``), straight below partition N's ``cclk`` pin, with no buffer between port, mux and pin. The scan input of that mux hangs on the leaf of the top's bclk tree that drives partition N's ``bclk`` pin, behind two delay cells. In scan mode the partition's short cclk tree then comes out level with its bclk tree: its ``cclk`` pin sees ``scan_clk`` 111 to 116 ps after its ``bclk`` pin at the slow corner and 58 to 60 ps at the fast one (run top-r15).
 
 The clock latency from each clock pin to the registers is in the Liberty view. The targets are the specification's. The figures are the last measured, at the slow corner in mode ``func``:
 

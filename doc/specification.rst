@@ -226,7 +226,7 @@ Clocks
 
 All functional clocks are asynchronous to each other. A signal crosses between them only through a two-flop synchronizer, as a Gray-coded pointer through a synchronizer, or as a data word held stable under a synchronized qualifier. Every crossing is bounded by a maximum delay of one bclk period (833.3 ps), so that the bits of a Gray pointer reach the synchronizer within one sampling period of each other and a held word is stable before its qualifier is seen.
 
-Each clock passes a clock mux at the top that selects ``scan_clk`` when ``scan_mode`` is 1. bclk is muxed once, at the top's root, and the muxed clock feeds the top's registers and every partition's ``bclk`` pin, so top and partition registers share one balanced tree in both modes. pclk is muxed at the top. Each channel clock is muxed at the top beside its ``cclk<N>`` port, straight below its partition's ``cclk`` pin, so a partition has no clock mux and no ``scan_clk`` pin, and one timing view of it serves both modes. The scan input of each channel clock mux hangs on the leaf of the top's bclk tree that drives the partition's ``bclk`` pin, behind a chain of five delay cells, so that in scan mode the partition's short cclk tree comes out level with its bclk tree and with the rest of the block. In a partition's own scan mode ``scan_clk`` is therefore defined on both its ``bclk`` and ``cclk`` pins, at one arrival. At the top the ``cclk`` pin sees it later, but by less than the partition's bclk tree is longer than its cclk tree, so that its cclk to bclk paths have more hold slack there than in the partition's own sign-off, and its bclk to cclk paths keep theirs. The clock report measures both pins' arrivals at the top. Clock gates are ICG wrappers whose test enable is ``scan_en``.
+Each clock passes a clock mux at the top that selects ``scan_clk`` when ``scan_mode`` is 1. bclk is muxed once, at the top's root, and the muxed clock feeds the top's registers and every partition's ``bclk`` pin, so top and partition registers share one balanced tree in both modes. pclk is muxed at the top. Each channel clock is muxed at the top beside its ``cclk<N>`` port, straight below its partition's ``cclk`` pin, so a partition has no clock mux and no ``scan_clk`` pin, and one timing view of it serves both modes. The scan input of each channel clock mux hangs on the leaf of the top's bclk tree that drives the partition's ``bclk`` pin, behind a chain of two delay cells. In scan mode the ``cclk`` pin then sees scan_clk about as much later than the ``bclk`` pin as the partition's bclk tree is longer than its cclk tree (111 to 116 ps against 116 ps at the slow corner, 58 to 60 ps against 58 ps at the fast one, run top-r15), so the registers of both trees come out level with each other and with the rest of the block. In a partition's own scan mode ``scan_clk`` is defined on both its ``bclk`` and ``cclk`` pins at one arrival, so its sign-off repairs its cclk to bclk paths for the whole difference of its trees. The paths between the two trees at the top's arrivals are timed by flat timing in scan mode, and the clock report gives both pins' arrivals. Clock gates are ICG wrappers whose test enable is ``scan_en``.
 
 Modes and scan
 --------------

@@ -248,6 +248,149 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - not recorded
      - not recorded
      - :doc:`top-x1`
+   * - top-r7
+     - dqb_top
+     - e0e262f
+     - GDS, channel clock muxes at the top
+     - -6.4
+     - -6
+     - +7.3
+     - not recorded
+     - 112
+     - not recorded
+     - :doc:`scan-mode`
+   * - top-q0
+     - dqb_top
+     - e0e262f
+     - sign-off slack and IR (stopped)
+     - -9.0 (output)
+     - -12
+     - -0.8 (scan)
+     - as top-r7
+     - as top-r7
+     - as top-r7
+     - :doc:`scan-mode`
+   * - chan-s9
+     - dqb_chan
+     - e0e262f and later working tree
+     - sign-off FAIL (slack, sdc)
+     - +12.3
+     - 0
+     - -104.0 (scan)
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`hold-budget`
+   * - top-r8
+     - dqb_top
+     - working tree after 1e9e7ed
+     - GDS
+     - -40.8
+     - -1,934
+     - +6.1
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`ports`
+   * - chan-r13
+     - dqb_chan
+     - 6e8071d (working tree)
+     - GDS
+     - -
+     - -
+     - -76.1 (clock trees)
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`ports`
+   * - chan-r19
+     - dqb_chan
+     - 5ef909a
+     - GDS
+     - +24.6
+     - 0
+     - +8.9
+     - 25
+     - 0
+     - 4,251
+     - :doc:`ports`
+   * - chan-s11
+     - dqb_chan
+     - 5ef909a
+     - sign-off PASS
+     - +7.9
+     - 0
+     - +5.7
+     - as chan-r19
+     - 0
+     - 4,251
+     - :doc:`ports`
+   * - top-r11
+     - dqb_top
+     - 5ef909a
+     - GDS
+     - +13.2
+     - 0
+     - +9.7
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`ports`
+   * - top-q1
+     - dqb_top
+     - 5ef909a
+     - sign-off groups of the top
+     - pass
+     - 0
+     - -7.1 (scan)
+     - as top-r11
+     - as top-r11
+     - as top-r11
+     - :doc:`grid`
+   * - top-r12
+     - dqb_top
+     - 5ef909a, three delay cells
+     - GDS, own checks
+     - +13.2
+     - 0
+     - +8.3
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`scan-mode`
+   * - top-r13
+     - dqb_top
+     - 5ef909a, two delay cells
+     - GDS, own checks pass
+     - +13.2
+     - 0
+     - +9.2
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`scan-mode`
+   * - top-r15
+     - dqb_top
+     - dcf2cc2
+     - GDS, own checks pass
+     - +13.1
+     - 0
+     - +10.1
+     - 424
+     - 0
+     - 17,004
+     - :doc:`grid`
+   * - chan-s12
+     - dqb_chan
+     - dcf2cc2
+     - sign-off PASS, the partition of top-r15
+     - +7.9
+     - 0
+     - +5.7
+     - as chan-r19
+     - 0
+     - 4,251
+     - :doc:`ports`
    * - CI
      - both
      - 14f9349

@@ -1,0 +1,89 @@
+Top power grid, designed by region
+==================================
+
+Sign-off's static IR analysis of run top-r6 gave a worst drop of 10.7% on both rails (74.9 mV) against the top's
+2%, in the four rows under the partitions and in the 12 um channels between them:
+
+.. code-block:: text
+
+   FAIL  ir  fail drop/VDD: 10.696 % (at most 2), 74.9 mV at load_slew104352 (558.873, 1.35)
+             fail drop/VSS: 10.691 % (at most 2), 74.8 mV at load_slew104306 (558.873, 1.62)
+
+Diagnosis
+---------
+
+Those rows reached the upper grid only through the 0.12 um M5 pair at each channel's centre, which met the M6
+straps 66 um north, above the partitions. Run top-x1 widened every M5 strap to 0.6 um and took the router's
+estimate from 13.9% to 4.6%: wider straps alone do not get there, because the current still climbs the channel
+from its south end.
+
+Each version below was judged first with the router's static analysis on the placed top of run top-r7 (the
+grid ripped up and laid again, a flat activity of 0.1, cell and macro powers from their Liberty views), which
+reads higher than sign-off's workload activity. The worst cell is the worst standard cell; the SRAM figure is the
+worst macro pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - worst, all pins
+     - worst cell, strip
+     - worst cell, channels
+     - worst cell, north
+     - mean, all pins
+   * - top-r6 grid (run top-x1's record)
+     - 13.9%
+     - not split
+     - not split
+     - not split
+     - 0.8%
+   * - M6 pair under the partitions (top-r7)
+     - 7.77%
+     - 0.79%
+     - 3.20%
+     - 4.56%
+     - 1.15%
+   * - and a 0.6 um M5 pair in each channel
+     - 7.77%
+     - 0.59%
+     - 1.01%
+     - 4.53%
+     - 1.09%
+   * - and M5 straps every 5.7 um instead of 11.4
+     - 9.88%
+     - 0.57%
+     - 0.95%
+     - 5.04%
+     - 0.88%
+   * - channel pair, M7 straps 1.088 um
+     - 6.67%
+     - 0.54%
+     - 0.96%
+     - 3.34%
+     - 0.91%
+   * - and M6 straps 0.576 um north of the partitions
+     - 5.79%
+     - 0.54%
+     - 0.90%
+     - 3.06%
+     - 0.78%
+   * - and M8, M9 straps of 2 um every 12.48 um (adopted)
+     - 4.59%
+     - 0.50%
+     - 0.86%
+     - 2.61%
+     - 0.54%
+
+The worst pins of every version are the credit accumulator's register-file macros, whose Liberty power the
+router takes far above the 1.0 mW that sign-off counts. Halving the M5 pitch made them worse, because the core's
+straps then crowd the SRAMs' own M5 grid.
+
+Fix
+---
+
+The adopted grid (``flow/power_grid.py``, ``flow/dqb_top/config.mk``, derived in the specification's Power and
+IR drop section): an M6 pair of 0.288 um along the rows under the partitions, meeting every M7 strap and every M5
+stub there; a 0.6 um M5 pair in each channel beside the cell straps; M6 straps of 0.576 um every 10.8 um north of
+the partitions; M7 straps of 1.088 um every 22.464 um; M8 and M9 straps of 2 um every 12.48 um. The rows under the
+partitions were laid again at the same time (see :doc:`ports`), so the strip now carries the channel ports'
+buffers and muxes.
