@@ -642,7 +642,7 @@ The top's grid runs M8 and M9 over the die and joins each partition's M6 straps.
 
 The top's own cells and macros draw about 150 mW at the slow corner by the router's estimate with an activity of 0.1, about 240 mA at 0.63 V over a core of 1,108 x 214 um, and each partition about 21 mW of its own (its sign-off run). Three regions of the top are fed differently, and each got the straps that its current needs:
 
-- North of the partitions (about 1,108 x 144 um, nearly all of the top's current). M8 and M9 straps of 2 um every 12.48 um carry the current across the die with under 0.5% of lateral drop. M7 straps of 1.088 um every 22.464 um take it down to M6 straps of 0.576 um every 10.8 um, and M5 strap pairs every 11.412 um reach the rails. With the M7, M6, M8 and M9 straps at the widths and pitches of the first layout, the router's estimate gave 4.5% at the worst cell and 1.1% on average; at these widths it gives 2.6% and 0.6%.
+- North of the partitions (about 1,108 x 144 um, nearly all of the top's current). M8 and M9 straps of 2 um every 12.48 um carry the current across the die with under 0.5% of lateral drop. M7 straps of 0.544 um (the widest that the kit's rules allow on M7 is 0.64 um) every 11.412 um, one pair over each partition's centre and one in every gap between side-by-side SRAMs that the pitch misses, take it down to M6 straps of 0.576 um every 10.8 um, and M5 strap pairs every 11.412 um reach the rails. With the M7, M6, M8 and M9 straps at the widths and pitches of the first layout, the router's estimate gave 4.5% at the worst cell and 1.1% on average; at these widths it gives 2.6% and 0.6%.
 - The 12 um channels between the partitions (12 x 62 um each, a few hundred cells of link repeaters). Besides the cell straps at its centre, each channel has an M5 pair of 0.6 um, which the M6 straps meet at both of its ends, so that no row of the channel is more than 31 um of wide M5 from M6. The worst cell in a channel dropped 3.2% with the 0.12 um pair alone and 1.0% with the wide pair.
 - The four rows under the partitions (1.08 um high, the channel port buffers and the channel clock muxes). An M6 pair of 0.288 um runs along them, clear of the partitions' edge, and meets every M7 strap above it and the stub of every M5 strap below it, so that no rail runs more than half an M5 pitch from a strap. Without it these rows reached the grid only through the channels' M5 pairs, 66 um north, and dropped 10.7% at sign-off (run top-s2); with it, 0.8% by the router's estimate.
 

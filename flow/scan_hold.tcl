@@ -12,6 +12,12 @@ estimate_parasitics -placement
 # Repair slew and load on the nets that functional mode holds constant, scan_en above all, whose slew the timer
 # only sees here; then repair hold at both corners, and legalize
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+
+# Repair setup on the paths that only this mode times, scan_en to the flops and clock gates above all: placement
+# buffered its net for fanout alone, and the chain left the top's flops 295 ps short of their 10 ns (run top-r16).
+# Every other path meets the scan cycle by far, so few cells change.
+repair_timing -setup -setup_margin $::env(SCAN_SETUP_MARGIN) -few_cells
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -391,6 +391,61 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - 0
      - 4,251
      - :doc:`ports`
+   * - top-s3
+     - dqb_top
+     - dcf2cc2
+     - sign-off FAIL (ir pending rows, drc M7.W.2, record)
+     - +13.2
+     - 0
+     - +6.1
+     - as top-r15
+     - 107 (M7.W.2)
+     - 17,004
+     - :doc:`top-signoff`
+   * - top-r16
+     - dqb_top
+     - a3f85f6 and M7 straps of 0.544 um
+     - GDS; flat timing fails scan setup by 294.7 ps
+     - +13.2
+     - 0
+     - +10.2
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`top-signoff`
+   * - chan-r20
+     - dqb_chan
+     - scan-mode setup repair added
+     - GDS
+     - +30.4
+     - 0
+     - +8.1
+     - 11
+     - 0
+     - 4,234
+     - :doc:`top-signoff`
+   * - chan-s14
+     - dqb_chan
+     - as chan-r20
+     - sign-off PASS, figures recorded
+     - +9.5
+     - 0
+     - +0.3
+     - as chan-r20
+     - 0
+     - 4,234
+     - :doc:`top-signoff`
+   * - top-r17
+     - dqb_top
+     - as chan-r20
+     - GDS, own checks but flat func setup pass
+     - +9.9
+     - 0
+     - +10.3
+     - 515
+     - 0
+     - 16,978
+     - :doc:`top-signoff`
    * - CI
      - both
      - 14f9349

@@ -74,7 +74,15 @@ worst macro pin.
      - 2.61%
      - 0.54%
 
-The worst pins of every version are the credit accumulator's register-file macros, whose Liberty power the
+   * - M7 straps of 0.544 um every 11.412 um, a pair over each partition's centre (top-r16)
+     - 4.15%
+     - 0.53%
+     - 0.86%
+     - 2.69%
+     - 0.54%
+
+The last row was measured on the placed top of run top-r15, with the rows under the partitions laid, the
+others on that of run top-r7. The worst pins of every version are the credit accumulator's register-file macros, whose Liberty power the
 router takes far above the 1.0 mW that sign-off counts. Halving the M5 pitch made them worse, because the core's
 straps then crowd the SRAMs' own M5 grid.
 
@@ -87,3 +95,31 @@ stub there; a 0.6 um M5 pair in each channel beside the cell straps; M6 straps o
 the partitions; M7 straps of 1.088 um every 22.464 um; M8 and M9 straps of 2 um every 12.48 um. The rows under the
 partitions were laid again at the same time (see :doc:`ports`), so the strip now carries the channel ports'
 buffers and muxes.
+
+Sign-off
+--------
+
+Run top-q1 (the layout of run top-r11, M7 straps of 1.088 um every 22.464 um) gave 4.2% on VDD, at the centre of
+``u_chan6``: sign-off draws a partition's current from its M6 pins at its centre, and there the nearest M7 pair was
+10 um away. Elsewhere the worst was 2.45% at (160.1, 133.7) um, between two of the credit accumulator's macros,
+where no M7 strap fell and the core's M6 pieces had no way up but M5. The M7 pitch was then made to divide the
+partition pitch with a pair over every partition's centre, an M7 pair was added in each gap between side-by-side
+SRAMs that the pitch misses, and the M6 straps were run up to the north edge (run top-r15). Run top-s3 on that
+layout gave 1.69% on VDD (11.8 mV at 0.7 V) and 1.92% on VSS (13.4 mV), within the top's 2%. Its M7 straps of
+1.088 um broke the kit's widest M7 wire (0.64 um), so they are 0.544 um every 11.412 um since run top-r16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - VDD
+     - VSS
+   * - top-s2 (top-r6 grid)
+     - 10.70%
+     - 10.69%
+   * - top-q1 (top-r11)
+     - 4.19%
+     - 4.27%
+   * - top-s3 (top-r15)
+     - 1.69%
+     - 1.92%

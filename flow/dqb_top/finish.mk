@@ -17,6 +17,8 @@ SCAN_CLOCK_DELAY_CELL = BUFx2
 SCAN_CLOCK_DELAY_CELLS = 2
 CTS_SETUP_MARGIN = 10
 HOLD_MARGIN = 5
+# Setup slack kept in hand by the scan-mode repair, ps
+SCAN_SETUP_MARGIN = 100
 # Percent of each slew and load limit kept in hand by the repairs
 ELECTRICAL_MARGIN = 10
 

@@ -1,0 +1,79 @@
+Top, whole sign-off and the RTL check's register comparison
+==========================================================
+
+Run top-s2, the whole ``signoff run signoff/dqb_top.toml`` on the layout of run top-r6, had not finished after
+100 minutes. Its RTL check alone took 90 minutes and failed:
+
+.. code-block:: text
+
+   FAIL  rtl  5 of 6 items passed, 5397 s
+         fail registers: 286 of 19547 registers' next states differ from the RTL: u_bundle.bundle_addr[0][10], ...
+         note: 24 registers of the final netlist have no partner: u_bundle.e_data[0][28], u_bundle.e_data[0][29], ...
+
+Diagnosis
+---------
+
+The check's log folder shows where the time went: it wrote its and-inverter graph 25 minutes after it started, the
+graph solver settled all but a few points in two minutes, and the last hour went on the 286 registers that it
+could not pair. All of them were bits of ``e_data``, ``bundle_addr`` and ``wb_head`` in the bundle former, declared
+``[33:6]`` (inside unpacked arrays for two of them), which the reference names from bit 6 and the netlist from bit
+0. Register ``[0][10]`` of one was paired with ``[0][16]`` of the other, and the comparison then failed on every
+bit. The equivalence check, which pairs by function, proved the same netlist equal to the RTL.
+
+Fix
+---
+
+The registers hold address bits 33:6 as ``[27:0]`` (commit a84aab9). No register is listed under
+``[[retimed]]``. The whole run was then repeated alone on the machine, with ``patience = 4``.
+
+Run top-s3, on the layout of run top-r15 (commit dcf2cc2)
+----------------------------------------------------------
+
+.. code-block:: text
+
+   PASS  size, design, structure, bench, placement, equiv, coverage, rtl, crossings, gatesim, mutants, grid,
+         parasitics, electrical, slack, corners, power, macros, routing, exceptions, clocks, constrained, sdc,
+         lvs, levels, goals
+   FAIL  ir      fail pending/drop/VDD: nothing fails under the pending row dqb_top:ir:drop/VDD: remove the row
+   FAIL  drc     fail rule/M7.W.2: 107 of 'Max. horizontal width of M7 : 640nm' at (607.89, 104.85) ...; stock blocks have none
+   ERROR record  error run: runs/signoff.csv has no row for dqb_top: run once with --record, and commit it
+   SIGNOFF FAIL dqb_top (not signed off): 27 passed; failed: ir, drc, record
+
+The IR rows had been kept on the pending list for want of a figure, and the drop was within the limit (1.69% on
+VDD, 1.92% on VSS): the rows went. The top's M7 straps of 1.088 um are wider than the kit allows on M7, 0.64 um; the
+deck reported them at 107 places along the ROB banks' south edge. They are now 0.544 um every 11.412 um (run top-r16), which the router's
+IR estimate rates the same (2.69% at the worst cell against 2.81%). The top had no recorded figures; the next whole
+run records them.
+
+Run time of each group (seconds from the start of the run at which it reported; groups run side by side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - top-s2 (top-r6)
+     - top-s3 (top-r15)
+   * - rtl
+     - 5,397
+     - 285
+   * - equiv
+     - 1,059
+     - 184
+   * - slack
+     - 1,690
+     - 754
+   * - ir
+     - 2,216
+     - 1,908
+   * - routing
+     - not reported
+     - 3,122
+   * - drc
+     - not reported
+     - 3,230
+   * - lvs
+     - 1,972
+     - 3,480
+   * - whole run
+     - over 100 minutes, unfinished
+     - 58 minutes
