@@ -37,8 +37,11 @@ foreach port [$block getBTerms] {
     }
     set terms [$net getITerms]
     if {[llength $terms] == 1 && [string match BUF* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
+        # At the top, a buffer that placement's repair put at an input serves as its buffer and is kept: one left
+        # free was taken out later, and apb_paddr[5] then met logic with no buffer (run top-s4)
         set buffer [[lindex $terms 0] getInst]
-        if {[only_resets [[$buffer findITerm Y] getNet]]} {
+        set repair_buffer [expr {[info exists ::env(PARTITION_MASTER)] && ![regexp {^(input|output)\d+$} [$buffer getName]]}]
+        if {$repair_buffer || [only_resets [[$buffer findITerm Y] getNet]]} {
             set_dont_touch [get_cells [$buffer getName]]
         }
         continue
