@@ -3,7 +3,7 @@ Integration
 
 The dequeue batcher is handed over as one hard block, ``dqb_top``, with its eight channel partitions (``dqb_chan``, instances ``u_chan0`` to ``u_chan7``) placed and routed inside it. The chip carries eight copies. The die is 1,110.402 x 216.0 um and each partition 125.01 x 63.72 um, as derived in the Floorplan section of :doc:`specification`. The LEF abstract of the hand-off is the final word on the outline and on every pin's place and layer. The block's function and budgets are given in :doc:`specification`, and its ports, registers and reset behaviour in :doc:`interface`.
 
-The block is not signed off. Its open items, each with its figure and cause, are listed in ``signoff/pending``. The measured figures below name the run that gave them (``runs/README.rst``). The last recorded runs of the whole block are chan-s8 and top-r6. Since then the channel clock muxes have moved to the top, ``scan_clk`` has moved to the south edge, the top's grid has gained straps and the scan chains are walked again by clock leaf, and no recorded run covers those changes yet. The views that you receive from ``make handoff`` describe the sources they were built from, so read timing and pin positions from them.
+The block is not signed off. Its open items, each with its figure and cause, are listed in ``signoff/pending``. The measured figures below name the run that gave them (``runs/README.rst``). The figures come from the layouts of runs chan-r20 and top-r18 (commit 4954fbe), judged by the whole sign-off runs chan-s14 and top-s5. The views that you receive from ``make handoff`` describe the sources they were built from, so read timing and pin positions from them.
 
 Placement
 ---------
@@ -120,18 +120,18 @@ The clock latency from each clock pin to the registers is in the Liberty view. T
      - run
    * - bclk over the hierarchy, from the top's root
      - 595 ps, 100 ps
-     - 584.5 ps from the ``bclk`` pin, 79.3 ps
-     - top-r6, ``make clock-report``
+     - 550.4 ps (612.7 ps from the ``bclk`` pin), 58.0 ps
+     - top-r18, ``make clock-report``
    * - bclk in a partition, from its pin
      - 350 ps, 80 ps
-     - 229.0 ps, 18.2 ps
-     - chan-s8, ``make clock-report``
+     - 233.9 ps, 24.5 ps
+     - chan-r20, ``make clock-report``
    * - cclk in a partition, from its pin
      - 350 ps, 80 ps
-     - 182.9 ps, 2.0 ps, from the stock tree that the hand-built two-level tree has since replaced
-     - chan-s8, ``make clock-report``
+     - 129.3 ps, 47.8 ps (hand-built tree)
+     - chan-r20, ``make clock-report``
 
-Scan-mode insertion was 851.8 ps from the old east-edge ``scan_clk`` pin in run top-r6, and it has not been measured from the new pin.
+In scan mode the hierarchy's insertion is 565.5 ps from the top's root and 651.5 ps from the ``scan_clk`` pin beside ``bclk``, with 85.6 ps of skew (run top-r18). On the old east-edge pin it was 851.8 ps (run top-r6).
 
 Port budgets
 ------------
@@ -174,7 +174,7 @@ The block keeps the rest of each cycle, less 25 ps of uncertainty. At a channel 
 
 ``brst_n``, ``presetn`` and ``crst<N>_n`` are asynchronous. The constraints bound their wires to one 833.3 ps cycle and check no hold on them, because they reach only reset synchronizers.
 
-In run top-s2 the channel outputs missed their budget by up to 86.9 ps and the channel inputs by up to 64.1 ps, on the layout of run top-r6, before the channel clock muxes moved to the top. The Liberty views of your build give the arcs that apply.
+Every port meets its budget at sign-off in run top-s5. The Liberty views of your build give the arcs that apply.
 
 Modes
 -----
@@ -214,7 +214,7 @@ The block has 152 chains, 24 of the top's own and 16 in each partition, on ``sca
 
 Chain i of partition N is on bit 24+16N+i. A chain shifts on the rising edge of ``scan_clk`` while ``scan_en`` is 1. The chains are shared out over the clock domains by flop count, so each chain stays within one clock tree and none needs a lockup latch. Once the trees are built, each chain is walked again by clock leaf, so the order of flops in a chain is that of the netlist you receive. No chain ends on a synchronizer's first stage. The reset synchronizer flops and the reset-bypass muxes are the only flops that are not scanned. Every ``scan_out`` is gated by ``scan_mode``. Every flop shifts its inverted output (the kit's scan flop has only QN), so a chain of odd length returns its input inverted.
 
-The partition's 16 chains held 219 to 393 flops in run chan-p2. No run record gives the lengths of the top's chains, which the hand-off netlist holds. ``make scan-shift-chan`` and ``make scan-shift-top`` shift patterns through every chain of a netlist. They passed 16 of 16 and 152 of 152 chains on the routed netlists of runs chan-s8 and top-r6, before the chains were walked by clock leaf.
+The partition's 16 chains hold 219 to 393 flops and the block's 152 chains 219 to 831 (runs chan-r20 and top-r18). ``make scan-shift-chan`` and ``make scan-shift-top`` shift patterns through every chain of a netlist; they pass 16 of 16 and 152 of 152 chains on those routed netlists.
 
 Resets
 ------
@@ -283,4 +283,4 @@ The constraints source the ``sdc.tcl`` of the sign-off installation for ``at_mea
 Hold report
 -----------
 
-``make hold-report``, which ``make signoff`` runs and ``make handoff`` does not, writes ``build/report/hold_report.rst``. It is handed over beside the views. It gives each level's hold-buffer area against its budget and the worst hold slack for each clock pair in each mode at both corners. On the layouts of runs chan-s8 and top-r6, hold buffers took 3.14% of the partition's standard-cell area against its 8% and 9.47% of the top's against its 10%.
+``make hold-report``, which ``make signoff`` runs and ``make handoff`` does not, writes ``build/report/hold_report.rst``. It is handed over beside the views. It gives each level's hold-buffer area against its budget and the worst hold slack for each clock pair in each mode at both corners. On the layouts of runs chan-r20 and top-r18, hold buffers take 4.43% of the partition's standard-cell area against its 8% and 2.07% of the top's against its 10%.

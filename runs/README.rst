@@ -446,6 +446,28 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - 0
      - 16,978
      - :doc:`top-signoff`
+   * - top-s4
+     - dqb_top
+     - b109e54
+     - sign-off stopped after 12 minutes: electrical failed on apb_paddr[5]
+     - pass
+     - 0
+     - pass
+     - as top-r17
+     - not run
+     - as top-r17
+     - :doc:`top-signoff`
+   * - top-r18
+     - dqb_top
+     - 4954fbe
+     - GDS, own checks pass but flat functional setup (-5.7 ps)
+     - +9.9
+     - 0
+     - +7.1
+     - not recorded
+     - 0
+     - 16,927
+     - :doc:`top-signoff`
    * - CI
      - both
      - 14f9349
