@@ -87,8 +87,8 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
    * - R15
      - The top sees a partition as one cell and times its channel ports from the clock at the ``cclk<N>`` pin, while the partition timed them from its registers' mean arrival, 186 ps later. Outputs that met the partition's 45% by 150 ps missed the top's by 128 ps (run ``top-r2``), and inputs took about 120 ps of hold buffers at the top's fast corner.
      - high
-     - The partition times its channel outputs' maximum delay from the pin, so that its cclk insertion comes out of its own budget. Not yet fixed: the top's clock root buffer and port buffers add about 60 to 90 ps to the outputs, and the inputs' hold buffers at the top cost their setup in flat timing.
-     - runs ``top-r3`` and ``top-r5``; ``make flat-timing``
+     - Each channel port's budget is split between the levels in the specification's Channel port budgets table, and the partition's constraints hold it to its share for maximum and minimum delay, so that the partition alone repairs its channel inputs' hold. The channel clock's mux drives the partition's pin straight, the partition's cclk tree is built by hand, and the port buffers stand in rows laid under the partitions.
+     - runs ``top-r3``, ``top-r5`` and ``top-r11`` (``runs/ports.rst``); the top's sign-off; ``make flat-timing``
    * - R16
      - The channel clock's scan mux moves from the partition to the top, beside each ``cclk<N>`` port, so that one partition view serves both modes. Fed from the top's muxed bclk root, a partition's ``cclk`` pin would see scan_clk at the root's time plus the wire to its mux, while its ``bclk`` pin waits for the end of the top's bclk tree. With the partition's cclk tree cut to about 90 ps against its bclk tree's 230 ps, its cclk registers would run from 60 ps behind to 300 ps ahead of its bclk registers, differently in each partition, and the partition's own scan-mode sign-off, which puts both pins at one arrival, would not see the hold misses on its cclk to bclk capture paths.
      - high
