@@ -468,6 +468,28 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - 0
      - 16,927
      - :doc:`top-signoff`
+   * - top-s5
+     - dqb_top
+     - 4954fbe
+     - sign-off, killed for memory after 36 minutes with 20 groups passed
+     - +10.0
+     - 0
+     - +7.1
+     - as top-r18
+     - not reported
+     - as top-r18
+     - :doc:`top-signoff`
+   * - CI (local clone)
+     - both
+     - 1219f62
+     - ``make ci`` from a clean clone with an empty HOME passes (16.6 minutes)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`ci`
    * - CI
      - both
      - 14f9349

@@ -77,3 +77,21 @@ Run time of each group (seconds from the start of the run at which it reported; 
    * - whole run
      - over 100 minutes, unfinished
      - 58 minutes
+
+Run top-s5, on the layout of run top-r18 (commit 4954fbe)
+----------------------------------------------------------
+
+Run top-s4, on the layout of run top-r17, was stopped when its electrical check failed: a buffer that placement
+had put at ``apb_paddr[5]`` served as that port's buffer but was not kept, and a later repair took it out. The flow
+now keeps such a buffer (commit 4954fbe). Run top-s5 on the next layout reported:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench, placement, equiv, coverage, rtl, crossings, gatesim, mutants,
+         grid, parasitics, electrical, slack, macros, corners, power, lvs
+   (killed)
+
+Its worst slacks: ``func`` setup +10.0 ps at the slow corner, hold +7.1 ps at the fast corner; ``scan`` setup
++114.4 ps, hold +7.1 ps. The process was killed for want of memory after 36 minutes, when a CI run was started
+beside it on the same machine, before its IR, routing, DRC, clock, constraint, levels, goals and record groups
+reported. A DRC run of its own on the same layout (top-q2) followed.
