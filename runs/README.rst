@@ -479,6 +479,28 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - not reported
      - as top-r18
      - :doc:`top-signoff`
+   * - top-q2
+     - dqb_top
+     - 4954fbe
+     - sign-off DRC alone on top-r18, still running when this landed
+     - not run
+     - not run
+     - not run
+     - as top-r18
+     - not reported
+     - as top-r18
+     - :doc:`top-signoff`
+   * - top-q3
+     - dqb_top
+     - 4954fbe
+     - sign-off IR, clocks, constraints on top-r18, still running; its VDD voltage file gives 1.57%
+     - not run
+     - not run
+     - not run
+     - as top-r18
+     - not run
+     - as top-r18
+     - :doc:`grid`
    * - CI (local clone)
      - both
      - 1219f62
