@@ -6,6 +6,7 @@ module dqb_top_tb;
   localparam int QUEUES = 1024;
   localparam int CHANNELS = 8;
   localparam realtime PCLK_PERIOD = 10.0;
+  localparam realtime SCAN_PERIOD = 10.0;
   localparam int MAX_ERRORS = 20;
   localparam int RETURN_LATENCY_LIMIT = 16;
 
@@ -14,12 +15,19 @@ module dqb_top_tb;
   localparam logic [11:0] GRANTS_IGNORED = 12'h008;
   localparam logic [11:0] DROPS_BASE = 12'h010;
 
-  // Clocks and resets
+  // Clocks and resets. The bench's own bclk, pclk and channel models run on
+  // scan_clk while scan_run is 1, and the port clocks stop low while
+  // functional_stop is 1.
   realtime bclk_period = 0.8333;
-  logic bclk = 1'b0;
-  logic pclk = 1'b0;
+  logic bclk_port = 1'b0;
+  logic pclk_port = 1'b0;
   logic scan_clk = 1'b0;
   logic [7:0] cclk;
+  bit functional_stop = 1'b0;
+  bit scan_clock_on = 1'b0;
+  bit scan_run = 1'b0;
+  wire bclk = scan_run ? scan_clk : bclk_port;
+  wire pclk = scan_run ? scan_clk : pclk_port;
   logic brst_n = 1'b0;
   logic presetn = 1'b0;
   int   apb_waits_allowed = 0;
@@ -51,12 +59,12 @@ module dqb_top_tb;
   logic [127:0] rd_data [CHANNELS];
 
   dqb_top dut (
-    .bclk(bclk), .brst_n(brst_n),
+    .bclk(bclk_port), .brst_n(brst_n),
     .cclk0(cclk[0]), .cclk1(cclk[1]), .cclk2(cclk[2]), .cclk3(cclk[3]),
     .cclk4(cclk[4]), .cclk5(cclk[5]), .cclk6(cclk[6]), .cclk7(cclk[7]),
     .crst0_n(crst_n[0]), .crst1_n(crst_n[1]), .crst2_n(crst_n[2]), .crst3_n(crst_n[3]),
     .crst4_n(crst_n[4]), .crst5_n(crst_n[5]), .crst6_n(crst_n[6]), .crst7_n(crst_n[7]),
-    .pclk(pclk), .presetn(presetn),
+    .pclk(pclk_port), .presetn(presetn),
     .scan_clk(scan_clk), .scan_mode(scan_mode), .scan_en(scan_en),
     .scan_in(scan_in), .scan_out(scan_out),
     .grant_valid(grant_valid), .grant_queue(grant_queue), .grant_amount(grant_amount),
@@ -110,15 +118,31 @@ module dqb_top_tb;
     $finish;
   endfunction
 
-  // Generate clocks
+  // Generate clocks, each stopping low
   initial begin
     void'($value$plusargs("period_ns=%f", bclk_period));
-    forever #(bclk_period / 2.0) bclk = ~bclk;
+    forever begin
+      #(bclk_period / 2.0);
+      if (bclk_port || !functional_stop)
+        bclk_port = ~bclk_port;
+    end
   end
 
   initial begin
     #3.1;
-    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      if (pclk_port || !functional_stop)
+        pclk_port = ~pclk_port;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      if (scan_clk || scan_clock_on)
+        scan_clk = ~scan_clk;
+    end
   end
 
   always @(posedge bclk) cycle <= cycle + 1;
@@ -174,7 +198,8 @@ module dqb_top_tb;
   end
 
   for (genvar n = 0; n < CHANNELS; n++) begin : channel
-    logic clock = 1'b0;
+    logic port_clock = 1'b0;
+    wire clock = scan_run ? scan_clk : port_clock;
     logic [33:0] queue_address [$];
     longint queue_due [$];
     longint channel_cycle = 0;
@@ -198,9 +223,13 @@ module dqb_top_tb;
     // Run each controller on its own period near 833.3 ps
     initial begin
       #(0.11 * (n + 1));
-      forever #((0.8303 + 0.001 * n) / 2.0) clock = ~clock;
+      forever begin
+        #((0.8303 + 0.001 * n) / 2.0);
+        if (port_clock || !functional_stop)
+          port_clock = ~port_clock;
+      end
     end
-    assign cclk[n] = clock;
+    assign cclk[n] = port_clock;
 
     // Check the port while the channel is in reset
     always @(posedge clock) begin
