@@ -80,7 +80,8 @@
       "+test=brst_wait",
       "+test=crst_pulse",
       "+test=bundle_change",
-      "+test=resets"
+      "+test=resets",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/specification.rst",

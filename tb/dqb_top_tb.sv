@@ -1531,6 +1531,107 @@ module dqb_top_tb;
     check_status_idle("bundle_change");
   endtask
 
+  // Outputs at the ports, compared while scan_clk is stopped
+  typedef logic [978:0] port_word;
+
+  function automatic port_word port_outputs();
+    logic [271:0] commands;
+    for (int n = 0; n < CHANNELS; n++)
+      commands[34 * n +: 34] = cmd_data[n];
+    return {out_valid, out_data, cmd_valid, commands, apb_pready, apb_prdata, apb_pslverr, scan_out};
+  endfunction
+
+  task automatic stop_functional_clocks();
+    functional_stop = 1'b1;
+    wait (!bclk_port && !pclk_port && cclk == 8'h00);
+  endtask
+
+  task automatic run_scan_clock();
+    port_word held;
+    longint start;
+    longint taken;
+    int changes;
+
+    // Configure in functional mode
+    apb_write(CTRL, 32'h0001_FF03);
+    apb_expect(CTRL, 32'hFFFF_FFFF, 32'h0001_FF03, "CTRL in functional mode");
+    bundle_size = 3;
+    repeat (10) @(posedge pclk);
+
+    // Stop bclk, pclk and the channel clocks low, then select scan_clk. The
+    // resets stay released, since scan mode bypasses their synchronizers.
+    // scan_clk runs at the specification's 10 ns, so the APB driver's timing
+    // for pclk holds unchanged.
+    stop_functional_clocks();
+    #1.0;
+    scan_mode = 1'b1;
+    #1.0;
+    scan_run = 1'b1;
+    scan_clock_on = 1'b1;
+    for (int n = 0; n < CHANNELS; n++)
+      mark_up(n);
+    $display("scan_clock: functional clocks stopped, scan_mode 1, scan_clk running at %0t", $realtime);
+
+    // Change bundle_size over APB on scan_clk
+    apb_write(CTRL, 32'h0001_FF02);
+    apb_expect(CTRL, 32'hFFFF_FFFF, 32'h0001_FF02, "CTRL written on scan_clk");
+    bundle_size = 2;
+
+    // Wait on the grant driver's clock. pclk is now the same clock as bclk,
+    // and a grant set on its edge would race the flops that sample it.
+    idle_cycles(10);
+
+    // Grant queues 8 to 15, whose first reads fall on channels 0 to 7. At
+    // bundle_size 2 each queue reads four granules, and at 3 it would read three.
+    for (int q = 8; q < 16; q++)
+      send_grant(q, 256);
+    $display("scan_clock: 8 grants sent on scan_clk");
+
+    // Stop scan_clk while a granule is presented and run the functional
+    // clocks instead. No output may change, so every domain moves on
+    // scan_clk alone.
+    start = cycle;
+    while (!(out_valid && transfers >= 8) && cycle - start < 2000)
+      tick();
+    if (!out_valid)
+      fail("no granule presented on scan_clk to hold over the stop");
+    taken = transfers;
+    scan_clock_on = 1'b0;
+    wait (!scan_clk);
+    held = port_outputs();
+    functional_stop = 1'b0;
+    changes = 0;
+    repeat (2000) begin
+      #0.05;
+      if (port_outputs() != held)
+        changes++;
+    end
+    stop_functional_clocks();
+    if (port_outputs() != held)
+      changes++;
+    $display("scan_clock: scan_clk stopped for 100 ns with %0d of 32 granules taken, %0d port changes",
+             taken, changes);
+    if (changes != 0)
+      fail($sformatf("outputs changed in %0d samples while scan_clk was stopped and the functional clocks ran",
+                     changes));
+    if (transfers != taken)
+      fail("a granule was taken while scan_clk was stopped");
+    scan_clock_on = 1'b1;
+
+    // Every channel takes commands and returns beats on scan_clk
+    wait_quiet(100, 3000);
+    for (int n = 0; n < CHANNELS; n++) begin
+      $display("scan_clock: channel %0d %0d commands, %0d granules", n, commands_after_up[n],
+               granules_by_channel_after_up[n]);
+      if (commands_after_up[n] != 4 || granules_by_channel_after_up[n] != 4)
+        fail($sformatf("channel %0d: %0d commands and %0d granules on scan_clk, expected 4 and 4", n,
+                       commands_after_up[n], granules_by_channel_after_up[n]));
+    end
+    check_reads_rule(bundle_size);
+    check_drops("scan_clock");
+    apb_expect(STATUS, 32'hFFFF_FFFF, 32'h0000_0001, "STATUS on scan_clk");
+  endtask
+
   // Watchdog
   initial begin
     #40000;
@@ -1557,6 +1658,7 @@ module dqb_top_tb;
       "crst_pulse": run_crst_pulse();
       "bundle_change": run_bundle_change();
       "resets": run_resets();
+      "scan_clock": run_scan_clock();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
