@@ -83,7 +83,7 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
      - In scan mode the top fed each partition's ``scan_clk`` pin straight from the port, while the partition's ``bclk`` pin hangs at the end of the top's bclk tree (375 ps in run ``top-r1``). The partition's cclk registers then ran about 350 ps ahead of its bclk registers and of the top's, so every scan capture path from the cclk side to the bclk side needed that much hold delay, and the channel ports sat far from the mean arrival of the tester's clock.
      - high
      - The top drives every partition's ``scan_clk`` pin from the muxed bclk root, so that in scan mode the cclk trees hang on the bclk tree.
-     - flat timing in scan mode (``make flat-timing``) and the scan-mode arrivals of ``make clock-report``
+     - flat timing in scan mode (``make flat-timing``) and the scan-mode arrivals of ``make clock-report``; ``top test=scan_clock`` runs every partition's channel side from the muxed bclk root in RTL
    * - R15
      - The top sees a partition as one cell and times its channel ports from the clock at the ``cclk<N>`` pin, while the partition timed them from its registers' mean arrival, 186 ps later. Outputs that met the partition's 45% by 150 ps missed the top's by 128 ps (run ``top-r2``), and inputs took about 120 ps of hold buffers at the top's fast corner.
      - high
@@ -93,7 +93,7 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
      - The channel clock's scan mux moves from the partition to the top, beside each ``cclk<N>`` port, so that one partition view serves both modes. Fed from the top's muxed bclk root, a partition's ``cclk`` pin would see scan_clk at the root's time plus the wire to its mux, while its ``bclk`` pin waits for the end of the top's bclk tree. With the partition's cclk tree cut to about 90 ps against its bclk tree's 230 ps, its cclk registers would run from 60 ps behind to 300 ps ahead of its bclk registers, differently in each partition, and the partition's own scan-mode sign-off, which puts both pins at one arrival, would not see the hold misses on its cclk to bclk capture paths.
      - high
      - Each mux's scan input hangs on the leaf net of its partition's ``bclk`` pin behind a chain of delay cells, so the ``cclk`` pin sees scan_clk about as much later than the ``bclk`` pin as the partition's bclk tree is longer than its cclk tree. Five cells made it too late (channel inputs took hold buffers in scan mode, run top-r11), three left the cclk registers 105 ps after the top's earliest (run top-r12); two cells put them level (run top-r13). The partition's scan-mode constraints put both pins at one arrival, so its own sign-off repairs its cclk to bclk paths for the whole difference of its trees; the paths between its trees at the top's arrivals are timed by flat timing in scan mode.
-     - partition sign-off in mode ``scan``; scan-mode arrivals at each partition's pins in ``make clock-report``; ``make flat-timing`` in scan mode
+     - partition sign-off in mode ``scan``; scan-mode arrivals at each partition's pins in ``make clock-report``; ``make flat-timing`` in scan mode; ``top test=scan_clock``, which moves traffic through every channel clock mux on scan_clk alone
    * - R17
      - With ``scan_en`` and ``scan_mode`` free in the partition's timing view, the view carries setup and hold checks on the partitions' ``scan_in`` pins in functional mode too, which no case analysis on ``scan_en`` removes.
      - medium
