@@ -48,7 +48,7 @@
     {"port": "cclk6", "period_ns": 0.8333, "target_ns": 0.8333},
     {"port": "cclk7", "period_ns": 0.8333, "target_ns": 0.8333},
     {"port": "pclk", "period_ns": 10, "target_ns": 10},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10}
+    {"port": "scan_clk", "period_ns": 10, "target_ns": 10}
   ],
   "reset": {"port": "brst_n", "active": "low", "sync": false},
   "more_resets": [
