@@ -482,7 +482,7 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
    * - top-q2
      - dqb_top
      - 4954fbe
-     - sign-off DRC alone on top-r18, still running when this landed
+     - sign-off DRC alone on top-r18, stopped unfinished when the machine stopped
      - not run
      - not run
      - not run
@@ -493,7 +493,7 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
    * - top-q3
      - dqb_top
      - 4954fbe
-     - sign-off IR, clocks, constraints on top-r18, still running; its VDD voltage file gives 1.57%
+     - sign-off IR, clocks, constraints on top-r18, stopped unfinished when the machine stopped; its VDD voltage file gives 1.57%
      - not run
      - not run
      - not run
@@ -501,6 +501,17 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - not run
      - as top-r18
      - :doc:`grid`
+   * - top-s6
+     - dqb_top
+     - 0f98ee3
+     - whole sign-off on top-r18, alone on the machine: SIGNOFF PASS, 29 groups, 55 minutes, figures recorded
+     - +10.0
+     - 0
+     - +7.1
+     - as top-r18
+     - 0 judged (337,157 markers in 17 rules that stock blocks break too)
+     - 16,927
+     - :doc:`top-signoff`
    * - CI (local clone)
      - both
      - 1219f62

@@ -95,3 +95,46 @@ Its worst slacks: ``func`` setup +10.0 ps at the slow corner, hold +7.1 ps at th
 +114.4 ps, hold +7.1 ps. The process was killed for want of memory after 36 minutes, when a CI run was started
 beside it on the same machine, before its IR, routing, DRC, clock, constraint, levels, goals and record groups
 reported. A DRC run of its own on the same layout (top-q2) followed.
+
+Run top-s6, on the layout of run top-r18 (commit 0f98ee3)
+---------------------------------------------------------
+
+The whole sign-off ran again on the same layout, this time with nothing else on the machine, and with
+``--record``. It gave SIGNOFF PASS in 55 minutes:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2193 s
+   PASS  drc          3 of 3 items passed, 2932 s
+         note: 337157 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  routing      6 of 6 items passed, 3144 s
+   PASS  constrained  19 of 19 items passed, 3286 s
+   PASS  clocks       13 of 13 items passed, 3286 s
+   PASS  sdc          32 of 32 items passed, 3293 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS dqb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The narrowed M7 straps (0.544 um every 11.412 um) cleared rule M7.W.2, and IR passed on both rails within the
+top's 2% (VDD 1.57%, 11.0 mV; VSS 1.79%, 12.5 mV, both at the credit accumulator's lane-0 register file). The top's figures now stand in ``runs/signoff.csv``: setup slack +10.0 ps, hold slack +7.1 ps, 69,525
+synthesized cells, 16,927 um2 of standard cells and 345.2 mW. The runs top-q2 and top-q3 were stopped unfinished
+when the machine stopped, and are superseded by this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - top-s3 (top-r15)
+     - top-s6 (top-r18)
+   * - drc
+     - FAIL, M7.W.2 at 107 places
+     - PASS
+   * - ir
+     - FAIL on stale pending rows (1.69%, 1.92%)
+     - PASS
+   * - record
+     - no row for the top
+     - figures written
+   * - whole run
+     - 58 minutes
+     - 55 minutes
