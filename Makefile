@@ -255,7 +255,7 @@ early-top-placed: $(TOP)/5_place.odb
 # Stages after placement of one level: $(call finish_stages,DIR,NAME,ENV,FAST_LIBS,SETTINGS,STAGE_SCRIPTS,SCAN_SDC,GDS)
 define finish_stages
 $(1)/6_cts.stamp: $(1)/5_place.odb FORCE
-	@$$(call stamp,$$@,$$($(4)),$$< flow/cts.tcl flow/scan_order.tcl flow/open_corners.tcl $(5) $$($(6)))
+	@$$(call stamp,$$@,$$($(4)),$$< flow/cts.tcl flow/scan_order.tcl flow/scan_enable_tree.tcl flow/output_margin.tcl flow/open_corners.tcl $(5) $$($(6)))
 
 $(1)/6_cts.odb: $(1)/6_cts.stamp
 	@echo "clock trees: $(2)"
@@ -275,7 +275,7 @@ $(1)/7_scan_hold.odb: $(1)/7_scan_hold.stamp
 	@echo "scan-mode hold: WHS $$$$(awk '{print $$$$NF}' $(1)/7_scan_hold.whs.rpt) ps (scan)"
 
 $(1)/8_route.stamp: $(1)/7_scan_hold.odb FORCE
-	@$$(call stamp,$$@,$$($(4)),$$< flow/route.tcl flow/open_corners.tcl $(5) $$($(6)))
+	@$$(call stamp,$$@,$$($(4)),$$< flow/route.tcl flow/output_margin.tcl flow/open_corners.tcl $(5) $$($(6)))
 
 $(1)/8_route.odb: $(1)/8_route.stamp
 	@echo "routing: $(2)"

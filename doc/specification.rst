@@ -277,6 +277,8 @@ Partition N's bits are 24+16N to 39+16N, and partition chain i is top bit 24+16N
 
 Every chain stays inside one clock tree: the chains are shared out over the clock domains by flop count, so no chain passes from one tree to another and none needs a lockup latch. Once the trees are built, each chain is walked again leaf by leaf, so that most shift paths join two flops on one leaf of the tree and need no hold delay for the skew between leaves. No chain ends on the first stage of a synchronizer. The reset synchronizer flops and the reset-bypass mux are the only flops that are not scanned. The bypass holds each synchronized reset inactive while ``scan_mode`` is 1, so that the chains alone set every functional flop. Chain lengths are fixed by the scan insertion run.
 
+``scan_en`` enters on the east edge beside ``scan_clk`` and passes one port buffer. From there a branch of its own drives the eight partitions' ``scan_en`` pins, which must see it within the top's quarter of the scan cycle, and a buffer tree drives the top's own scan flops and clock gates (about 19,400 pins). The tree is built by location after the clock trees: the pins are split at the median of the longer side of their box until each group has at most 24, every group gets a buffer at its centre, and the buffers are grouped the same way, at most 10 a group, up to one root. That gives five levels of buffers, which the scan stage's repairs then size and repeat on the long wires. Placement had buffered this net for fanout alone in functional mode, where it is constant, and left chains of over 60 buffers (run top-r18).
+
 Resets
 ------
 
@@ -467,6 +469,8 @@ Ports
 ^^^^^
 
 Port budgets count from the mean clock arrival at the port's registers, so insertion delay does not come out of them. The registers of one port must therefore stay close to their mean, within the skew budget of their domain.
+
+The constraints name the register nearest that mean as the reference, and the timer credits the clock path that a launching register shares with it. At the top that reference stood beside the output stage, so the cell-packer outputs met their budget with up to 63 ps of such credit and missed it by 13.9 ps without it (run top-r18). Flat timing, whose reference lies elsewhere, gives little of the credit. The top's repairs therefore hold ``out_data`` and ``out_valid`` 70 ps inside their budget, and the constraints keep the budget itself.
 
 The channel ports are the exception at the top. The top sees each partition as one cell, whose timing view carries the partition's cclk tree inside its arcs, and has no registers on cclk of its own, so it times the channel ports from the clock at its ``cclk<N>`` port. Each channel port's budget is therefore split between the levels in the table under Channel port budgets, and the partition times its channel ports from the clock at its own ``cclk`` pin, for maximum and minimum delay, with the top's share taken out. The partition alone repairs hold on its channel inputs, and the top adds no delay to them.
 

@@ -297,6 +297,13 @@ if {[info exists ::env(PARTITION_MASTER)]} {
     detailed_placement
 }
 
+# Drive the level's own scan enable pins from a tree built by location
+if {[info exists ::env(SCAN_ENABLE_TREE)] && $::env(SCAN_ENABLE_TREE)} {
+    source $::env(FLOW_DIR)/scan_enable_tree.tcl
+    global_connect
+    detailed_placement
+}
+
 # Walk every scan chain again by clock leaf, now that the leaves are known
 source $::env(FLOW_DIR)/scan_order.tcl
 
@@ -309,7 +316,14 @@ estimate_parasitics -placement
 # Repair limits, setup and hold against the trees, then legalize
 # Repair the nets of ports under case analysis too: scan_en is constant in this mode, and sign-off judges its slew
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN) -case_ports
+if {[info exists ::env(OUTPUT_REPAIR_MARGIN)]} {
+    source $::env(FLOW_DIR)/output_margin.tcl
+    set_output_margin 1
+}
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+if {[info exists ::env(OUTPUT_REPAIR_MARGIN)]} {
+    set_output_margin 0
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -20,6 +20,10 @@ set margins [list -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELEC
 # Setup repair keeps every buffer: in this mode the hold buffers of scan shift paths look like spare delay, and
 # taking them out left 13 shift paths missing hold by up to 104 ps in the partition (run chan-s9)
 repair_design {*}$margins
+if {[info exists ::env(OUTPUT_REPAIR_MARGIN)]} {
+    source $::env(FLOW_DIR)/output_margin.tcl
+    set_output_margin 1
+}
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -30,6 +34,9 @@ global_route -end_incremental
 # Detailed route, then repair on extracted wires and route again
 detailed_route -output_drc $reports.drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT)
 repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -design_args $margins -repair_args -skip_buffer_removal
+if {[info exists ::env(OUTPUT_REPAIR_MARGIN)]} {
+    set_output_margin 0
+}
 
 # Fill the rows and join the fillers to the supplies
 filler_placement $::env(FILL_CELLS)

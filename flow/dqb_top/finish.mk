@@ -15,7 +15,15 @@ CLOCK_MUX_CELL = AO22x2
 # the partitions' cclk registers stood 105 ps after the top's earliest in scan mode (run top-r12)
 SCAN_CLOCK_DELAY_CELL = BUFx2
 SCAN_CLOCK_DELAY_CELLS = 2
+# Scan enable of the top's own flops: a tree by location, with the partitions' branch left as it is
+SCAN_ENABLE_TREE = 1
+SCAN_ENABLE_KEEP = scan_en_branch
+SCAN_ENABLE_LEAF_FANOUT = 24
+SCAN_ENABLE_FANOUT = 10
+SCAN_ENABLE_BUFFERS = x4 x8 x12f x16f
 CTS_SETUP_MARGIN = 10
+# Cell-packer outputs: ports, clock, share of the period in the constraints, margin in ps
+OUTPUT_REPAIR_MARGIN = out_* bclk 0.45 70
 HOLD_MARGIN = 5
 # Setup slack kept in hand by the scan-mode repair, ps
 SCAN_SETUP_MARGIN = 100
