@@ -120,8 +120,8 @@ The clock latency from each clock pin to the registers is in the Liberty view. T
      - run
    * - bclk over the hierarchy, from the top's root
      - 595 ps, 100 ps
-     - 550.4 ps (612.7 ps from the ``bclk`` pin), 58.0 ps
-     - top-r18, ``make clock-report``
+     - 554.1 ps (616.4 ps from the ``bclk`` pin), 60.8 ps
+     - top-r19, ``make clock-report``
    * - bclk in a partition, from its pin
      - 350 ps, 80 ps
      - 233.9 ps, 24.5 ps
@@ -131,7 +131,7 @@ The clock latency from each clock pin to the registers is in the Liberty view. T
      - 129.3 ps, 47.8 ps (hand-built tree)
      - chan-r20, ``make clock-report``
 
-In scan mode the hierarchy's insertion is 565.5 ps from the top's root and 651.5 ps from the ``scan_clk`` pin beside ``bclk``, with 85.6 ps of skew (run top-r18). On the old east-edge pin it was 851.8 ps (run top-r6).
+In scan mode the hierarchy's insertion is 563.7 ps from the top's root and 649.7 ps from the ``scan_clk`` pin beside ``bclk``, with 82.5 ps of skew (run top-r19). On the old east-edge pin it was 851.8 ps (run top-r6).
 
 Port budgets
 ------------
@@ -214,7 +214,7 @@ The block has 152 chains, 24 of the top's own and 16 in each partition, on ``sca
 
 Chain i of partition N is on bit 24+16N+i. A chain shifts on the rising edge of ``scan_clk`` while ``scan_en`` is 1. The chains are shared out over the clock domains by flop count, so each chain stays within one clock tree and none needs a lockup latch. Once the trees are built, each chain is walked again by clock leaf, so the order of flops in a chain is that of the netlist you receive. No chain ends on a synchronizer's first stage. The reset synchronizer flops and the reset-bypass muxes are the only flops that are not scanned. Every ``scan_out`` is gated by ``scan_mode``. Every flop shifts its inverted output (the kit's scan flop has only QN), so a chain of odd length returns its input inverted.
 
-The partition's 16 chains hold 219 to 393 flops and the block's 152 chains 219 to 831 (runs chan-r20 and top-r18). ``make scan-shift-chan`` and ``make scan-shift-top`` shift patterns through every chain of a netlist; they pass 16 of 16 and 152 of 152 chains on those routed netlists.
+The partition's 16 chains hold 219 to 393 flops and the block's 152 chains 219 to 831 (runs chan-r20 and top-r19). ``make scan-shift-chan`` and ``make scan-shift-top`` shift patterns through every chain of a netlist; they pass 16 of 16 and 152 of 152 chains on those routed netlists.
 
 Resets
 ------
@@ -283,4 +283,4 @@ The constraints source the ``sdc.tcl`` of the sign-off installation for ``at_mea
 Hold report
 -----------
 
-``make hold-report``, which ``make signoff`` runs and ``make handoff`` does not, writes ``build/report/hold_report.rst``. It is handed over beside the views. It gives each level's hold-buffer area against its budget and the worst hold slack for each clock pair in each mode at both corners. On the layouts of runs chan-r20 and top-r18, hold buffers take 4.43% of the partition's standard-cell area against its 8% and 2.07% of the top's against its 10%.
+``make hold-report``, which ``make signoff`` runs and ``make handoff`` does not, writes ``build/report/hold_report.rst``. It is handed over beside the views. It gives each level's hold-buffer area against its budget and the worst hold slack for each clock pair in each mode at both corners. On the layouts of runs chan-r20 and top-r19, hold buffers take 4.43% of the partition's standard-cell area against its 8% and 2.33% of the top's against its 10%.

@@ -512,6 +512,28 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - 0 judged (337,157 markers in 17 rules that stock blocks break too)
      - 16,927
      - :doc:`top-signoff`
+   * - top-r19
+     - dqb_top
+     - 9ee3b8a
+     - GDS, every own check passes
+     - +9.8
+     - 0
+     - +10.1
+     - 581
+     - 0
+     - 16,967
+     - :doc:`top-r19`
+   * - top-s7
+     - dqb_top
+     - 9ee3b8a
+     - whole sign-off on top-r19, alone on the machine: SIGNOFF PASS, 29 groups, 53 minutes, figures recorded
+     - +9.9
+     - 0
+     - +6.3
+     - as top-r19
+     - 0 judged
+     - 16,967
+     - :doc:`top-signoff`
    * - CI (local clone)
      - both
      - 1219f62

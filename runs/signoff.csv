@@ -20,16 +20,16 @@ dqb_top,bench_hot_queue_size1_granules_per_cycle,0.768
 dqb_top,bench_return_latency_cycles,13.8
 dqb_top,bench_same_macro_granules_per_cycle,0.5
 dqb_top,bench_single_queue_granules_per_cycle,0.5
-dqb_top,cell_area_um2,16926.7
+dqb_top,cell_area_um2,16966.9
 dqb_top,core_area_um2,236986
 dqb_top,die_area_um2,239847
 dqb_top,excepted_endpoints,424
 dqb_top,exceptions,21
-dqb_top,hold_slack_ns,0.007053
+dqb_top,hold_slack_ns,0.006284
 dqb_top,max_delays_ns,0.8333
 dqb_top,period_ns,0.8333
-dqb_top,power_mw,345.202
-dqb_top,setup_slack_ns,0.009988
+dqb_top,power_mw,345.429
+dqb_top,setup_slack_ns,0.009913
 dqb_top,synth_cells,69525
 dqb_top,timed_endpoints,107303
-dqb_top,wire_length_um,1.84045e+06
+dqb_top,wire_length_um,1.8255e+06

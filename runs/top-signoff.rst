@@ -138,3 +138,45 @@ when the machine stopped, and are superseded by this run.
    * - whole run
      - 58 minutes
      - 55 minutes
+
+Run top-s7, on the layout of run top-r19 (commit 9ee3b8a)
+---------------------------------------------------------
+
+The layout with the scan enable tree and the output margin (run top-r19) passed the whole sign-off in 53 minutes,
+alone on the machine, and its figures replaced those of top-s6 in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 689 s
+   PASS  lvs          7 of 7 items passed, 1318 s
+   PASS  drc          3 of 3 items passed, 2808 s
+   PASS  routing      6 of 6 items passed, 3143 s
+   SIGNOFF PASS dqb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - top-s6 (top-r18)
+     - top-s7 (top-r19)
+   * - ``func`` setup, slow corner, register paths
+     - +10.0 ps
+     - +38.2 ps
+   * - output setup, slow corner (``ch3_cmd_data[21]``)
+     - +10.0 ps
+     - +9.9 ps
+   * - ``func`` hold, slow, typical and fast corners
+     - +24.9, +14.3, +7.1 ps
+     - +29.2, +16.7, +6.3 ps
+   * - ``scan`` setup, slow corner
+     - +114.4 ps
+     - +867.8 ps
+   * - ``scan`` hold, fast corner
+     - +7.1 ps
+     - +6.3 ps
+   * - IR drop, VDD and VSS
+     - 1.57%, 1.79%
+     - 1.57%, 1.79%
+   * - power (workload, typical corner)
+     - 345.2 mW
+     - 345.4 mW
