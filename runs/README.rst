@@ -534,6 +534,17 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - 0 judged
      - 16,967
      - :doc:`top-signoff`
+   * - clean-1
+     - both
+     - 75b1d45
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS at both levels, every own check passes, 76 minutes
+     - +9.5, +9.9
+     - 0
+     - +7.8, +6.3
+     - as top-r19
+     - 0 judged
+     - as chan-r20, top-r19
+     - :doc:`clean-1`
    * - CI (local clone)
      - both
      - 1219f62
