@@ -485,6 +485,12 @@ bench:
 	@$(call BENCH_RUN,designs/dqb_chan.json,build/bench/dqb_chan)
 	@echo "bench: dqb_top"
 	@$(call BENCH_RUN,designs/dqb_top.json,build/bench/dqb_top)
+	@$(MAKE) --no-print-directory counter-wrap
+
+# The top's GRANTS_IGNORED and DROPS<N> past their wrap, from counts preloaded inside the design, which the
+# sign-off's own bench may not do
+counter-wrap:
+	@$(call XCHECK_RUN,designs/dqb_top.json,tb/dqb_top_wrap_tb.sv,,build/counter_wrap,)
 
 # No control output unknown after reset, in four states: RTL of both levels, then the placed netlists.
 # XCHECK_PLUSARGS=+skip_reset=NAME leaves one reset out, and the check must then fail.
@@ -501,7 +507,7 @@ xcheck:
 	$(call XCHECK_RUN,designs/dqb_top.json,tb/dqb_top_xcheck_tb.sv,$(XCHECK_TOP_NETLIST) $(XCHECK_CHAN_NETLIST),$(XCHECK)/top_netlist,$(XCHECK_PLUSARGS)) || status=1; \
 	exit $$status
 
-.PHONY: xcheck
+.PHONY: xcheck counter-wrap
 
 # Scan shift through every chain of a gate-level netlist, placed by default (NETLIST, and CHAN_NETLIST at the top)
 SCAN_SHIFT := build/scan_shift
