@@ -234,6 +234,7 @@ module dqb_top_wrap_tb;
     // Preload once the reset tree has released the credit block, well inside the 256-cycle clear
     repeat (16) @(posedge bclk);
     preload_grants_ignored();
+    @(negedge bclk);
     if (dut.u_credit.sts_grants_ignored !== GRANTS_PRELOAD)
       fail($sformatf("the preload of GRANTS_IGNORED did not hold: %h", dut.u_credit.sts_grants_ignored));
     note($sformatf("GRANTS_IGNORED count preloaded to %h", GRANTS_PRELOAD));
