@@ -38,7 +38,7 @@ SCAN_SHIFT_RUN = $(SIMULATOR) sim --top scan_shift_tb --timescale 1ns/1ps -nospe
 # Reset X check of one level in the four-state simulator, on the RTL or on netlists:
 # $(call XCHECK_RUN,designs/NAME.json,BENCH,NETLISTS,OUT,PLUSARGS)
 XCHECK_RUN = $(PYTHON) tools/xcheck.py $(1) --simulator $(SIMULATOR) --bench $(2) $(if $(strip $(3)),--netlist $(3)) \
-	--out $(4) $(foreach plusarg,$(5),--plusarg $(plusarg))
+	--out $(4) $(foreach plusarg,$(5),--plusarg $(plusarg)) $(if $(strip $(6)),--check $(6))
 
 # Versions, for tools/README.rst
 tool-versions:

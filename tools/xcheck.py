@@ -54,10 +54,13 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--plusarg", dest="plusargs", action="append", default=[],
                         help="+NAME=VALUE for the testbench, repeated")
+    parser.add_argument("--check", default="xcheck", help="name of the check, whose upper case the verdict lines carry")
     args = parser.parse_args()
+    name = args.check
+    verdict = name.upper().replace("-", " ")
     options = [plusarg for plusarg in args.plusargs if not plusarg.startswith("+")]
     if options:
-        print(f"xcheck: FAIL, only plusargs pass to the bench, not {options}")
+        print(f"{name}: FAIL, only plusargs pass to the bench, not {options}")
         return 1
 
     design = json.loads(pathlib.Path(args.design).read_text())
@@ -73,7 +76,7 @@ def main():
     sources.append(str(bench))
     missing = [name for name in sources if not pathlib.Path(name).is_file()]
     if missing:
-        print(f"xcheck: FAIL, missing files {missing}")
+        print(f"{name}: FAIL, missing files {missing}")
         return 1
     (out / "files.f").write_text("\n".join(sources) + "\n")
 
@@ -81,7 +84,7 @@ def main():
     try:
         models = cell_models(stdcell, out.parent / "cells", bool(args.netlist))
     except FileNotFoundError as error:
-        print(f"xcheck: FAIL, {error}")
+        print(f"{name}: FAIL, {error}")
         return 1
 
     # Four states throughout: no option here may start registers at a value
@@ -94,7 +97,7 @@ def main():
     (out / "command.txt").write_text(" ".join(command) + "\n")
 
     what = "netlist " + " ".join(args.netlist) if args.netlist else "RTL"
-    print(f"xcheck: {design['top']} {what} {' '.join(args.plusargs)}".rstrip(), flush=True)
+    print(f"{name}: {design['top']} {what} {' '.join(args.plusargs)}".rstrip(), flush=True)
     start = time.time()
     log = out / "run.log"
     try:
@@ -103,25 +106,25 @@ def main():
         code = result.returncode
     except subprocess.TimeoutExpired:
         with open(log, "a") as stream:
-            stream.write("\nxcheck: time-out\n")
+            stream.write(f"\n{name}: time-out\n")
         code = -1
     except FileNotFoundError:
-        print(f"xcheck: FAIL, no simulator {args.simulator}")
+        print(f"{name}: FAIL, no simulator {args.simulator}")
         return 1
     seconds = time.time() - start
 
     # Pass only on a clean exit whose last line is the bench's pass
     lines = [line.rstrip() for line in log.read_text(errors="replace").splitlines() if line.strip()]
     last = lines[-1] if lines else ""
-    passed = code == 0 and last == "XCHECK PASS" and not any(line.startswith("XCHECK FAIL") for line in lines)
+    passed = code == 0 and last == f"{verdict} PASS" and not any(line.startswith(f"{verdict} FAIL") for line in lines)
     for line in lines:
-        if line.startswith(("XCHECK FAIL ", "  unknown: ", bench.stem + ":")):
+        if line.startswith((f"{verdict} FAIL ", "  unknown: ", bench.stem + ":")):
             print(f"  {line.strip()}")
     if passed:
-        print(f"xcheck: pass ({seconds:.1f} s, log {log})")
+        print(f"{name}: pass ({seconds:.1f} s, log {log})")
         return 0
     reason = last if code == 0 else f"exit code {code}, last line: {last}"
-    print(f"xcheck: FAIL ({seconds:.1f} s, {reason}, log {log})")
+    print(f"{name}: FAIL ({seconds:.1f} s, {reason}, log {log})")
     return 1
 
 
