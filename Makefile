@@ -490,7 +490,7 @@ bench:
 # The top's GRANTS_IGNORED and DROPS<N> past their wrap, from counts preloaded inside the design, which the
 # sign-off's own bench may not do
 counter-wrap:
-	@$(call XCHECK_RUN,designs/dqb_top.json,tb/dqb_top_wrap_tb.sv,,build/counter_wrap,)
+	@$(call XCHECK_RUN,designs/dqb_top.json,tb/dqb_top_wrap_tb.sv,,build/counter_wrap,,counter-wrap)
 
 # No control output unknown after reset, in four states: RTL of both levels, then the placed netlists.
 # XCHECK_PLUSARGS=+skip_reset=NAME leaves one reset out, and the check must then fail.

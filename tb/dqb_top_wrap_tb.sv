@@ -86,7 +86,7 @@ module dqb_top_wrap_tb;
 
   task automatic fail(string message);
     errors++;
-    $display("XCHECK FAIL %s (%0.3f ns, bclk cycle %0d)", message, $realtime, bclk_cycle);
+    $display("COUNTER WRAP FAIL %s (%0.3f ns, bclk cycle %0d)", message, $realtime, bclk_cycle);
   endtask
 
   task automatic note(string message);
@@ -330,10 +330,10 @@ module dqb_top_wrap_tb;
 
     if (errors == 0) begin
       $display("dqb_top_wrap_tb: GRANTS_IGNORED and DROPS0 to DROPS7 wrap as specified");
-      $display("XCHECK PASS");
+      $display("COUNTER WRAP PASS");
     end else begin
       $error("dqb_top_wrap_tb: %0d checks failed", errors);
-      $display("XCHECK FAIL");
+      $display("COUNTER WRAP FAIL");
     end
     $finish;
   end
@@ -343,7 +343,7 @@ module dqb_top_wrap_tb;
     #30000;
     fail("watchdog: the run did not end in 30 us");
     $error("dqb_top_wrap_tb: %0d checks failed", errors);
-    $display("XCHECK FAIL");
+    $display("COUNTER WRAP FAIL");
     $finish;
   end
 
