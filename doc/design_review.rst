@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements and the plan alone. Each finding below was shown with a concrete failing case, and the plan was changed before the RTL was written. Changes to the architecture made later were reviewed the same way and are listed after R9.
 
-Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is ``dqb_chan_tb``, so ``top test=workload`` is the top testbench run with ``+test=workload``. Checks marked (planned) are not yet written. The Murphi models are described in :doc:`models`.
+Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is ``dqb_chan_tb``, so ``top test=workload`` is the top testbench run with ``+test=workload``. The Murphi models are described in :doc:`models`.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
      - The top's tree was to balance its own registers to the partition pins. Partition leaves then lag the top's registers by a partition's insertion (160 to 350 ps), beyond the 100 ps skew on bclk over the hierarchy. A bclk scan mux in each partition would also put top and partition registers on different trees in scan mode.
      - high
      - The top's registers are balanced to the partitions' leaves, using each partition's clock latency from its timing view. bclk is muxed with ``scan_clk`` once at the top's root, and partitions mux only cclk. A claimed cap of about 317 ps on insertion from the 45% output budget does not hold, because port budgets count from the mean clock arrival at the port registers.
-     - flat timing across the hierarchy, skew and insertion check on bclk over all levels in both modes (planned)
+     - ``make flat-timing`` and ``make clock-report``, bclk and scan_clk over all levels in both modes: 60.8 ps and 82.5 ps of skew, 554.1 ps and 563.7 ps from the root (runs top-r19 and clean-1)
    * - R10
      - Every queue's head pointer started at 0 after ``brst_n``, so all queues read the same addresses and delivered each other's data.
      - high
