@@ -545,6 +545,17 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - 0 judged
      - as chan-r20, top-r19
      - :doc:`clean-1`
+   * - chan-d2, chan-d3, top-d2
+     - both
+     - 8f566c5
+     - sign-off DRC alone, other draws of windows (``--seed`` 2 and 3, 2): pass
+     - not run
+     - not run
+     - not run
+     - as chan-r20, top-r19
+     - 0 judged
+     - as chan-r20, top-r19
+     - :doc:`clean-1`
    * - CI (local clone)
      - both
      - 1219f62

@@ -98,5 +98,8 @@ Own checks:
    * - IR drop at sign-off
      - partition 0.61% VDD, 0.63% VSS (within 1%); top 1.57% VDD, 1.79% VSS (within 2%)
 
-Nothing was skipped. The release run (``signoff run --release``) was not made, because ``signoff/pending`` still
+Every group ran. The DRC deck runs on a sample of windows, 36 of the partition's 91 and 493 of the top's 2,464,
+drawn by the run's seed. Draws of their own on the same GDS (``signoff run --only drc --seed N``) passed as well:
+seeds 2 and 3 on the partition (runs chan-d2, chan-d3) and seed 2 on the top (run top-d2, 35 minutes), so about
+two thirds of the partition's windows and a third of the top's have been checked. The release run (``signoff run --release``) was not made, because ``signoff/pending`` still
 holds three rows of test weaknesses that no legal run can show.
