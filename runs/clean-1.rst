@@ -100,6 +100,7 @@ Own checks:
 
 Every group ran. The DRC deck runs on a sample of windows, 36 of the partition's 91 and 493 of the top's 2,464,
 drawn by the run's seed. Draws of their own on the same GDS (``signoff run --only drc --seed N``) passed as well:
-seeds 2 and 3 on the partition (runs chan-d2, chan-d3) and seed 2 on the top (run top-d2, 35 minutes), so about
-two thirds of the partition's windows and a third of the top's have been checked. The release run (``signoff run --release``) was not made, because ``signoff/pending`` still
+seeds 2 and 3 on the partition (runs chan-d2, chan-d3) and seed 2 on the top (run top-d2, 35 minutes), three
+draws of 36 partition windows and two of 493 top windows in all, which may overlap; the rest of the windows have
+not been checked. The release run (``signoff run --release``) was not made, because ``signoff/pending`` still
 holds three rows of test weaknesses that no legal run can show.
