@@ -1,3 +1,13 @@
+CI at commit bc64066
+====================
+
+``make ci`` from a clean clone with an empty HOME passed in 12 minutes 43 seconds, alone on the machine. It now
+includes the top's scan-clock run (12 top runs in the sign-off bench) and the counter wrap bench
+(``counter-wrap: pass``). The clone had no locked limits beside it, so ``lock`` shows N/A there. The equivalence
+proof of the placed partition gave ``Verdict: EQUIVALENT (exit 0)``, and the floorplan check passed every item.
+
+The earlier record follows.
+
 CI at commit 14f9349
 ====================
 
