@@ -545,6 +545,17 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - 0 judged
      - as chan-r20, top-r19
      - :doc:`clean-1`
+   * - clean-2
+     - both
+     - 135f06c
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS at both levels, every own check passes, 70.5 minutes
+     - +9.5, +9.9
+     - 0
+     - +7.8, +6.3
+     - as top-r19
+     - 0 judged
+     - as chan-r20, top-r19
+     - :doc:`clean-1`
    * - chan-d2, chan-d3, top-d2
      - both
      - 8f566c5

@@ -104,3 +104,25 @@ seeds 2 and 3 on the partition (runs chan-d2, chan-d3) and seed 2 on the top (ru
 draws of 36 partition windows and two of 493 top windows in all, which may overlap; the rest of the windows have
 not been checked. The release run (``signoff run --release``) was not made, because ``signoff/pending`` still
 holds three rows of test weaknesses that no legal run can show.
+
+Run clean-2, on commit 135f06c
+------------------------------
+
+The commits after 75b1d45 touched only the benches (the counter wrap bench), the four-state bench runner, the
+Makefile's ``bench`` target and documents. ``make signoff`` ran again from a fresh clone of commit 135f06c, alone
+on the machine, and ended with exit 0 after 70.5 minutes. Both GDS were bit for bit those of clean-1, and every
+figure above was repeated:
+
+.. code-block:: text
+
+   SIGNOFF PASS dqb_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dqb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SCAN SHIFT PASS
+   SCAN SHIFT PASS
+   xcheck: pass (4 runs)
+   FLAT TIMING PASS (50 s)
+   CLOCK REPORT PASS (52 s)
+   HOLD REPORT PASS
+
+The partition's sign-off took 7 minutes and the top's 55. The hold report reads the layouts at commit
+``135f06c``.
