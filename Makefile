@@ -324,9 +324,10 @@ $(TOP)/9_final.png: $(TOP)/9_final.gds flow/image.tcl
 
 ## Hand-off
 
-# Views of both levels for chip integration, a folder a level: GDS, abstract, netlist, Liberty and SPEF at each
-# corner, and the constraints of both modes
+# Views of both levels for chip integration, a folder a level: GDS, abstract, netlist, Liberty, SPEF and
+# constraints of both modes at each corner, and the hold report of both levels
 HANDOFF := build/handoff
+REPORT := build/report
 CORNERS := slow typical fast
 corner_tag_slow := SS
 corner_tag_typical := TT
@@ -352,6 +353,28 @@ $(TOP)/9_final.lef: $(TOP)/9_final.gds flow/abstract.tcl
 		$(ROUTER_RUN) flow/abstract.tcl 2>&1 | tee $(TOP)/9_final.abstract.log
 	@test -s $@
 
+# Stand-alone constraints of each routed level, mode and corner, written back from the working ones with every port
+# delay set against its reference register clock pin, so that no helper procedure is needed to read them. The pin
+# nearest the mean arrival differs between corners, and so does its common clock path with a port's register, so
+# each corner gets its own file: $(call handoff_sdc_rule,DIR,NAME,ENV,MODE,CORNER,LIBS,VIEWS)
+define handoff_sdc_rule
+$(1)/9_final.$(4).$(5).handoff.sdc: $(1)/9_final.gds $(7) constraints/$(2).$(4).sdc flow/handoff_sdc.tcl
+	@echo "stand-alone constraints: $(2), mode $(4), $(5) corner"
+	@env $$($(3)) STAGE_INPUT=$(1)/8_route.odb VIEW_LIBS="$(6)" VIEW_SPEF=$(1)/9_final.spef \
+		VIEW_SDC=constraints/$(2).$(4).sdc VIEW_OUTPUT=$$@ $$(ROUTER_RUN) flow/handoff_sdc.tcl \
+		> $(1)/9_final.$(4).$(5).handoff.log 2>&1 || { tail -n 5 $(1)/9_final.$(4).$(5).handoff.log; exit 1; }
+	@$$(ROUTER_LOG_CHECK) $(1)/9_final.$(4).$(5).handoff.log
+	@test -s $$@
+endef
+
+$(foreach mode,func scan,$(foreach corner,$(CORNERS),\
+	$(eval $(call handoff_sdc_rule,$(CHAN),dqb_chan,CHAN_ENV,$(mode),$(corner),$(CHAN_$(view_libs_$(corner))),)) \
+	$(eval $(call handoff_sdc_rule,$(TOP),dqb_top,TOP_ENV,$(mode),$(corner),$(call top_view_libs,$(corner)),\
+		$(CHAN)/9_final.$(corner).lib))))
+
+HANDOFF_SDCS := $(foreach level,$(CHAN) $(TOP),$(foreach mode,func scan,$(foreach corner,$(CORNERS),\
+	$(level)/9_final.$(mode).$(corner).handoff.sdc)))
+
 # Copy one level's views under the level's name: $(call handoff_level,DIR,NAME,FOLDER)
 handoff_level = mkdir -p $(HANDOFF)/$(3); \
 	cp $(1)/9_final.gds $(HANDOFF)/$(3)/$(2).gds; \
@@ -361,14 +384,33 @@ handoff_level = mkdir -p $(HANDOFF)/$(3); \
 		cp $(1)/9_final.$$corner.lib $(HANDOFF)/$(3)/$(2).$$corner.lib; \
 		cp $(1)/9_final.spef $(HANDOFF)/$(3)/$(2).$$corner.spef; \
 	done; \
-	cp constraints/$(2).func.sdc constraints/$(2).scan.sdc $(HANDOFF)/$(3)/
+	for mode in func scan; do \
+		for corner in $(CORNERS); do \
+			cp $(1)/9_final.$$mode.$$corner.handoff.sdc $(HANDOFF)/$(3)/$(2).$$mode.$$corner.sdc; \
+		done; \
+	done
 
-handoff: final-chan $(TOP)/9_final.gds $(TOP)/9_final.lef $(foreach corner,$(CORNERS),$(TOP)/9_final.$(corner).lib)
+# Read the handed-over constraints back with the handed-over netlist, parasitics and Liberty of one level, and
+# compare its worst slacks with the working constraints' on the routed database:
+# $(call handoff_readback,DIR,NAME,FOLDER,SLOW_LIBS,TYPICAL_LIBS,FAST_LIBS)
+handoff_readback = $(PYTHON) checks/sdc_readback.py --design $(2) --db $(1)/8_route.odb \
+	--netlist $(HANDOFF)/$(3)/$(2).v --spef $(HANDOFF)/$(3)/$(2).slow.spef \
+	$(foreach mode,func scan,--mode $(mode) constraints/$(2).$(mode).sdc) \
+	--handoff-sdc "$(HANDOFF)/$(3)/$(2).{mode}.{corner}.sdc" \
+	--libs slow "$(4)" --libs typical "$(5)" --libs fast "$(6)" $(TIMING_SESSIONS) --out $(REPORT)/readback_$(3) \
+	--report $(HANDOFF)/$(3)/$(2).readback.txt
+
+handoff: final-chan $(TOP)/9_final.gds $(TOP)/9_final.lef $(foreach corner,$(CORNERS),$(TOP)/9_final.$(corner).lib) \
+		$(HANDOFF_SDCS) $(REPORT)/hold_report.rst
 	@rm -rf $(HANDOFF)
 	@echo "hand-off: copying the views of dqb_chan and dqb_top to $(HANDOFF)"
 	@$(call handoff_level,$(CHAN),dqb_chan,chan)
 	@$(call handoff_level,$(TOP),dqb_top,top)
-	@$(PYTHON) flow/handoff_readme.py --out $(HANDOFF)/README.rst \
+	@cp $(REPORT)/hold_report.rst $(HANDOFF)/hold_report.rst
+	@$(call handoff_readback,$(CHAN),dqb_chan,chan,$(CHAN_LIBS),$(CHAN_TYPICAL_LIBS),$(CHAN_FAST_LIBS))
+	@$(call handoff_readback,$(TOP),dqb_top,top,$(call top_view_libs,slow),$(call top_view_libs,typical),\
+		$(call top_view_libs,fast))
+	@$(PYTHON) flow/handoff_readme.py --out $(HANDOFF)/README.rst --hold-report $(HANDOFF)/hold_report.rst \
 		--level dqb_chan $(CHAN) $(HANDOFF)/chan --level dqb_top $(TOP) $(HANDOFF)/top
 
 .PHONY: handoff
@@ -377,10 +419,13 @@ handoff: final-chan $(TOP)/9_final.gds $(TOP)/9_final.lef $(foreach corner,$(COR
 
 # Every level from its RTL to GDS and views, the sign-off command at each level, and the project's own checks.
 # Every step runs, and the target fails at the end if any of them failed.
+# SIGNOFF_FLAGS=--release judges the release bars, with nothing left open
+SIGNOFF_FLAGS ?=
+
 signoff: final-chan final-top
 	@status=0; \
-	signoff run signoff/dqb_chan.toml || status=1; \
-	signoff run signoff/dqb_top.toml || status=1; \
+	signoff run signoff/dqb_chan.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dqb_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift-chan NETLIST=$(CHAN)/9_final.v || status=1; \
 	$(MAKE) --no-print-directory scan-shift-top NETLIST=$(TOP)/9_final.v CHAN_NETLIST=$(CHAN)/9_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_CHAN_NETLIST=$(CHAN)/9_final.v XCHECK_TOP_NETLIST=$(TOP)/9_final.v || status=1; \
@@ -435,7 +480,6 @@ ci-eq: $(CHAN)/5_place.odb
 
 # Hold-buffer share, hold slack by clock pair, SLVT share and utilization of each routed level, from the
 # routing-stage databases as they stand: the target builds no stage, so that it never starts a rebuild.
-REPORT := build/report
 HOLD_BUFFER_PCT_CHAN := 8
 HOLD_BUFFER_PCT_TOP := 10
 SLVT_PCT := 32
@@ -462,6 +506,11 @@ hold-report:
 	@$(PYTHON) checks/hold_report.py --slvt-pct $(SLVT_PCT) --out $(REPORT)/hold_report \
 		--level dqb_chan $(CHAN) $(REPORT)/hold_chan $(HOLD_BUFFER_PCT_CHAN) \
 		--level dqb_top $(TOP) $(REPORT)/hold_top $(HOLD_BUFFER_PCT_TOP)
+
+# The hand-off takes the report of its own layouts, and builds it if it is missing or older than they are
+$(REPORT)/hold_report.rst: $(CHAN)/8_route.odb $(TOP)/8_route.odb checks/hold_report.py checks/hold_report.tcl
+	@$(MAKE) --no-print-directory hold-report
+	@test -s $@
 
 .PHONY: hold-report
 

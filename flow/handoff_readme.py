@@ -44,7 +44,13 @@ def level_files(name, build):
         files.append((f"{name}.{corner}.spef", build / "9_final.spef",
                       f"Parasitics of every net for the {corner} corner, a copy of the level's one extraction."))
     for mode, text in MODES.items():
-        files.append((f"{name}.{mode}.sdc", Path("constraints") / f"{name}.{mode}.sdc", f"Constraints, {text}."))
+        for corner in CORNERS:
+            files.append((f"{name}.{mode}.{corner}.sdc", build / f"9_final.{mode}.{corner}.handoff.sdc",
+                          f"Constraints, {text}, {corner} corner, written back from ``constraints/{name}.{mode}.sdc`` "
+                          "on the routed level, so that they stand alone."))
+    files.append((f"{name}.readback.txt", None,
+                  "Worst setup and hold slack of each mode and corner under these constraints, read with the "
+                  "netlist, SPEF and Liberty above, against the working constraints on the routed database."))
     return files
 
 
@@ -53,6 +59,7 @@ def main():
     parser.add_argument("--level", action="append", nargs=3, required=True, metavar=("NAME", "BUILD", "FOLDER"),
                         help="level name, its build folder and its hand-off folder")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--hold-report", type=Path, required=True, help="hold report, copied into the hand-off")
     options = parser.parse_args()
 
     commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True)
@@ -74,6 +81,11 @@ def main():
         rows = []
         for file_name, source, contents in level_files(name, build):
             copy = folder / file_name
+            if source is None:
+                if not copy.is_file() or "SDC READ-BACK PASS" not in copy.read_text():
+                    sys.exit(f"hand-off: {copy} is missing or does not pass")
+                rows.append([f"``{folder.name}/{file_name}``", contents, "``make handoff``"])
+                continue
             if not copy.is_file() or not source.is_file():
                 sys.exit(f"hand-off: {copy} or its source {source} is missing")
             if copy.stat().st_size != source.stat().st_size:
@@ -86,16 +98,28 @@ def main():
         sections.append((name, rows))
         log(f"{name}: {len(rows)} files in {folder}")
 
+    if not options.hold_report.is_file():
+        sys.exit(f"hand-off: {options.hold_report} is missing")
+    hold_heading = options.hold_report.read_text().splitlines()[:1]
+    if hold_heading != ["Hold report"]:
+        sys.exit(f"hand-off: {options.hold_report} is not a hold report")
+
     lines = ["Hand-off views", "==============", ""]
     lines += [f"These are the views of the dequeue batcher's two levels, the channel partition ``dqb_chan`` and the "
               f"top ``dqb_top``, as ``make handoff`` built them at commit ``{commit}`` from the routing-stage "
               "databases below. The build runs a stage again whenever the content of its inputs changes, so "
-              "the databases are those of the sources at that commit. The design is not signed off, and the "
-              "repository's ``signoff/pending`` lists its open items.", ""]
+              "the databases are those of the sources at that commit. The repository's README says whether that "
+              "commit is signed off.", ""]
     lines += list_table(["level", "routed database", "written"], runs)
     for name, rows in sections:
         lines += [name, "-" * len(name), ""]
         lines += list_table(["file", "contents", "made from"], rows)
+    lines += ["Both levels", "-----------", ""]
+    lines += list_table(["file", "contents", "made from"],
+                        [[f"``{options.hold_report.name}``",
+                          "Hold report of both levels: hold-buffer area against each level's budget, worst hold "
+                          "slack by clock pair in each mode at SS and FF, and the hold buffers by cause.",
+                          f"``make hold-report``, {date_of(options.hold_report)}"]])
     lines += ["Notes", "-----", "",
               "The kit has one set of extraction rules, so the three SPEF files of a level are copies of one "
               "extraction. Corner differences come from the cell libraries alone.", "",
@@ -105,9 +129,15 @@ def main():
               "their arcs through a partition are estimates as well. The partitions' views are written with "
               "``scan_en`` and ``scan_mode`` free, so they carry the shift arcs of both modes; the top's own "
               "views are written from its functional constraints.", "",
-              "The constraints source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the "
-              "port delays from the layout's mean clock arrival at the port registers. You need that file, or "
-              "the same procedure, to read them elsewhere.", ""]
+              "The working constraints in ``constraints/`` set each port delay against the mean clock arrival "
+              "at the level's port registers, through a procedure of the sign-off command. The constraints here "
+              "were written back from them on the routed level, with every delay set against the register clock "
+              "pin whose arrival lies nearest that mean (``-reference_pin``), and need nothing else. That pin "
+              "differs between corners, and with it the clock path that it shares with a port's register, so "
+              "each corner has its own file. A pin chosen for the slow and the fast corner together gave the "
+              "top's output hold at the fast corner 2.5 ps more slack than the working constraints. Times are in "
+              "ps and loads in fF, the units of the kit's Liberty. Each ``readback.txt`` shows that the files give "
+              "the working constraints' worst slacks.", ""]
     options.out.write_text("\n".join(lines))
     log(f"wrote {options.out}")
 
