@@ -3,7 +3,7 @@ Integration
 
 The dequeue batcher is handed over as one hard block, ``dqb_top``, with its eight channel partitions (``dqb_chan``, instances ``u_chan0`` to ``u_chan7``) placed and routed inside it. The chip carries eight copies. The die is 1,110.402 x 216.0 um and each partition 125.01 x 63.72 um, as derived in the Floorplan section of :doc:`specification`. The LEF abstract of the hand-off is the final word on the outline and on every pin's place and layer. The block's function and budgets are given in :doc:`specification`, and its ports, registers and reset behaviour in :doc:`interface`.
 
-The block is signed off: one ``make signoff`` from a clean checkout of commit 75b1d45 (run clean-1) gave SIGNOFF PASS at both levels with every project check passing, on the layouts of runs chan-r20 and top-r19. The measured figures below name the run that gave them (``runs/README.rst``). The test weaknesses that remain are listed in ``signoff/pending``. The views that you receive from ``make handoff`` describe the sources they were built from, so read timing and pin positions from them.
+The block is signed off: one ``make signoff`` from a clean checkout of commit 75b1d45 (run clean-1) gave SIGNOFF PASS at both levels with every project check passing, on the layouts of runs chan-r20 and top-r19. The measured figures below name the run that gave them (``runs/README.rst``). The test weaknesses that remain are listed under Mutants that survive in :doc:`specification`. The views that you receive from ``make handoff`` describe the sources they were built from, so read timing and pin positions from them.
 
 Placement
 ---------
@@ -189,11 +189,11 @@ Modes
    * - ``func``
      - 0 (case analysis)
      - 0 (case analysis)
-     - ``dqb_top.func.sdc``, ``dqb_chan.func.sdc``
+     - ``dqb_top.func.CORNER.sdc``, ``dqb_chan.func.CORNER.sdc``
    * - ``scan``
      - 1 (case analysis)
      - free, timed on ``scan_clk``
-     - ``dqb_top.scan.sdc``, ``dqb_chan.scan.sdc``
+     - ``dqb_top.scan.CORNER.sdc``, ``dqb_chan.scan.CORNER.sdc``
 
 In functional operation you tie ``scan_mode`` and ``scan_en`` to 0 and hold ``scan_in`` at 0. The functional constraints set ``scan_in`` to 0 by case analysis, so its wires are timed only in scan mode. ``scan_out`` is then 0. In mode ``scan`` every flop runs on ``scan_clk`` through the clock muxes, and shift and capture are both timed at 100 MHz. The reset synchronizers hold their outputs inactive, so the block's resets do not act and the chains set every functional flop.
 
@@ -254,7 +254,7 @@ The block relies on you for these:
 Hand-off views
 --------------
 
-``make handoff`` copies the views of both levels from their routed databases into ``build/handoff/chan`` and ``build/handoff/top``, and writes a ``README.rst`` there that names the commit and gives each file's source and date.
+``make handoff`` copies the views of both levels from their routed databases into ``build/handoff/chan`` and ``build/handoff/top``, puts the hold report beside them, and writes a ``README.rst`` there that names the commit and gives each file's source and date.
 
 .. list-table::
    :header-rows: 1
@@ -271,16 +271,20 @@ Hand-off views
      - Timing view as one cell at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), with propagated clocks and extracted wires.
    * - ``NAME.slow.spef``, ``NAME.typical.spef``, ``NAME.fast.spef``
      - Parasitics of every net.
-   * - ``NAME.func.sdc``, ``NAME.scan.sdc``
-     - Constraints of each mode.
+   * - ``NAME.MODE.CORNER.sdc``
+     - Constraints of each mode (``func``, ``scan``) and corner (``slow``, ``typical``, ``fast``), which stand alone.
+   * - ``NAME.readback.txt``
+     - The constraints read back with the netlist, SPEF and Liberty above, against the working constraints on the routed database.
+   * - ``hold_report.rst``
+     - Hold report of both levels (see below).
 
 Each Liberty view is written in a router session of its own, with one corner's libraries loaded, from the level's functional constraints with the ``set_driving_cell`` lines removed, since a view would otherwise count the driver into every arc. The partition's view also gives ``crst_n`` an arrival on cclk and leaves ``scan_en`` and ``scan_mode`` free, so that it carries the shift arcs as well. The top's view reads each partition by the partition's view of the same corner. It holds ``scan_mode`` and ``scan_en`` at 0 and carries functional arcs only, so you time scan mode at the chip against the 50% budgets above.
 
 The kit has one set of extraction rules, so the three SPEF files of a level are one extraction written under each corner's name, and the corners differ in their cell libraries alone. The kit's SRAM and register-file macros have a typical view only, which the constraints derate by 10% at every corner. Every figure in the views that rests on a macro is therefore an estimate, and so is every arc of the top's views through a partition.
 
-The constraints source the ``sdc.tcl`` of the sign-off installation for ``at_mean_arrival``, which sets the port delays from the layout's mean clock arrival at the port registers. You need that file, or a procedure that does the same, to read them elsewhere.
+The working constraints in ``constraints/`` set each port delay from the layout's mean clock arrival at the port registers, through ``at_mean_arrival`` in the ``sdc.tcl`` of the sign-off installation. The handed-over constraints need neither. They are written back from the working ones on the routed level, one corner at a time, with each port delay set against the register clock pin whose arrival lies nearest that mean (``-reference_pin``). That pin differs between corners, and with it the clock path that it shares with a port's register, so each corner has its own file. Times are in ps and loads in fF. ``make handoff`` reads every file back with the handed-over netlist, SPEF and Liberty in a session that sources nothing else, and compares the slack at every timed endpoint with the working constraints on the routed database. It fails on a difference above 0.5 ps, and writes the comparison to ``NAME.readback.txt``.
 
 Hold report
 -----------
 
-``make hold-report``, which ``make signoff`` runs and ``make handoff`` does not, writes ``build/report/hold_report.rst``. It is handed over beside the views. It gives each level's hold-buffer area against its budget and the worst hold slack for each clock pair in each mode at both corners. On the layouts of runs chan-r20 and top-r19, hold buffers take 4.43% of the partition's standard-cell area against its 8% and 2.33% of the top's against its 10%.
+``make hold-report``, which ``make signoff`` runs, writes ``build/report/hold_report.rst``. ``make handoff`` copies it to ``build/handoff``, and builds it first if it is missing or older than the routed databases. It gives each level's hold-buffer area against its budget and the worst hold slack for each clock pair in each mode at both corners. On the layouts of runs chan-r20 and top-r19, hold buffers take 4.43% of the partition's standard-cell area against its 8% and 2.33% of the top's against its 10%.

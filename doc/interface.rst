@@ -310,11 +310,11 @@ The partition's ports are those of one channel and the links to the top. All por
    * - ``ret_data[127:0]``
      - out
      - 128
-     - A beat of a read.
+     - A beat of a read. Free while ``ret_valid`` is 0: it can change then, for example to a stale beat as the last waiting beat leaves.
    * - ``ret_tag[9:0]``, ``ret_beat[1:0]``
      - out
      - 12
-     - The read's ROB slot and the beat number.
+     - The read's ROB slot and the beat number. Free while ``ret_valid`` is 0, as ``ret_data``.
    * - ``ret_drop``
      - out
      - 1

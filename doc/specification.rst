@@ -694,3 +694,66 @@ Verification
 ------------
 
 A Python reference model follows this specification and :doc:`interface` at transaction level. Each level has a self-checking testbench. The partition bench reports ``FIGURE cclk_per_read`` from its workload, and the top bench reports ``FIGURE granules_per_cycle`` from a workload in which the channel models serve reads at up to full bandwidth. Every reset is tested alone in mid-traffic, with an access in the first cycle after it ends. The runs that cover each review finding are listed in :doc:`design_review`. What the two Murphi models found, what their writers had to decide, and what the models leave out are given in :doc:`models`.
+
+Mutants that survive
+^^^^^^^^^^^^^^^^^^^^
+
+The sign-off command draws 30 mutants from all of a level's logic and 20 from its control logic, and runs the level's bench against each. The partition's bench catches 28 and 17 of them, and the top's 28 and 15, against bars of 26 and 14 (runs chan-s14 and top-s7). Every survivor changes only what this specification and :doc:`interface` leave free, or acts where no legal stimulus reaches, as the table below shows. They are weaknesses of the benches that no better legal run can remove, and the README lists them as such. The numbers are those of the command's draw (``mutants/mutants.csv`` in its output folder), which is the same at every run of an unchanged design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - where
+     - change
+     - why no legal run at the ports shows it
+   * - ``dqb_chan``, 1 (drawn)
+     - ``chan_ret_out``, load of the output buffer
+     - The load condition ignores ``stage_valid``, so the first empty entry takes the read stage's stale contents in every cycle.
+     - Only empty entries change, and no entry becomes valid by this load. The port then shows other values on ``ret_data``, ``ret_tag`` and ``ret_beat`` while ``ret_valid`` is 0, which the interface leaves free. ``ret_drop`` is qualified by the valid bit.
+   * - ``dqb_chan``, 18 (drawn)
+     - ``chan_ret_out``, shift of the output buffer
+     - Bit 86 of the last entry reads as 0 where the entry is copied onto itself as the buffer shifts.
+     - After a shift the last entry is empty, and an empty entry only ever moves into entries that stay empty, so the fault reaches ``ret_data`` only while ``ret_valid`` is 0.
+   * - ``dqb_chan``, 93 (control)
+     - ``chan_cclk_ctrl``, reset handshake
+     - ``released`` is set instead of cleared when the channel side sees a reset request.
+     - The cclk side runs only while ``released`` is 1 and the synchronized stop is 0. The bclk side raises the stop before its request and drops it only after the handshake completes, which sets ``released`` anyway, so the channel never runs early.
+   * - ``dqb_chan``, 100 (control)
+     - ``chan_sched``, bank busy timers
+     - The timers' reset is held inactive.
+     - A timer counts down from at most 15 bclk cycles, and after ``brst_n`` the reset handshake with the cclk side keeps ``req_ready`` at 0 for longer, so every timer has expired before the first issue.
+   * - ``dqb_chan``, 107 (control)
+     - ``chan_ret_fifo``, write enable
+     - The return FIFO is written while the channel side is not running.
+     - The channel side stops running only for a reset handshake, whose pointer clear discards whatever was written meanwhile, and ``rd_valid`` is ignored while the channel is down.
+   * - ``dqb_top``, 7 (drawn)
+     - ``chan_sched`` in partition 5, issued address
+     - Bit 0 of the issued command's address is stuck at 0.
+     - A read is 64-byte aligned, so bits 5:0 of every legal address are 0.
+   * - ``dqb_top``, 28 (drawn)
+     - SRAM model of ROB bank 12
+     - The model's read register loads while the macro is not enabled.
+     - The ROB uses a bank's read data only in the cycle after an enabled read, so a load while disabled is never sampled.
+   * - ``dqb_top``, 93 (control)
+     - ``dqb_reg_slice`` at the near end of the request link to partition 5
+     - The output entry counts as free only when the next stage is ready, even while the entry is empty.
+     - A request waits one more cycle in the skid entry, and only while the partition refuses requests. The interface bounds no latency from a grant to its channel command. A cycle-exact check of that latency in an idle block would not see it either, because the next stage is always ready then.
+   * - ``dqb_top``, 96 (control)
+     - ``dqb_cfg_sync``, configuration copy on bclk
+     - ``bundle_size`` is copied from the configuration word in every bclk cycle, not only when a round is captured.
+     - The word holds still during a round and changes only when a new round opens, so ``bundle_size`` takes its new value a few cycles early, still within the 8 pclk cycles that the interface allows for a ``CTRL`` write.
+   * - ``dqb_top``, 100 (control)
+     - ``chan_sched`` in partition 1, bank busy timers
+     - The timers reset to 15 instead of 0.
+     - As for the partition's mutant 100, the reset handshake after ``brst_n`` outlasts the 15 cycles.
+   * - ``dqb_top``, 105 (control)
+     - ``dqb_cfg_sync``, round request on pclk
+     - While a round is open, the request toggles again in the next pclk cycle instead of waiting for the acknowledge.
+     - Rounds then follow each other about every pclk cycle. bclk takes each request within a few of its own cycles, far inside one pclk cycle, so each round still carries a word that holds still, and a ``CTRL`` write and a status copy arrive sooner, within the 8 pclk cycles.
+   * - ``dqb_top``, 108 (control)
+     - ``dqb_cfg_sync``, status snapshot on bclk
+     - The status snapshot is taken in every bclk cycle, not only when a round is captured.
+     - A status read then returns a copy taken later, still at most 8 pclk cycles before the read, as the interface states.
+
+The return port's ``ret_data``, ``ret_tag`` and ``ret_beat`` could be held while ``ret_valid`` is 0, which would let a bench catch the first two mutants. The RTL does not hold them: the output buffer moves its entries without regard to their valid bits, so when the last waiting beat leaves the port shows a stale entry. That costs at most one transition of the return bus per idle gap, and the top samples the port only with ``ret_valid`` and ``ret_ready`` both 1, so the interface leaves these fields free.
