@@ -698,7 +698,7 @@ A Python reference model follows this specification and :doc:`interface` at tran
 Mutants that survive
 ^^^^^^^^^^^^^^^^^^^^
 
-The sign-off command draws 30 mutants from all of a level's logic and 20 from its control logic, and runs the level's bench against each. The partition's bench catches 28 and 17 of them, and the top's 28 and 15, against bars of 26 and 14 (runs chan-s14 and top-s7). Every survivor changes only what this specification and :doc:`interface` leave free, or acts where no legal stimulus reaches, as the table below shows. They are weaknesses of the benches that no better legal run can remove, and the README lists them as such. The numbers are those of the command's draw (``mutants/mutants.csv`` in its output folder), which is the same at every run of an unchanged design.
+The sign-off command draws 30 mutants from all of a level's logic and 20 from its control logic, and runs the level's bench against each. The partition's bench catches 28 and 17 of them, and the top's 28 and 15, against bars of 26 and 14 (runs chan-s14, top-s7 and release-1.0). Every survivor changes only what this specification and :doc:`interface` leave free, or acts where no legal stimulus reaches, as the table below shows. They are weaknesses of the benches that no better legal run can remove, and the README lists them as such. The numbers are those of the command's draw (``mutants/mutants.csv`` in its output folder), which is the same at every run of an unchanged design.
 
 .. list-table::
    :header-rows: 1

@@ -556,6 +556,17 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - 0 judged
      - as chan-r20, top-r19
      - :doc:`clean-1`
+   * - release-1.0
+     - both
+     - 0fb2cda
+     - ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout: SIGNOFF PASS at both levels under the release bars, every own check and the constraint read-back pass, 62 minutes
+     - +9.5, +9.9
+     - 0
+     - +7.8, +6.3
+     - as top-r19
+     - 0 judged
+     - as chan-r20, top-r19
+     - :doc:`release-1.0`
    * - chan-d2, chan-d3, top-d2
      - both
      - 8f566c5
