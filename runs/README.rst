@@ -580,8 +580,8 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - :doc:`clean-1`
    * - CI (local clone)
      - both
-     - 1219f62, bc64066
-     - ``make ci`` from a clean clone with an empty HOME passes (16.6 minutes, then 12.7 minutes with the scan-clock run and the counter wrap bench)
+     - 1219f62, bc64066, a58b73d
+     - ``make ci`` from a clean clone with an empty HOME passes (16.6 minutes, then 12.7 minutes with the scan-clock run and the counter wrap bench, then 10 minutes at the release)
      - not run
      - not run
      - not run

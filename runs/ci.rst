@@ -1,3 +1,19 @@
+CI at commit a58b73d
+====================
+
+``make ci`` from a clean clone of the release record's commit, with an empty HOME, passed in 10 minutes, alone on
+the machine. The Makefile's new hand-off rules and ``SIGNOFF_FLAGS`` are not part of it, and it ran as before:
+the sign-off command's quick groups at both levels, the benches with the counter wrap bench, the partition's flow
+through global placement, ``Verdict: EQUIVALENT (exit 0)`` for the placed partition, early sign-off at both levels
+and the floorplan check (``floorplan check: all pass``). The clone had no locked limits beside it, so ``lock``
+shows N/A there.
+
+A first attempt ran ``.ci/run`` with the whole environment cleared, not only HOME, and stopped in synthesis
+because ``FLOW_HOME`` was unset (``cannot read /platforms/asap7/lib/...``). The CI machine sets ``FLOW_HOME``, as
+the README requires, so the run was repeated with only HOME emptied.
+
+The earlier records follow.
+
 CI at commit bc64066
 ====================
 
