@@ -600,3 +600,14 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - not run
      - not recorded
      - :doc:`ci`
+   * - CI
+     - dqb_chan
+     - 6f292f2
+     - sign-off's mutants check stopped before its baseline bench ran ("Text file busy", a fault of the command); 13 repeats on this machine passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`ci`

@@ -1,3 +1,28 @@
+CI at commit 6f292f2
+====================
+
+The landing CI run at commit 6f292f2 stopped after 22 seconds with exit code 2. The partition's quick sign-off
+groups passed up to ``coverage``, and then the sign-off command's mutants check could not start one run of its
+baseline bench, which it runs before drawing mutants::
+
+   PASS  coverage     3 of 3 items passed, 19 s
+   ERROR mutants      0 of 1 items passed, 20 s
+           error run: the bench did not start: prlimit: failed to execute
+           .../mutants/bench0/test=backpressure,seed=3,cclk_ratio=0.99.sh: Text file busy
+   SIGNOFF FAIL dqb_chan (not signed off): 4 passed; failed: mutants
+
+The bench never ran. "Text file busy" is the operating system's answer to executing a script that some process
+still holds open for writing. The command writes each run's script and starts the runs side by side, and a run
+started in the moment that another script is being written can inherit its open file. The project's files give
+no cause for it: each of the twelve runs has its own plusargs, so each script has its own name. The fault lies
+in the sign-off command (version 1.6d), and it is intermittent. The same group
+set at the partition, ``--only lock,design,bench,mutants,coverage``, ran eight times in a row on this machine,
+and ``--only mutants`` five more times, at 133 to 171 seconds each: every run passed, and none printed the
+message. No pending row is written for it, since a row under which nothing fails must be removed. The commit was
+submitted again unchanged, with this record.
+
+The earlier records follow.
+
 CI at commit a58b73d
 ====================
 
