@@ -19,7 +19,9 @@ in the sign-off command (version 1.6d), and it is intermittent. The same group
 set at the partition, ``--only lock,design,bench,mutants,coverage``, ran eight times in a row on this machine,
 and ``--only mutants`` five more times, at 133 to 171 seconds each: every run passed, and none printed the
 message. No pending row is written for it, since a row under which nothing fails must be removed. The commit was
-submitted again unchanged, with this record.
+submitted again unchanged, with this record. ``make ci`` from a clean clone of 66689e7, which adds this record,
+with an empty HOME, then passed in 9 minutes alone on the machine (mutants 2 of 2 at both levels, in 128 and 265
+seconds).
 
 The earlier records follow.
 
