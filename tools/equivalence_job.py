@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--constants", nargs="*", default=[], help="NAME=VALUE inputs held")
     parser.add_argument("--resets", nargs="*", default=[], help="NAME=VALUE resets held for reset_cycles at the start")
     parser.add_argument("--reset-cycles", type=int, default=4)
+    parser.add_argument("--unset-registers", default="", help="power-up of registers that no reset sets")
     parser.add_argument("--hints", default="")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
@@ -44,6 +45,8 @@ def main():
         held = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in options.resets))
         lines.append(f"reset: {{{held}}}")
         lines.append(f"reset_cycles: {options.reset_cycles}")
+    if options.unset_registers:
+        lines.append(f"unset_registers: {options.unset_registers}")
     if options.hints:
         lines.append(f"hints: ['{options.hints}']")
     lines += [f"budget_wall_s: {options.wall}", f"threads: {options.threads}"]

@@ -21,9 +21,10 @@ ROUTER_LOG_CHECK = $(PYTHON) tools/check_log.py
 # than sta: $(call TIMER_RUN,THREADS)
 TIMER_RUN = $(ROUTER) -exit -no_splash -threads $(1)
 
-# Reference design of a level for the equivalence check: $(call EQUIVALENCE_REFERENCE,TOP,LIBS,OUT,REMOVED_PORTS,FILES)
+# Reference design of a level for the equivalence check, with hardened blocks as black boxes:
+# $(call EQUIVALENCE_REFERENCE,TOP,LIBS,OUT,REMOVED_PORTS,FILES,BLACK_BOXES)
 EQUIVALENCE_REFERENCE = $(SYNTHESIS) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) \
-	$(foreach port,$(4),--remove-port $(port)) -o $(3) $(5)
+	$(foreach port,$(4),--remove-port $(port)) $(foreach box,$(6),--blackbox $(box)) -o $(3) $(5)
 
 # Equivalence check of one job file, run in the job's own folder
 EQUIVALENCE_RUN = $(EQUIVALENCE) --config
@@ -35,10 +36,11 @@ BENCH_RUN = $(PYTHON) tools/bench.py $(1) --out $(2)
 SCAN_SHIFT_RUN = $(SIMULATOR) sim --top scan_shift_tb --timescale 1ns/1ps -nospecify --threads $(THREADS) \
 	--build-threads $(THREADS) -f
 
-# Reset X check of one level in the four-state simulator, on the RTL or on netlists:
-# $(call XCHECK_RUN,designs/NAME.json,BENCH,NETLISTS,OUT,PLUSARGS)
+# Reset X check of one level in the four-state simulator, on the RTL or on netlists, with other sources of the
+# bench ahead of it: $(call XCHECK_RUN,designs/NAME.json,BENCH,NETLISTS,OUT,PLUSARGS,CHECK,FILES)
 XCHECK_RUN = $(PYTHON) tools/xcheck.py $(1) --simulator $(SIMULATOR) --bench $(2) $(if $(strip $(3)),--netlist $(3)) \
-	--out $(4) $(foreach plusarg,$(5),--plusarg $(plusarg)) $(if $(strip $(6)),--check $(6))
+	--out $(4) $(foreach plusarg,$(5),--plusarg $(plusarg)) $(if $(strip $(6)),--check $(6)) \
+	$(foreach file,$(7),--file $(file))
 
 # Versions, for tools/README.rst
 tool-versions:

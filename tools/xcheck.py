@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--simulator", default="poppy")
     parser.add_argument("--bench", required=True, help="testbench source; its top has the file's name")
     parser.add_argument("--netlist", nargs="*", default=[], help="netlists in place of the RTL")
+    parser.add_argument("--file", dest="files", action="append", default=[], help="another source ahead of the bench")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--plusarg", dest="plusargs", action="append", default=[],
@@ -70,9 +71,10 @@ def main():
 
     # List the sources: the RTL, or the netlists with the macros' models
     if args.netlist:
-        sources = args.netlist + [name for name in design["files"] if name.startswith("rtl/macros/")]
+        sources = args.netlist + [name for name in design["files"] if "rtl/macros/" in name]
     else:
         sources = list(design["files"])
+    sources += args.files
     sources.append(str(bench))
     missing = [name for name in sources if not pathlib.Path(name).is_file()]
     if missing:
