@@ -333,6 +333,33 @@ corner_tag_slow := SS
 corner_tag_typical := TT
 corner_tag_fast := FF
 
+# Release 1.1, the ECO on the routed levels of 1.0
+include eco/eco.mk
+
+# Levels that sign-off, the project's checks and the hand-off judge: by default the ECO'd layouts of release 1.1,
+# and with RELEASE=1.0 those of release 1.0, which make builds as before
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.1)
+SIGNED_CHAN := $(ECO_CHAN)
+SIGNED_TOP := $(ECO_TOP)
+SIGNED_TOP_ENV := ECO_TOP_ENV
+SIGNED_CONFIGS := signoff/dqb_chan_eco.toml signoff/dqb_top_eco.toml
+SIGNED_SOURCES := $(ECO_SRC)
+SIGNED_LAYOUTS := final-chan final-top eco-chan eco-top
+else ifeq ($(RELEASE),1.0)
+SIGNED_CHAN := $(CHAN)
+SIGNED_TOP := $(TOP)
+SIGNED_TOP_ENV := TOP_ENV
+SIGNED_CONFIGS := signoff/dqb_chan.toml signoff/dqb_top.toml
+SIGNED_SOURCES := .
+SIGNED_LAYOUTS := final-chan final-top
+else
+$(error RELEASE is 1.1 or 1.0)
+endif
+SIGNED_CHAN_VIEW := $(SIGNED_CHAN)/9_final.slow.lib
+SIGNED_CHAN_FAST_VIEW := $(SIGNED_CHAN)/9_final.fast.lib
+signed_top_view_libs = $(subst _SS_,_$(corner_tag_$(1))_,$(SLOW_CELL_LIBS)) $(TOP_MACRO_LIBS) $(SIGNED_CHAN)/9_final.$(1).lib
+
 # Timing views of the routed top, built as the partition's are, each partition read by its own view of the corner
 $(TOP)/9_final.view.sdc: $(TOP_SDC)
 	@grep -v '^set_driving_cell' $< > $@
@@ -370,9 +397,12 @@ endef
 $(foreach mode,func scan,$(foreach corner,$(CORNERS),\
 	$(eval $(call handoff_sdc_rule,$(CHAN),dqb_chan,CHAN_ENV,$(mode),$(corner),$(CHAN_$(view_libs_$(corner))),)) \
 	$(eval $(call handoff_sdc_rule,$(TOP),dqb_top,TOP_ENV,$(mode),$(corner),$(call top_view_libs,$(corner)),\
-		$(CHAN)/9_final.$(corner).lib))))
+		$(CHAN)/9_final.$(corner).lib)) \
+	$(eval $(call handoff_sdc_rule,$(ECO_CHAN),dqb_chan,CHAN_ENV,$(mode),$(corner),$(CHAN_$(view_libs_$(corner))),)) \
+	$(eval $(call handoff_sdc_rule,$(ECO_TOP),dqb_top,ECO_TOP_ENV,$(mode),$(corner),$(call eco_top_view_libs,$(corner)),\
+		$(ECO_CHAN)/9_final.$(corner).lib))))
 
-HANDOFF_SDCS := $(foreach level,$(CHAN) $(TOP),$(foreach mode,func scan,$(foreach corner,$(CORNERS),\
+HANDOFF_SDCS := $(foreach level,$(SIGNED_CHAN) $(SIGNED_TOP),$(foreach mode,func scan,$(foreach corner,$(CORNERS),\
 	$(level)/9_final.$(mode).$(corner).handoff.sdc)))
 
 # Copy one level's views under the level's name: $(call handoff_level,DIR,NAME,FOLDER)
@@ -400,38 +430,39 @@ handoff_readback = $(PYTHON) checks/sdc_readback.py --design $(2) --db $(1)/8_ro
 	--libs slow "$(4)" --libs typical "$(5)" --libs fast "$(6)" $(TIMING_SESSIONS) --out $(REPORT)/readback_$(3) \
 	--report $(HANDOFF)/$(3)/$(2).readback.txt
 
-handoff: final-chan $(TOP)/9_final.gds $(TOP)/9_final.lef $(foreach corner,$(CORNERS),$(TOP)/9_final.$(corner).lib) \
-		$(HANDOFF_SDCS) $(REPORT)/hold_report.rst
+handoff: $(foreach level,$(SIGNED_CHAN) $(SIGNED_TOP),$(level)/9_final.gds $(level)/9_final.lef \
+		$(foreach corner,$(CORNERS),$(level)/9_final.$(corner).lib)) $(HANDOFF_SDCS) $(REPORT)/hold_report.rst
 	@rm -rf $(HANDOFF)
-	@echo "hand-off: copying the views of dqb_chan and dqb_top to $(HANDOFF)"
-	@$(call handoff_level,$(CHAN),dqb_chan,chan)
-	@$(call handoff_level,$(TOP),dqb_top,top)
+	@echo "hand-off: copying the views of dqb_chan and dqb_top of release $(RELEASE) to $(HANDOFF)"
+	@$(call handoff_level,$(SIGNED_CHAN),dqb_chan,chan)
+	@$(call handoff_level,$(SIGNED_TOP),dqb_top,top)
 	@cp $(REPORT)/hold_report.rst $(HANDOFF)/hold_report.rst
-	@$(call handoff_readback,$(CHAN),dqb_chan,chan,$(CHAN_LIBS),$(CHAN_TYPICAL_LIBS),$(CHAN_FAST_LIBS))
-	@$(call handoff_readback,$(TOP),dqb_top,top,$(call top_view_libs,slow),$(call top_view_libs,typical),\
-		$(call top_view_libs,fast))
+	@$(call handoff_readback,$(SIGNED_CHAN),dqb_chan,chan,$(CHAN_LIBS),$(CHAN_TYPICAL_LIBS),$(CHAN_FAST_LIBS))
+	@$(call handoff_readback,$(SIGNED_TOP),dqb_top,top,$(call signed_top_view_libs,slow),$(call signed_top_view_libs,typical),\
+		$(call signed_top_view_libs,fast))
 	@$(PYTHON) flow/handoff_readme.py --out $(HANDOFF)/README.rst --hold-report $(HANDOFF)/hold_report.rst \
-		--level dqb_chan $(CHAN) $(HANDOFF)/chan --level dqb_top $(TOP) $(HANDOFF)/top
+		--level dqb_chan $(SIGNED_CHAN) $(HANDOFF)/chan --level dqb_top $(SIGNED_TOP) $(HANDOFF)/top
 
 .PHONY: handoff
 
 ## Sign-off
 
-# Every level from its RTL to GDS and views, the sign-off command at each level, and the project's own checks.
-# Every step runs, and the target fails at the end if any of them failed.
-# SIGNOFF_FLAGS=--release judges the release bars, with nothing left open
+# Every level from its RTL to GDS and views (for release 1.1 the levels of 1.0, then their ECOs), the sign-off
+# command at each level, and the project's own checks. Every step runs, and the target fails at the end if any of
+# them failed. SIGNOFF_FLAGS=--release judges the release bars, with nothing left open
 SIGNOFF_FLAGS ?=
+ECO_CHECKS := $(if $(filter 1.1,$(RELEASE)),counter-saturation counter-saturation-netlist eco-equivalence)
 
-signoff: final-chan final-top
+signoff: $(SIGNED_LAYOUTS)
 	@status=0; \
-	signoff run signoff/dqb_chan.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/dqb_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory scan-shift-chan NETLIST=$(CHAN)/9_final.v || status=1; \
-	$(MAKE) --no-print-directory scan-shift-top NETLIST=$(TOP)/9_final.v CHAN_NETLIST=$(CHAN)/9_final.v || status=1; \
-	$(MAKE) --no-print-directory xcheck XCHECK_CHAN_NETLIST=$(CHAN)/9_final.v XCHECK_TOP_NETLIST=$(TOP)/9_final.v || status=1; \
+	for config in $(SIGNED_CONFIGS); do signoff run $$config $(SIGNOFF_FLAGS) || status=1; done; \
+	$(MAKE) --no-print-directory scan-shift-chan NETLIST=$(SIGNED_CHAN)/9_final.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top NETLIST=$(SIGNED_TOP)/9_final.v CHAN_NETLIST=$(SIGNED_CHAN)/9_final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck XCHECK_CHAN_NETLIST=$(SIGNED_CHAN)/9_final.v XCHECK_TOP_NETLIST=$(SIGNED_TOP)/9_final.v || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory hold-report || status=1; \
+	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed; see above and signoff/pending"; fi; \
 	exit $$status
 
@@ -439,8 +470,9 @@ signoff: final-chan final-top
 
 ## Checks
 
-# Continuous integration: sign-off's quick groups, the partition's flow and proof, early sign-off, floorplan check
-ci: ci-signoff model-test bench ci-flow ci-eq early floorplan-check
+# Continuous integration: sign-off's quick groups, the partition's flow and proof, early sign-off, floorplan check,
+# and the ECO's patched copy with sign-off's quick groups on it and the saturation bench
+ci: ci-signoff model-test bench ci-flow ci-eq early floorplan-check eco-ci
 
 ci-signoff:
 	@signoff run signoff/dqb_chan.toml --only lock,design,bench,mutants,coverage
@@ -501,14 +533,14 @@ hold-report: THREADS := 4
 hold-report:
 	@mkdir -p $(REPORT)
 	@rm -f $(REPORT)/hold_chan.* $(REPORT)/hold_top.* $(REPORT)/hold_report.*
-	@$(call hold_figures,CHAN_ENV,$(CHAN),dqb_chan,hold_chan,fakeregfile_128x64,cmd_ready rd_valid rd_data[*])
-	@$(call hold_figures,TOP_ENV,$(TOP),dqb_top,hold_top,,ch*_cmd_ready ch*_rd_valid ch*_rd_data[*])
+	@$(call hold_figures,CHAN_ENV,$(SIGNED_CHAN),dqb_chan,hold_chan,fakeregfile_128x64,cmd_ready rd_valid rd_data[*])
+	@$(call hold_figures,$(SIGNED_TOP_ENV),$(SIGNED_TOP),dqb_top,hold_top,,ch*_cmd_ready ch*_rd_valid ch*_rd_data[*])
 	@$(PYTHON) checks/hold_report.py --slvt-pct $(SLVT_PCT) --out $(REPORT)/hold_report \
-		--level dqb_chan $(CHAN) $(REPORT)/hold_chan $(HOLD_BUFFER_PCT_CHAN) \
-		--level dqb_top $(TOP) $(REPORT)/hold_top $(HOLD_BUFFER_PCT_TOP)
+		--level dqb_chan $(SIGNED_CHAN) $(REPORT)/hold_chan $(HOLD_BUFFER_PCT_CHAN) \
+		--level dqb_top $(SIGNED_TOP) $(REPORT)/hold_top $(HOLD_BUFFER_PCT_TOP)
 
 # The hand-off takes the report of its own layouts, and builds it if it is missing or older than they are
-$(REPORT)/hold_report.rst: $(CHAN)/8_route.odb $(TOP)/8_route.odb checks/hold_report.py checks/hold_report.tcl
+$(REPORT)/hold_report.rst: $(SIGNED_CHAN)/8_route.odb $(SIGNED_TOP)/8_route.odb checks/hold_report.py checks/hold_report.tcl
 	@$(MAKE) --no-print-directory hold-report
 	@test -s $@
 
@@ -541,19 +573,20 @@ bench:
 counter-wrap:
 	@$(call XCHECK_RUN,designs/dqb_top.json,tb/dqb_top_wrap_tb.sv,,build/counter_wrap,,counter-wrap)
 
-# No control output unknown after reset, in four states: RTL of both levels, then the placed netlists.
+# No control output unknown after reset, in four states: RTL of both levels (the patched copy for release 1.1),
+# then the placed netlists.
 # XCHECK_PLUSARGS=+skip_reset=NAME leaves one reset out, and the check must then fail.
 XCHECK := build/xcheck
 XCHECK_CHAN_NETLIST ?= $(CHAN)/5_place.v
 XCHECK_TOP_NETLIST ?= $(TOP)/5_place.v
 XCHECK_PLUSARGS ?=
 
-xcheck:
+xcheck: $(SIGNED_SOURCES)/designs/dqb_top.json
 	@status=0; \
-	$(call XCHECK_RUN,designs/dqb_chan.json,tb/dqb_chan_xcheck_tb.sv,,$(XCHECK)/chan_rtl,$(XCHECK_PLUSARGS)) || status=1; \
-	$(call XCHECK_RUN,designs/dqb_top.json,tb/dqb_top_xcheck_tb.sv,,$(XCHECK)/top_rtl,$(XCHECK_PLUSARGS)) || status=1; \
-	$(call XCHECK_RUN,designs/dqb_chan.json,tb/dqb_chan_xcheck_tb.sv,$(XCHECK_CHAN_NETLIST),$(XCHECK)/chan_netlist,$(XCHECK_PLUSARGS)) || status=1; \
-	$(call XCHECK_RUN,designs/dqb_top.json,tb/dqb_top_xcheck_tb.sv,$(XCHECK_TOP_NETLIST) $(XCHECK_CHAN_NETLIST),$(XCHECK)/top_netlist,$(XCHECK_PLUSARGS)) || status=1; \
+	$(call XCHECK_RUN,$(SIGNED_SOURCES)/designs/dqb_chan.json,$(SIGNED_SOURCES)/tb/dqb_chan_xcheck_tb.sv,,$(XCHECK)/chan_rtl,$(XCHECK_PLUSARGS)) || status=1; \
+	$(call XCHECK_RUN,$(SIGNED_SOURCES)/designs/dqb_top.json,$(SIGNED_SOURCES)/tb/dqb_top_xcheck_tb.sv,,$(XCHECK)/top_rtl,$(XCHECK_PLUSARGS)) || status=1; \
+	$(call XCHECK_RUN,$(SIGNED_SOURCES)/designs/dqb_chan.json,$(SIGNED_SOURCES)/tb/dqb_chan_xcheck_tb.sv,$(XCHECK_CHAN_NETLIST),$(XCHECK)/chan_netlist,$(XCHECK_PLUSARGS)) || status=1; \
+	$(call XCHECK_RUN,$(SIGNED_SOURCES)/designs/dqb_top.json,$(SIGNED_SOURCES)/tb/dqb_top_xcheck_tb.sv,$(XCHECK_TOP_NETLIST) $(XCHECK_CHAN_NETLIST),$(XCHECK)/top_netlist,$(XCHECK_PLUSARGS)) || status=1; \
 	exit $$status
 
 .PHONY: xcheck counter-wrap
@@ -589,7 +622,8 @@ FLAT_TIMING_OPTIONS ?=
 
 flat-timing:
 	@$(PYTHON) checks/flat_timing.py --design dqb_top --partition dqb_chan --partitions $(CHAN_INSTANCES) \
-		--netlists $(CHAN)/9_final.v $(TOP)/9_final.v --top-spef $(TOP)/9_final.spef --partition-spef $(CHAN)/9_final.spef \
+		--netlists $(SIGNED_CHAN)/9_final.v $(SIGNED_TOP)/9_final.v --top-spef $(SIGNED_TOP)/9_final.spef \
+		--partition-spef $(SIGNED_CHAN)/9_final.spef \
 		--mode func constraints/dqb_top.func.sdc --mode scan constraints/dqb_top.scan.sdc --crossing-modes func \
 		--slow-libs $(TIMING_SLOW_LIBS) --fast-libs $(TIMING_FAST_LIBS) $(TIMING_SESSIONS) \
 		--out $(FLAT)/timing --report $(REPORT) $(FLAT_TIMING_OPTIONS)
@@ -603,8 +637,8 @@ CLOCK_REPORT_OPTIONS ?=
 
 clock-report:
 	@$(PYTHON) checks/clock_report.py --design dqb_top --partition dqb_chan --partitions $(CHAN_INSTANCES) \
-		--netlists $(CHAN)/9_final.v $(TOP)/9_final.v --spefs $(CHAN)/9_final.spef $(TOP)/9_final.spef \
-		--views $(CHAN_VIEW) $(CHAN_FAST_VIEW) \
+		--netlists $(SIGNED_CHAN)/9_final.v $(SIGNED_TOP)/9_final.v --spefs $(SIGNED_CHAN)/9_final.spef $(SIGNED_TOP)/9_final.spef \
+		--views $(SIGNED_CHAN_VIEW) $(SIGNED_CHAN_FAST_VIEW) \
 		--partition-modes func=constraints/dqb_chan.func.sdc scan=constraints/dqb_chan.scan.sdc \
 		--top-modes func=constraints/dqb_top.func.sdc scan=constraints/dqb_top.scan.sdc --crossing-modes func \
 		--partition-domains func=bclk,cclk scan=scan_clk --top-domains func=bclk,pclk scan=scan_clk \
