@@ -511,7 +511,8 @@ ci-eq: $(CHAN)/5_place.odb
 ## Hold report
 
 # Hold-buffer share, hold slack by clock pair, SLVT share and utilization of each routed level, from the
-# routing-stage databases as they stand: the target builds no stage, so that it never starts a rebuild.
+# routed databases as they stand (for release 1.1 the ECO'd ones, after the stages of 1.0): the target builds no
+# stage, so that it never starts a rebuild.
 HOLD_BUFFER_PCT_CHAN := 8
 HOLD_BUFFER_PCT_TOP := 10
 SLVT_PCT := 32
@@ -536,8 +537,9 @@ hold-report:
 	@$(call hold_figures,CHAN_ENV,$(SIGNED_CHAN),dqb_chan,hold_chan,fakeregfile_128x64,cmd_ready rd_valid rd_data[*])
 	@$(call hold_figures,$(SIGNED_TOP_ENV),$(SIGNED_TOP),dqb_top,hold_top,,ch*_cmd_ready ch*_rd_valid ch*_rd_data[*])
 	@$(PYTHON) checks/hold_report.py --slvt-pct $(SLVT_PCT) --out $(REPORT)/hold_report \
-		--level dqb_chan $(SIGNED_CHAN) $(REPORT)/hold_chan $(HOLD_BUFFER_PCT_CHAN) \
-		--level dqb_top $(SIGNED_TOP) $(REPORT)/hold_top $(HOLD_BUFFER_PCT_TOP)
+		--level dqb_chan $(CHAN) $(REPORT)/hold_chan $(HOLD_BUFFER_PCT_CHAN) \
+		--level dqb_top $(TOP) $(REPORT)/hold_top $(HOLD_BUFFER_PCT_TOP) \
+		$(if $(filter 1.1,$(RELEASE)),--eco dqb_chan $(ECO_CHAN) --eco dqb_top $(ECO_TOP))
 
 # The hand-off takes the report of its own layouts, and builds it if it is missing or older than they are
 $(REPORT)/hold_report.rst: $(SIGNED_CHAN)/8_route.odb $(SIGNED_TOP)/8_route.odb checks/hold_report.py checks/hold_report.tcl

@@ -23,7 +23,8 @@ HOLD_NAME = re.compile(r"^hold\d+$")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 NETLIST_HOLD = re.compile(r"^\s*\S+\s+(hold\d+)\s*\(", re.M)
 STANDARD_CLASSES = {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}
-STAGE_MODES = {"6_cts": "func", "7_scan_hold": "scan", "8_route": "func"}
+STAGE_MODES = {"6_cts": "func", "7_scan_hold": "scan", "8_route": "func", "eco": "func"}
+STAGE_ORDER = REPAIR_STAGES + ("eco",)
 PARTITION_MASTER = "dqb_chan"
 SCAN_CLOCK = "scan_clk"
 
@@ -147,7 +148,7 @@ class Figures:
         return "partition view" if master == PARTITION_MASTER else "SRAM view"
 
 
-def repair_history(build):
+def repair_history(build, eco=None):
     """Hold buffers that each stage inserted and removed, checked against the stage's netlist."""
     history = []
     origin = {}
@@ -193,6 +194,21 @@ def repair_history(build):
                              f"do not give that")
         history.append((stage, inserted, removed, after))
         count = after
+
+    # A functional ECO on the routed database adds its own gates and keeps every hold buffer as it was
+    if eco is not None:
+        log_path = eco / "8_route.log"
+        netlist = eco / "8_route.v"
+        for path in (log_path, netlist):
+            if not path.is_file():
+                raise InputError(f"{path} is missing")
+        inserted = sum(int(value) for value in INSERTED.findall(log_path.read_text()))
+        found = set(NETLIST_HOLD.findall(netlist.read_text()))
+        if inserted or found != names:
+            raise InputError(f"{netlist} holds {len(found - names)} hold buffers that the routing stage's netlist "
+                             f"lacks and lacks {len(names - found)} of its own, and its log reports {inserted} "
+                             f"inserted, where the ECO keeps them as they were")
+        history.append(("eco", 0, 0, len(found)))
     return history, origin
 
 
@@ -442,7 +458,7 @@ def level_section(name, hold_limit, slvt_limit, cells, history, tables, causes):
                     "estimate"], rows)
     lines += ["The same buffers by the stage that inserted them:", ""]
     rows = []
-    for key in sorted(causes, key=lambda key: (REPAIR_STAGES.index(key[0]), -causes[key]["area"])):
+    for key in sorted(causes, key=lambda key: (STAGE_ORDER.index(key[0]), -causes[key]["area"])):
         stage, mode, launch, capture, place = key
         entry = causes[key]
         rows.append([stage, mode or "none", launch, capture, PLACES[place], f"{entry['count']:,}",
@@ -549,6 +565,8 @@ def main():
     parser.add_argument("--level", action="append", nargs=4, required=True,
                         metavar=("NAME", "BUILD", "FIGURES", "HOLD_PCT"),
                         help="level name, its build folder, the prefix of its figure files, hold-buffer limit in %%")
+    parser.add_argument("--eco", action="append", nargs=2, default=[], metavar=("NAME", "BUILD"),
+                        help="a level's ECO folder, whose routed database is judged after the level's own stages")
     parser.add_argument("--slvt-pct", type=float, required=True, help="most SLVT cells, in %% of standard cells")
     parser.add_argument("--out", type=Path, required=True, help="prefix of the .rst and .csv reports")
     options = parser.parse_args()
@@ -562,18 +580,20 @@ def main():
         problems.append(str(error))
         commit = "unknown"
     sources = []
+    ecos = {name: Path(build) for name, build in options.eco}
     for name, build, prefix, limit in options.level:
         hold_limit = float(limit)
         log(f"reading {name}")
         try:
-            database = Path(build) / "8_route.odb"
+            eco = ecos.get(name)
+            database = (eco or Path(build)) / "8_route.odb"
             if not database.is_file():
                 raise InputError(f"{database} is missing, so the level has no routed database")
             sources.append([name, f"``{database}``", date_text(database)])
             figures = {mode: Figures(Path(f"{prefix}.{mode}.txt"), mode) for mode in MODES}
             if figures["func"].masters != figures["scan"].masters:
                 raise InputError("the func and scan sessions read different cells")
-            history, origin = repair_history(Path(build))
+            history, origin = repair_history(Path(build), eco)
             cells = cell_figures(name, figures["func"], hold_limit, options.slvt_pct, problems)
             if cells["hold_buffers"] != history[-1][3]:
                 raise InputError(f"the database holds {cells['hold_buffers']} hold buffers, "
@@ -588,7 +608,7 @@ def main():
         records += csv_rows(name, hold_limit, options.slvt_pct, cells, history, tables, causes)
 
     lines = heading("Hold report", "=")
-    lines += [f"This report reads the layouts at commit ``{commit}``, from these routing-stage databases:", ""]
+    lines += [f"This report reads the layouts at commit ``{commit}``, from these routed databases:", ""]
     lines += table(["level", "database", "written"], sources)
     lines += ["Each routed level of the dequeue batcher is timed here from its routing-stage database, with parasitics "
               "extracted from the routed wires and clocks propagated, in both modes at the slow and the fast corner. "
@@ -609,8 +629,10 @@ def main():
               "reports inserted, less at most the buffers that its log reports removed, because setup repair can "
               "take out a hold buffer of an earlier pass. Where the log says that a repair or a routed round was "
               "taken back, the hold buffers that it had added count as removable too, and where a routed round "
-              "was undone, any of the stage's may be. The routed database must hold those of the routing "
-              "stage's netlist. The share is their area over the "
+              "was undone, any of the stage's may be. After a functional ECO on the routed database (stage eco), "
+              "its netlist must hold exactly the routing stage's hold buffers, and the ECO's database is the one "
+              "judged. The routed database must hold those of the last stage's netlist. The share is their area "
+              "over the "
               "standard-cell area, which leaves out fill, decap and tap cells, macros and partitions. Utilization "
               "counts standard cells, tap cells, macros and partitions over the core area. Standard-cell utilization "
               "counts standard and tap cells over the core area that macros and partitions leave.", "",
