@@ -3,7 +3,7 @@ Integration
 
 The dequeue batcher is handed over as one hard block, ``dqb_top``, with its eight channel partitions (``dqb_chan``, instances ``u_chan0`` to ``u_chan7``) placed and routed inside it. The chip carries eight copies. The die is 1,110.402 x 216.0 um and each partition 125.01 x 63.72 um, as derived in the Floorplan section of :doc:`specification`. The LEF abstract of the hand-off is the final word on the outline and on every pin's place and layer. The block's function and budgets are given in :doc:`specification`, and its ports, registers and reset behaviour in :doc:`interface`.
 
-The block is signed off and released as 1.0 at commit 0fb2cda (tag ``v1.0``): the release run (run release-1.0), ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, gave SIGNOFF PASS at both levels with every project check passing, on the layouts of runs chan-r20 and top-r19, and ``make handoff`` built the views that you receive. The measured figures below name the run that gave them (``runs/README.rst``). The test weaknesses that remain are listed under Mutants that survive in :doc:`specification`. The views that you receive from ``make handoff`` describe the sources they were built from, so read timing and pin positions from them.
+The block is released as 1.1, a functional ECO on the routed layouts of release 1.0. The ECO makes ``DROPS<N>`` and ``GRANTS_IGNORED`` hold at all ones instead of wrapping (see Registers in :doc:`interface`). It adds six gates to each partition and twelve to the top, on free sites beside the counters, and routes their nets again. No cell of 1.0 moved or was removed, and ports, pins, outline and clock trees are those of 1.0. The partition's abstract differs from 1.0's only in the blockage shapes of the rerouted nets, none of them near a wire of the top. The release run of each release (runs release-1.0 and release-1.1), ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, gave SIGNOFF PASS at both levels with every project check passing, and ``make handoff`` built the views that you receive, those of 1.1 by default and those of 1.0 with ``RELEASE=1.0``. The measured figures below name the run that gave them (``runs/README.rst``). The test weaknesses that remain are listed under Mutants that survive in :doc:`specification`. The views that you receive from ``make handoff`` describe the sources they were built from, so read timing and pin positions from them.
 
 Placement
 ---------
@@ -250,6 +250,7 @@ The block relies on you for these:
 - Configure ``CTRL`` before you grant. Grants sent while ``STATUS.ready`` is 0 are ignored and counted in ``GRANTS_IGNORED``. A change of ``bundle_size`` under traffic is allowed.
 - Write ``CTRL`` again after a ``presetn`` alone, because it returns the defaults (``bundle_size`` 4, every channel enabled, ``bank_map`` 0). After a ``brst_n`` alone the bclk side takes the written ``CTRL`` again before ``STATUS.ready`` rises.
 - Expect no granule for a dropped read. A channel reset or a disabled channel drops reads, and ``DROPS<N>`` counts them.
+- Read all ones in ``DROPS<N>`` or ``GRANTS_IGNORED`` as at least that many events. Both counters stop there until ``brst_n``. Blocks of release 1.0 wrap to 0 instead.
 
 Hand-off views
 --------------

@@ -185,11 +185,13 @@ Register map
    * - 0x008
      - ``GRANTS_IGNORED``
      - RO
-     - [31:0] grants seen while the block was in reset. Cleared by ``brst_n`` only; wraps.
+     - [31:0] grants seen while the block was in reset. Holds at 0xFFFF_FFFF. Cleared by ``brst_n`` only.
    * - 0x010 + 4N
      - ``DROPS<N>``
      - RO
-     - [15:0] reads of channel N completed as dropped. Cleared by ``brst_n``; wraps.
+     - [15:0] reads of channel N completed as dropped. Holds at 0xFFFF. Cleared by ``brst_n`` only.
+
+``GRANTS_IGNORED`` and ``DROPS<N>`` count every event exactly up to all ones and then stop there until ``brst_n``, so a counter that reads all ones means at least that many events. Release 1.0 let both wrap to 0, where a channel that had dropped 65,536 reads read as healthy again.
 
 Fields not named read as 0 and ignore writes. Registers are held on pclk. ``CTRL`` reaches bclk, and ``STATUS``, ``GRANTS_IGNORED`` and ``DROPS<N>`` come back from it, through a request and acknowledge handshake that carries each as one word. A ``CTRL`` write takes effect on bclk within 8 pclk cycles of the write's last APB cycle. A status register read gives a copy taken on bclk at most 8 pclk cycles before the read. A write of ``CTRL`` while the handshake is busy is carried in its next round, and the last value written wins.
 
@@ -334,7 +336,7 @@ The partition's ports are those of one channel and the links to the top. All por
    * - ``sts_drop_count[15:0]``
      - out
      - 16
-     - Reads completed as dropped since ``brst_n``; wraps.
+     - Reads completed as dropped since ``brst_n``, holding at 0xFFFF (release 1.0 wrapped).
    * - ``scan_mode``, ``scan_en``
      - in
      - 1

@@ -695,10 +695,12 @@ Verification
 
 A Python reference model follows this specification and :doc:`interface` at transaction level. Each level has a self-checking testbench. The partition bench reports ``FIGURE cclk_per_read`` from its workload, and the top bench reports ``FIGURE granules_per_cycle`` from a workload in which the channel models serve reads at up to full bandwidth. Every reset is tested alone in mid-traffic, with an access in the first cycle after it ends. The runs that cover each review finding are listed in :doc:`design_review`. What the two Murphi models found, what their writers had to decide, and what the models leave out are given in :doc:`models`.
 
+The status counters are tested at their limit by the top's saturation bench (``make counter-saturation``), since no short run reaches all ones through the ports. A preload module sets ``GRANTS_IGNORED`` and each ``DROPS<N>`` just below all ones, by force and release on the RTL register or, in a netlist, by forcing each register cell's D pin across one clock edge. The bench then gives more events through the ports and checks through APB that a count one short of all ones reads exactly, that all ones holds under further events, and that ``brst_n`` clears both counters, after which they count again from 0. It runs on the RTL and on the routed netlists (``make counter-saturation-netlist``), and on the RTL of release 1.0, where it must fail because those counters wrap. The partition bench's ``disable`` run drops 65,835 reads for real and checks that ``sts_drop_count`` follows them, reaches 0xFFFF and stays there. In release 1.0 the same bench and run checked the wrap instead.
+
 Mutants that survive
 ^^^^^^^^^^^^^^^^^^^^
 
-The sign-off command draws 30 mutants from all of a level's logic and 20 from its control logic, and runs the level's bench against each. The partition's bench catches 28 and 17 of them, and the top's 28 and 15, against bars of 26 and 14 (runs chan-s14, top-s7 and release-1.0). Every survivor changes only what this specification and :doc:`interface` leave free, or acts where no legal stimulus reaches, as the table below shows. They are weaknesses of the benches that no better legal run can remove, and the README lists them as such. The numbers are those of the command's draw (``mutants/mutants.csv`` in its output folder), which is the same at every run of an unchanged design.
+The sign-off command draws 30 mutants from all of a level's logic and 20 from its control logic, and runs the level's bench against each. The partition's bench catches 28 and 17 of them, and the top's 28 and 15, against bars of 26 and 14 (runs chan-s14, top-s7 and release-1.0, and on the patched RTL of release 1.1 runs chan-e1 and top-es1). Every survivor changes only what this specification and :doc:`interface` leave free, or acts where no legal stimulus reaches, as the table below shows. They are weaknesses of the benches that no better legal run can remove, and the README lists them as such. The numbers are those of the command's draw (``mutants/mutants.csv`` in its output folder) on the RTL of release 1.1, which is the same at every run of an unchanged design. The draw on the RTL of 1.0 gave the same survivors, with the top's control mutants 101, 106 and 109 numbered 100, 105 and 108.
 
 .. list-table::
    :header-rows: 1
@@ -743,15 +745,15 @@ The sign-off command draws 30 mutants from all of a level's logic and 20 from it
      - ``dqb_cfg_sync``, configuration copy on bclk
      - ``bundle_size`` is copied from the configuration word in every bclk cycle, not only when a round is captured.
      - The word holds still during a round and changes only when a new round opens, so ``bundle_size`` takes its new value a few cycles early, still within the 8 pclk cycles that the interface allows for a ``CTRL`` write.
-   * - ``dqb_top``, 100 (control)
+   * - ``dqb_top``, 101 (control)
      - ``chan_sched`` in partition 1, bank busy timers
      - The timers reset to 15 instead of 0.
      - As for the partition's mutant 100, the reset handshake after ``brst_n`` outlasts the 15 cycles.
-   * - ``dqb_top``, 105 (control)
+   * - ``dqb_top``, 106 (control)
      - ``dqb_cfg_sync``, round request on pclk
      - While a round is open, the request toggles again in the next pclk cycle instead of waiting for the acknowledge.
      - Rounds then follow each other about every pclk cycle. bclk takes each request within a few of its own cycles, far inside one pclk cycle, so each round still carries a word that holds still, and a ``CTRL`` write and a status copy arrive sooner, within the 8 pclk cycles.
-   * - ``dqb_top``, 108 (control)
+   * - ``dqb_top``, 109 (control)
      - ``dqb_cfg_sync``, status snapshot on bclk
      - The status snapshot is taken in every bclk cycle, not only when a round is captured.
      - A status read then returns a copy taken later, still at most 8 pclk cycles before the read, as the interface states.

@@ -173,6 +173,13 @@ proc eco_finish {changed_pins} {
 
     extract_parasitics -for_timing
     eco_report_paths "after" $changed_pins
+    set outputs [lmap gate $::eco_new_cells {get_pins -of_objects [get_cells [$gate getName]] -filter "direction == output"}]
+    foreach {corner delay} {slow max fast min} {
+        set path [lindex [find_timing_paths -through $outputs -path_delay $delay -corner $corner -group_path_count 1] 0]
+        puts [format "eco paths: through the new gates, %s corner, %s: worst slack %.1f ps from %s to %s" $corner \
+            [expr {$delay eq "max" ? "setup" : "hold"}] [expr {[$path slack] * 1e12}] \
+            [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+    }
     set reports $::env(STAGE_OUTPUT)
     report_worst_slack -max -digits 1 > $reports.wns.rpt
     report_tns -digits 1 > $reports.tns.rpt

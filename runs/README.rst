@@ -567,6 +567,50 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - 0 judged
      - as chan-r20, top-r19
      - :doc:`release-1.0`
+   * - chan-e1
+     - dqb_chan
+     - 23e816a
+     - ECO of release 1.1 on chan-r20 (6 gates added, 23 nets routed again), then sign-off of ``dqb_chan-eco``: SIGNOFF PASS, figures recorded
+     - +9.5
+     - 0
+     - +7.8, +0.3 in scan
+     - none (incremental)
+     - 0 judged
+     - 4,234.3
+     - :doc:`eco-1`
+   * - top-e1
+     - dqb_top
+     - 23e816a (working tree)
+     - ECO on top-r19 (12 gates): routed clean, but the saturation bench fails on the netlist, because the script took the count's idle term for its enable
+     - +9.8 (router)
+     - 0
+     - +10.1 (router)
+     - none (incremental)
+     - 0 (router)
+     - not recorded
+     - :doc:`eco-1`
+   * - top-e2
+     - dqb_top
+     - 23e816a
+     - ECO on top-r19 (12 gates added, 45 nets routed again): saturation bench passes on the netlists
+     - +9.8 (router)
+     - 0
+     - +10.1 (router)
+     - none (incremental)
+     - 0 (router)
+     - 16,968.1
+     - :doc:`eco-1`
+   * - top-es1
+     - dqb_top
+     - 23e816a
+     - sign-off of ``dqb_top-eco`` on top-e2: SIGNOFF PASS, 30 checks, figures recorded
+     - +9.9
+     - 0
+     - +6.3
+     - as top-r19
+     - 0 judged
+     - 16,968.1
+     - :doc:`eco-1`
    * - chan-d2, chan-d3, top-d2
      - both
      - 8f566c5
