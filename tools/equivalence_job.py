@@ -15,7 +15,7 @@ def main():
     parser.add_argument("--resets", nargs="*", default=[], help="NAME=VALUE resets held for reset_cycles at the start")
     parser.add_argument("--reset-cycles", type=int, default=4)
     parser.add_argument("--unset-registers", default="", help="power-up of registers that no reset sets")
-    parser.add_argument("--hints", default="")
+    parser.add_argument("--hints", nargs="*", default=[], help="folders of synthesis stages that guide the search")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
     options = parser.parse_args()
@@ -48,7 +48,7 @@ def main():
     if options.unset_registers:
         lines.append(f"unset_registers: {options.unset_registers}")
     if options.hints:
-        lines.append(f"hints: ['{options.hints}']")
+        lines.append(f"hints: {listing(options.hints)}")
     lines += [f"budget_wall_s: {options.wall}", f"threads: {options.threads}"]
     print("\n".join(lines))
 
