@@ -154,7 +154,8 @@ $(ECO_TOP)/9_final.lef: $(ECO_TOP)/9_final.gds flow/abstract.tcl
 
 ## Project checks of the ECO
 
-# ECO'd netlists against the patched RTL, in the checker's real folder with its inputs one folder below:
+# ECO'd netlists against the patched RTL, in the checker's real folder with its inputs one folder below. The
+# synthesis stages of 1.0, from which the ECO'd netlist comes, and those of the patched RTL guide the search:
 # $(call eco_equivalence,DIR,TOP,LIBS,RTL,CLOCKS,RESETS,STAGES,BLACK_BOXES,SECONDS,JOB_OPTIONS)
 define eco_equivalence
 	@rm -rf $(1)/equivalence
@@ -163,23 +164,26 @@ define eco_equivalence
 	@$(call EQUIVALENCE_REFERENCE,$(2),$(3),$(1)/equivalence/inputs/reference.v,scan_out,$(4),$(8)) \
 		> $(1)/equivalence/reference.log 2>&1 || { tail -n 5 $(1)/equivalence/reference.log; exit 1; }
 	@$(PYTHON) flow/drop_ports.py $(1)/9_final.v scan_out > $(1)/equivalence/inputs/final.v
-	@cp -r $(7) $(1)/equivalence/inputs/stages
+	@for stages in $(7); do cp -r $$stages $(1)/equivalence/inputs/stages_$$(echo $$stages | tr / _); done
 	@$(PYTHON) tools/equivalence_job.py --top $(2) --reference inputs/reference.v --netlist inputs/final.v \
-		--libs $(3) --clocks $(5) --constants scan_en=0 scan_mode=0 --resets $(6) --hints inputs/stages \
+		--libs $(3) --clocks $(5) --constants scan_en=0 scan_mode=0 --resets $(6) \
+		--hints $(foreach stages,$(7),inputs/stages_$(subst /,_,$(stages))) \
 		--wall $(9) --threads $(THREADS) $(10) > $(1)/equivalence/job.yaml
 	@echo "equivalence: ECO'd $(2) against the patched RTL"
 	@cd $(realpath $(1))/equivalence && $(EQUIVALENCE_RUN) job.yaml > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
 	@tail -n 3 $(1)/equivalence/run.log
 endef
 
-eco-equivalence-chan: $(ECO_CHAN)/9_final.v $(ECO_SRC)/designs/dqb_top.json
-	$(call eco_equivalence,$(ECO_CHAN),dqb_chan,$(CHAN_LIBS),$(ECO_CHAN_RTL),bclk cclk,brst_n=0 crst_n=0,$(CHAN)/synth/stages,,900)
+eco-equivalence-chan: $(ECO_CHAN)/9_final.v $(ECO_CHAN)/1_synth.v
+	$(call eco_equivalence,$(ECO_CHAN),dqb_chan,$(CHAN_LIBS),$(ECO_CHAN_RTL),bclk cclk,brst_n=0 crst_n=0,\
+		$(CHAN)/synth/stages $(ECO_CHAN)/synth/stages,,900)
 
 # The block reset reaches the top's registers through its synchronizer and a pipelined tree, so the proof holds it
 # for 16 ticks, and registers that no reset sets, such as data stages, start as any value that serves
-eco-equivalence-top: $(ECO_TOP)/9_final.v $(ECO_SRC)/designs/dqb_top.json
+eco-equivalence-top: $(ECO_TOP)/9_final.v $(ECO_TOP)/1_synth.v
 	$(call eco_equivalence,$(ECO_TOP),dqb_top,$(TOP_LIBS),$(ECO_TOP_RTL),bclk $(foreach channel,0 1 2 3 4 5 6 7,cclk$(channel)) pclk scan_clk,\
-		brst_n=0 presetn=0 $(foreach channel,0 1 2 3 4 5 6 7,crst$(channel)_n=0),$(TOP)/synth/stages,dqb_chan,3600,\
+		brst_n=0 presetn=0 $(foreach channel,0 1 2 3 4 5 6 7,crst$(channel)_n=0),\
+		$(TOP)/synth/stages $(ECO_TOP)/synth/stages,dqb_chan,3600,\
 		--reset-cycles 16 --unset-registers chosen_after_reset)
 
 eco-equivalence: eco-equivalence-chan eco-equivalence-top
