@@ -76,7 +76,7 @@ The 3% of each rail is shared between the levels, since their drops add:
      - 3%
      - 18.9 mV
 
-At sign-off (runs clean-1 and release-1.0, static, at the typical corner's 0.7 V) the partition drops 0.61% on VDD and 0.63% on VSS, and the top 1.57% (11.0 mV) on VDD and 1.79% (12.5 mV) on VSS, worst at the credit accumulator's lane-0 register file north of the partitions. The top's grid carries an M6 pair along the rows below the partitions, a wide M5 pair in every channel between them, M7 straps of 0.544 um every 11.412 um and the M8 and M9 straps above. An earlier grid without those rows' pair and channel straps dropped 10.7% (run top-s2).
+At sign-off (runs clean-1, release-1.0 and release-1.1, static, at the typical corner's 0.7 V) the partition drops 0.61% on VDD and 0.63% on VSS, and the top 1.57% (11.0 mV) on VDD and 1.79% (12.5 mV) on VSS, worst at the credit accumulator's lane-0 register file north of the partitions. The top's grid carries an M6 pair along the rows below the partitions, a wide M5 pair in every channel between them, M7 straps of 0.544 um every 11.412 um and the M8 and M9 straps above. An earlier grid without those rows' pair and channel straps dropped 10.7% (run top-s2).
 
 Clocks
 ------
@@ -174,7 +174,7 @@ The block keeps the rest of each cycle, less 25 ps of uncertainty. At a channel 
 
 ``brst_n``, ``presetn`` and ``crst<N>_n`` are asynchronous. The constraints bound their wires to one 833.3 ps cycle and check no hold on them, because they reach only reset synchronizers.
 
-Every port meets its budget at sign-off in runs top-s7, clean-1 and release-1.0. The Liberty views of your build give the arcs that apply.
+Every port meets its budget at sign-off in runs top-s7, clean-1, release-1.0 and release-1.1. The Liberty views of your build give the arcs that apply.
 
 Modes
 -----

@@ -611,6 +611,17 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - 0 judged
      - 16,968.1
      - :doc:`eco-1`
+   * - release-1.1
+     - both
+     - f831b93
+     - ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout: 1.0 rebuilt bit for bit, both ECOs applied, SIGNOFF PASS for ``dqb_chan-eco`` and ``dqb_top-eco`` under the release bars, every project check, the saturation bench, both ECO proofs and the constraint read-back pass, 59 minutes (a first attempt beside another job lost the top's sign-off to the out-of-memory kill)
+     - +9.5, +9.9
+     - 0
+     - +7.8, +6.3
+     - as top-r19
+     - 0 judged
+     - 4,234.3, 16,968.1
+     - :doc:`release-1.1`
    * - chan-d2, chan-d3, top-d2
      - both
      - 8f566c5

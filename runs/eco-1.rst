@@ -125,6 +125,15 @@ Checks of the ECO
   survivors as in 1.0, three of them under numbers one higher. Setup +9.9 ps and hold +6.3 ps, as in 1.0.
 - The equivalence checker proved the ECO'd partition's netlist equal to the patched RTL in 41 seconds. The same
   job on the partition netlist of 1.0 gave no proof (exit 2, 6,019 points differ) and fails.
+- At the top the first job, guided by the synthesis stages of 1.0 alone, ran out of its time twice (22 and 46
+  minutes, exit 2). Its report showed why: the stages of 1.0 decided every compare point but the 32 bits of
+  ``u_credit.sts_grants_ignored``, whose logic the ECO changed, and the search for a relation over the whole top
+  did not finish. Holding the resets for 16 ticks, since the block reset reaches the registers through a
+  synchronizer and a pipelined tree, and letting registers without reset start at any value that serves, did not
+  change that. A job that compared register by register found 36,016 registers without a partner, and one
+  that searched only moved registers gave no proof. With the stages of the patched RTL's synthesis added to
+  those of 1.0 (commit f831b93), the top's proof passed in 13 seconds in run release-1.1, and the partition's
+  in 19.
 - The saturation bench passes on the patched RTL and on the ECO'd netlists of both levels, and fails on the
   RTL and on the netlists of 1.0 with
   ``COUNTER SATURATION FAIL GRANTS_IGNORED reads 00000002 after the first clear and 4 more grants, expected ffffffff``.
