@@ -644,6 +644,17 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - not run
      - not recorded
      - :doc:`ci`
+   * - CI (local clone)
+     - both
+     - f831b93
+     - ``make ci`` from a clean clone with an empty HOME passes, with the ECO's quick groups and saturation bench, in 13.8 minutes beside other runs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`ci`
    * - CI
      - both
      - 14f9349

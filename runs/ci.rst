@@ -1,3 +1,25 @@
+CI at commit f831b93 (release 1.1), local clone
+==============================================
+
+``make ci`` from a clean clone of f831b93 with an empty HOME passed in 13.8 minutes (825 s). Beside the groups of
+release 1.0 (the quick sign-off groups with mutants and coverage at both levels, the model's tests, both benches
+with the counter wrap bench of 1.0, the partition's flow through placement and its proof, the early sign-off runs
+and the floorplan check), it ran the new ``make eco-ci``: the patch applied to a fresh copy of the sources, the
+patched model's tests, the saturation bench on the patched RTL and on the RTL of 1.0, where it failed as it must,
+and ``signoff run --only lock,design,bench`` on both ECO configurations::
+
+   counter-saturation: 1.0 fails as it must: COUNTER SATURATION FAIL GRANTS_IGNORED reads 00000002 after the
+      first clear and 4 more grants, expected ffffffff (483.100 ns, bclk cycle 579)
+   SIGNOFF PARTIAL dqb_chan-eco (not signed off): 2 passed; not applicable: lock; not run: ...
+   SIGNOFF PARTIAL dqb_top-eco (not signed off): 2 passed; not applicable: lock; not run: ...
+
+``lock`` is not applicable in a clone that has no lock folder beside it, as in the landing CI. Whole sign-off runs of
+the 1.0 configurations, started by mistake from the repository's own checkout (``make -n signoff`` runs the lines
+that call make, and that recipe's line runs the sign-off command too), ran beside it for all of its 14 minutes,
+so the time is an upper bound. The ECO part took about 2 minutes.
+
+The earlier records follow.
+
 CI at commit 6f292f2
 ====================
 
