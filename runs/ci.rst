@@ -1,5 +1,5 @@
 CI at commit f831b93 (release 1.1), local clone
-==============================================
+===============================================
 
 ``make ci`` from a clean clone of f831b93 with an empty HOME passed in 13.8 minutes (825 s). Beside the groups of
 release 1.0 (the quick sign-off groups with mutants and coverage at both levels, the model's tests, both benches
