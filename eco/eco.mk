@@ -214,7 +214,13 @@ eco-ci: eco-model-test counter-saturation
 	@signoff run signoff/dqb_top_eco.toml --only lock,design,bench --out build/eco/ci/dqb_top
 
 eco-chan: $(ECO_CHAN)/1_synth.v $(ECO_CHAN)/9_final.gds $(foreach corner,$(CORNERS),$(ECO_CHAN)/9_final.$(corner).lib)
-eco-top: $(ECO_TOP)/1_synth.v $(ECO_TOP)/9_final.gds
+eco-top: $(ECO_TOP)/1_synth.v $(ECO_TOP)/9_final.gds $(ECO_TOP)/9_final.png
+
+# Picture of the ECO'd top for the README, copied by hand to doc/layout.png
+$(ECO_TOP)/9_final.png: $(ECO_TOP)/9_final.gds flow/image.tcl
+	@echo "picture: ECO'd dqb_top"
+	@QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(ECO_CHAN_LEF)" DEF=$(ECO_TOP)/9_final.def \
+		IMAGE=$@ openroad -exit -no_splash flow/image.tcl 2>&1 | tail -n 3
 eco: eco-chan eco-top
 
 .PHONY: eco-sources eco-patch eco-model-test eco-chan eco-top eco eco-equivalence eco-equivalence-chan eco-equivalence-top \
