@@ -188,7 +188,7 @@ TOP_ENV = $(call settings_env,$(TOP_SETTINGS)) $(call settings_env,$(TOP_FINISH)
 	SLOW_LIBS="$(TOP_STAGE_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" MACRO_LEFS="$(TOP_STAGE_LEFS)" SCAN_CHAINS=24
 TOP_STAGE_SCRIPTS := flow/open_stage.tcl $(TOP_SETTINGS) $(TOP_SDC) $(CHAN_VIEW) $(CHAN_LEF)
 
-$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v $(CHAN_VIEW) FORCE
+$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v $(CHAN_VIEW) $(CHAN_FAST_VIEW) FORCE
 	@$(call stamp,$@,$(TOP_LIBS) $(CELL_LEFS),$< $(CHAN)/2_floorplan.plan.json flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/settings.py $(TOP_STAGE_SCRIPTS))
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
@@ -333,32 +333,6 @@ corner_tag_slow := SS
 corner_tag_typical := TT
 corner_tag_fast := FF
 
-# Release 1.1, the ECO on the routed levels of 1.0
-include eco/eco.mk
-
-# Levels that sign-off, the project's checks and the hand-off judge: by default the ECO'd layouts of release 1.1,
-# and with RELEASE=1.0 those of release 1.0, which make builds as before
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.1)
-SIGNED_CHAN := $(ECO_CHAN)
-SIGNED_TOP := $(ECO_TOP)
-SIGNED_TOP_ENV := ECO_TOP_ENV
-SIGNED_CONFIGS := signoff/dqb_chan_eco.toml signoff/dqb_top_eco.toml
-SIGNED_SOURCES := $(ECO_SRC)
-SIGNED_LAYOUTS := final-chan final-top eco-chan eco-top
-else ifeq ($(RELEASE),1.0)
-SIGNED_CHAN := $(CHAN)
-SIGNED_TOP := $(TOP)
-SIGNED_TOP_ENV := TOP_ENV
-SIGNED_CONFIGS := signoff/dqb_chan.toml signoff/dqb_top.toml
-SIGNED_SOURCES := .
-SIGNED_LAYOUTS := final-chan final-top
-else
-$(error RELEASE is 1.1 or 1.0)
-endif
-SIGNED_CHAN_VIEW := $(SIGNED_CHAN)/9_final.slow.lib
-SIGNED_CHAN_FAST_VIEW := $(SIGNED_CHAN)/9_final.fast.lib
-signed_top_view_libs = $(subst _SS_,_$(corner_tag_$(1))_,$(SLOW_CELL_LIBS)) $(TOP_MACRO_LIBS) $(SIGNED_CHAN)/9_final.$(1).lib
 
 # Timing views of the routed top, built as the partition's are, each partition read by its own view of the corner
 $(TOP)/9_final.view.sdc: $(TOP_SDC)
@@ -397,12 +371,9 @@ endef
 $(foreach mode,func scan,$(foreach corner,$(CORNERS),\
 	$(eval $(call handoff_sdc_rule,$(CHAN),dqb_chan,CHAN_ENV,$(mode),$(corner),$(CHAN_$(view_libs_$(corner))),)) \
 	$(eval $(call handoff_sdc_rule,$(TOP),dqb_top,TOP_ENV,$(mode),$(corner),$(call top_view_libs,$(corner)),\
-		$(CHAN)/9_final.$(corner).lib)) \
-	$(eval $(call handoff_sdc_rule,$(ECO_CHAN),dqb_chan,CHAN_ENV,$(mode),$(corner),$(CHAN_$(view_libs_$(corner))),)) \
-	$(eval $(call handoff_sdc_rule,$(ECO_TOP),dqb_top,ECO_TOP_ENV,$(mode),$(corner),$(call eco_top_view_libs,$(corner)),\
-		$(ECO_CHAN)/9_final.$(corner).lib))))
+		$(CHAN)/9_final.$(corner).lib))))
 
-HANDOFF_SDCS := $(foreach level,$(SIGNED_CHAN) $(SIGNED_TOP),$(foreach mode,func scan,$(foreach corner,$(CORNERS),\
+HANDOFF_SDCS := $(foreach level,$(CHAN) $(TOP),$(foreach mode,func scan,$(foreach corner,$(CORNERS),\
 	$(level)/9_final.$(mode).$(corner).handoff.sdc)))
 
 # Copy one level's views under the level's name: $(call handoff_level,DIR,NAME,FOLDER)
@@ -430,39 +401,38 @@ handoff_readback = $(PYTHON) checks/sdc_readback.py --design $(2) --db $(1)/8_ro
 	--libs slow "$(4)" --libs typical "$(5)" --libs fast "$(6)" $(TIMING_SESSIONS) --out $(REPORT)/readback_$(3) \
 	--report $(HANDOFF)/$(3)/$(2).readback.txt
 
-handoff: $(foreach level,$(SIGNED_CHAN) $(SIGNED_TOP),$(level)/9_final.gds $(level)/9_final.lef \
+handoff: $(foreach level,$(CHAN) $(TOP),$(level)/9_final.gds $(level)/9_final.lef \
 		$(foreach corner,$(CORNERS),$(level)/9_final.$(corner).lib)) $(HANDOFF_SDCS) $(REPORT)/hold_report.rst
 	@rm -rf $(HANDOFF)
-	@echo "hand-off: copying the views of dqb_chan and dqb_top of release $(RELEASE) to $(HANDOFF)"
-	@$(call handoff_level,$(SIGNED_CHAN),dqb_chan,chan)
-	@$(call handoff_level,$(SIGNED_TOP),dqb_top,top)
+	@echo "hand-off: copying the views of dqb_chan and dqb_top to $(HANDOFF)"
+	@$(call handoff_level,$(CHAN),dqb_chan,chan)
+	@$(call handoff_level,$(TOP),dqb_top,top)
 	@cp $(REPORT)/hold_report.rst $(HANDOFF)/hold_report.rst
-	@$(call handoff_readback,$(SIGNED_CHAN),dqb_chan,chan,$(CHAN_LIBS),$(CHAN_TYPICAL_LIBS),$(CHAN_FAST_LIBS))
-	@$(call handoff_readback,$(SIGNED_TOP),dqb_top,top,$(call signed_top_view_libs,slow),$(call signed_top_view_libs,typical),\
-		$(call signed_top_view_libs,fast))
+	@$(call handoff_readback,$(CHAN),dqb_chan,chan,$(CHAN_LIBS),$(CHAN_TYPICAL_LIBS),$(CHAN_FAST_LIBS))
+	@$(call handoff_readback,$(TOP),dqb_top,top,$(call top_view_libs,slow),$(call top_view_libs,typical),\
+		$(call top_view_libs,fast))
 	@$(PYTHON) flow/handoff_readme.py --out $(HANDOFF)/README.rst --hold-report $(HANDOFF)/hold_report.rst \
-		--level dqb_chan $(SIGNED_CHAN) $(HANDOFF)/chan --level dqb_top $(SIGNED_TOP) $(HANDOFF)/top
+		--level dqb_chan $(CHAN) $(HANDOFF)/chan --level dqb_top $(TOP) $(HANDOFF)/top
 
 .PHONY: handoff
 
 ## Sign-off
 
-# Every level from its RTL to GDS and views (for release 1.1 the levels of 1.0, then their ECOs), the sign-off
-# command at each level, and the project's own checks. Every step runs, and the target fails at the end if any of
-# them failed. SIGNOFF_FLAGS=--release judges the release bars, with nothing left open
+# Every level from its RTL to GDS and views, the sign-off command at each level, and the project's own checks.
+# Every step runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--release judges the
+# release bars, with nothing left open
 SIGNOFF_FLAGS ?=
-ECO_CHECKS := $(if $(filter 1.1,$(RELEASE)),counter-saturation counter-saturation-netlist eco-equivalence)
 
-signoff: $(SIGNED_LAYOUTS)
+signoff: final-chan final-top
 	@status=0; \
-	for config in $(SIGNED_CONFIGS); do signoff run $$config $(SIGNOFF_FLAGS) || status=1; done; \
-	$(MAKE) --no-print-directory scan-shift-chan NETLIST=$(SIGNED_CHAN)/9_final.v || status=1; \
-	$(MAKE) --no-print-directory scan-shift-top NETLIST=$(SIGNED_TOP)/9_final.v CHAN_NETLIST=$(SIGNED_CHAN)/9_final.v || status=1; \
-	$(MAKE) --no-print-directory xcheck XCHECK_CHAN_NETLIST=$(SIGNED_CHAN)/9_final.v XCHECK_TOP_NETLIST=$(SIGNED_TOP)/9_final.v || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory hold-report || status=1; \
-	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for config in signoff/dqb_chan.toml signoff/dqb_top.toml; do signoff run $$config $(SIGNOFF_FLAGS) || status=1; done; \
+	$(MAKE) --no-print-directory scan-shift-chan NETLIST=$(CHAN)/9_final.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top NETLIST=$(TOP)/9_final.v CHAN_NETLIST=$(CHAN)/9_final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck XCHECK_CHAN_NETLIST=$(CHAN)/9_final.v XCHECK_TOP_NETLIST=$(TOP)/9_final.v || status=1; \
+	for check in flat-timing clock-report hold-report counter-saturation counter-saturation-netlist equivalence \
+		floorplan-check floorplan-check-top; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed; see above and signoff/pending"; fi; \
 	exit $$status
 
@@ -470,9 +440,9 @@ signoff: $(SIGNED_LAYOUTS)
 
 ## Checks
 
-# Continuous integration: sign-off's quick groups, the partition's flow and proof, early sign-off, floorplan check,
-# and the ECO's patched copy with sign-off's quick groups on it and the saturation bench
-ci: ci-signoff model-test bench ci-flow ci-eq early floorplan-check eco-ci
+# Continuous integration: sign-off's quick groups, the benches, the partition's flow and proof, early sign-off and
+# the floorplan check
+ci: ci-signoff model-test bench ci-flow ci-eq early floorplan-check
 
 ci-signoff:
 	@signoff run signoff/dqb_chan.toml --only lock,design,bench,mutants,coverage
@@ -508,10 +478,45 @@ ci-eq: $(CHAN)/5_place.odb
 	@echo "equivalence: placed dqb_chan against its RTL"
 	@cd $(CHAN_EQ) && $(EQUIVALENCE_RUN) job.yaml 2>&1 | tee run.log
 
+## Equivalence of the routed levels
+
+# Routed netlist of a level against its RTL, in the checker's real folder with its inputs one folder below, with the
+# level's synthesis stages to guide the search:
+# $(call equivalence,DIR,TOP,LIBS,RTL,CLOCKS,RESETS,BLACK_BOXES,SECONDS,JOB_OPTIONS)
+define equivalence
+	@rm -rf $(1)/equivalence_final
+	@mkdir -p $(1)/equivalence_final/inputs
+	@echo "equivalence: reference of $(2) without scan_out"
+	@$(call EQUIVALENCE_REFERENCE,$(2),$(3),$(1)/equivalence_final/inputs/reference.v,scan_out,$(4),$(7)) \
+		> $(1)/equivalence_final/reference.log 2>&1 || { tail -n 5 $(1)/equivalence_final/reference.log; exit 1; }
+	@$(PYTHON) flow/drop_ports.py $(1)/9_final.v scan_out > $(1)/equivalence_final/inputs/final.v
+	@cp -r $(1)/synth/stages $(1)/equivalence_final/inputs/stages
+	@$(PYTHON) tools/equivalence_job.py --top $(2) --reference inputs/reference.v --netlist inputs/final.v \
+		--libs $(3) --clocks $(5) --constants scan_en=0 scan_mode=0 --resets $(6) --hints inputs/stages \
+		--wall $(8) --threads $(THREADS) $(9) > $(1)/equivalence_final/job.yaml
+	@echo "equivalence: routed $(2) against its RTL"
+	@cd $(realpath $(1))/equivalence_final && $(EQUIVALENCE_RUN) job.yaml > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
+	@tail -n 3 $(1)/equivalence_final/run.log
+endef
+
+equivalence-chan: $(CHAN)/9_final.v
+	$(call equivalence,$(CHAN),dqb_chan,$(CHAN_LIBS),$(CHAN_RTL),bclk cclk,brst_n=0 crst_n=0,,900)
+
+# The block reset reaches the top's registers through its synchronizer and a pipelined tree, so the proof holds it
+# for 16 ticks, and registers that no reset sets, such as data stages, start as any value that serves
+equivalence-top: $(TOP)/9_final.v
+	$(call equivalence,$(TOP),dqb_top,$(TOP_LIBS),$(TOP_RTL),bclk $(foreach channel,0 1 2 3 4 5 6 7,cclk$(channel)) pclk scan_clk,\
+		brst_n=0 presetn=0 $(foreach channel,0 1 2 3 4 5 6 7,crst$(channel)_n=0),dqb_chan,3600,\
+		--reset-cycles 16 --unset-registers chosen_after_reset)
+
+equivalence: equivalence-chan equivalence-top
+
+.PHONY: equivalence equivalence-chan equivalence-top
+
 ## Hold report
 
 # Hold-buffer share, hold slack by clock pair, SLVT share and utilization of each routed level, from the
-# routed databases as they stand (for release 1.1 the ECO'd ones, after the stages of 1.0): the target builds no
+# routed databases as they stand: the target builds no
 # stage, so that it never starts a rebuild.
 HOLD_BUFFER_PCT_CHAN := 8
 HOLD_BUFFER_PCT_TOP := 10
@@ -534,15 +539,14 @@ hold-report: THREADS := 4
 hold-report:
 	@mkdir -p $(REPORT)
 	@rm -f $(REPORT)/hold_chan.* $(REPORT)/hold_top.* $(REPORT)/hold_report.*
-	@$(call hold_figures,CHAN_ENV,$(SIGNED_CHAN),dqb_chan,hold_chan,fakeregfile_128x64,cmd_ready rd_valid rd_data[*])
-	@$(call hold_figures,$(SIGNED_TOP_ENV),$(SIGNED_TOP),dqb_top,hold_top,,ch*_cmd_ready ch*_rd_valid ch*_rd_data[*])
+	@$(call hold_figures,CHAN_ENV,$(CHAN),dqb_chan,hold_chan,fakeregfile_128x64,cmd_ready rd_valid rd_data[*])
+	@$(call hold_figures,TOP_ENV,$(TOP),dqb_top,hold_top,,ch*_cmd_ready ch*_rd_valid ch*_rd_data[*])
 	@$(PYTHON) checks/hold_report.py --slvt-pct $(SLVT_PCT) --out $(REPORT)/hold_report \
 		--level dqb_chan $(CHAN) $(REPORT)/hold_chan $(HOLD_BUFFER_PCT_CHAN) \
-		--level dqb_top $(TOP) $(REPORT)/hold_top $(HOLD_BUFFER_PCT_TOP) \
-		$(if $(filter 1.1,$(RELEASE)),--eco dqb_chan $(ECO_CHAN) --eco dqb_top $(ECO_TOP))
+		--level dqb_top $(TOP) $(REPORT)/hold_top $(HOLD_BUFFER_PCT_TOP)
 
 # The hand-off takes the report of its own layouts, and builds it if it is missing or older than they are
-$(REPORT)/hold_report.rst: $(SIGNED_CHAN)/8_route.odb $(SIGNED_TOP)/8_route.odb checks/hold_report.py checks/hold_report.tcl
+$(REPORT)/hold_report.rst: $(CHAN)/8_route.odb $(TOP)/8_route.odb checks/hold_report.py checks/hold_report.tcl
 	@$(MAKE) --no-print-directory hold-report
 	@test -s $@
 
@@ -568,30 +572,40 @@ bench:
 	@$(call BENCH_RUN,designs/dqb_chan.json,build/bench/dqb_chan)
 	@echo "bench: dqb_top"
 	@$(call BENCH_RUN,designs/dqb_top.json,build/bench/dqb_top)
-	@$(MAKE) --no-print-directory counter-wrap
+	@$(MAKE) --no-print-directory counter-saturation
 
-# The top's GRANTS_IGNORED and DROPS<N> past their wrap, from counts preloaded inside the design, which the
-# sign-off's own bench may not do
-counter-wrap:
-	@$(call XCHECK_RUN,designs/dqb_top.json,tb/dqb_top_wrap_tb.sv,,build/counter_wrap,,counter-wrap)
+# The top's GRANTS_IGNORED and DROPS<N> at all ones and held there, from counts preloaded inside the design, since
+# no short run reaches them through the ports and the sign-off's own bench may not preload. On the routed netlists
+# the preload forces the D pins of the counters' register cells.
+SATURATION := build/saturation
 
-# No control output unknown after reset, in four states: RTL of both levels (the patched copy for release 1.1),
-# then the placed netlists.
+counter-saturation:
+	@$(call XCHECK_RUN,designs/dqb_top.json,tb/dqb_top_saturation_tb.sv,,$(SATURATION)/rtl,,counter-saturation,\
+		tb/dqb_top_saturation_preload.sv)
+
+counter-saturation-netlist: $(CHAN)/9_final.v $(TOP)/9_final.v
+	@mkdir -p $(SATURATION)/netlist
+	@$(PYTHON) tb/saturation_preload.py --top-netlist $(TOP)/9_final.v --chan-netlist $(CHAN)/9_final.v \
+		--out $(SATURATION)/netlist/preload.sv
+	@$(call XCHECK_RUN,designs/dqb_top.json,tb/dqb_top_saturation_tb.sv,$(TOP)/9_final.v $(CHAN)/9_final.v,\
+		$(SATURATION)/netlist,,counter-saturation,$(SATURATION)/netlist/preload.sv)
+
+# No control output unknown after reset, in four states: RTL of both levels, then the placed netlists.
 # XCHECK_PLUSARGS=+skip_reset=NAME leaves one reset out, and the check must then fail.
 XCHECK := build/xcheck
 XCHECK_CHAN_NETLIST ?= $(CHAN)/5_place.v
 XCHECK_TOP_NETLIST ?= $(TOP)/5_place.v
 XCHECK_PLUSARGS ?=
 
-xcheck: $(SIGNED_SOURCES)/designs/dqb_top.json
+xcheck:
 	@status=0; \
-	$(call XCHECK_RUN,$(SIGNED_SOURCES)/designs/dqb_chan.json,$(SIGNED_SOURCES)/tb/dqb_chan_xcheck_tb.sv,,$(XCHECK)/chan_rtl,$(XCHECK_PLUSARGS)) || status=1; \
-	$(call XCHECK_RUN,$(SIGNED_SOURCES)/designs/dqb_top.json,$(SIGNED_SOURCES)/tb/dqb_top_xcheck_tb.sv,,$(XCHECK)/top_rtl,$(XCHECK_PLUSARGS)) || status=1; \
-	$(call XCHECK_RUN,$(SIGNED_SOURCES)/designs/dqb_chan.json,$(SIGNED_SOURCES)/tb/dqb_chan_xcheck_tb.sv,$(XCHECK_CHAN_NETLIST),$(XCHECK)/chan_netlist,$(XCHECK_PLUSARGS)) || status=1; \
-	$(call XCHECK_RUN,$(SIGNED_SOURCES)/designs/dqb_top.json,$(SIGNED_SOURCES)/tb/dqb_top_xcheck_tb.sv,$(XCHECK_TOP_NETLIST) $(XCHECK_CHAN_NETLIST),$(XCHECK)/top_netlist,$(XCHECK_PLUSARGS)) || status=1; \
+	$(call XCHECK_RUN,designs/dqb_chan.json,tb/dqb_chan_xcheck_tb.sv,,$(XCHECK)/chan_rtl,$(XCHECK_PLUSARGS)) || status=1; \
+	$(call XCHECK_RUN,designs/dqb_top.json,tb/dqb_top_xcheck_tb.sv,,$(XCHECK)/top_rtl,$(XCHECK_PLUSARGS)) || status=1; \
+	$(call XCHECK_RUN,designs/dqb_chan.json,tb/dqb_chan_xcheck_tb.sv,$(XCHECK_CHAN_NETLIST),$(XCHECK)/chan_netlist,$(XCHECK_PLUSARGS)) || status=1; \
+	$(call XCHECK_RUN,designs/dqb_top.json,tb/dqb_top_xcheck_tb.sv,$(XCHECK_TOP_NETLIST) $(XCHECK_CHAN_NETLIST),$(XCHECK)/top_netlist,$(XCHECK_PLUSARGS)) || status=1; \
 	exit $$status
 
-.PHONY: xcheck counter-wrap
+.PHONY: xcheck counter-saturation counter-saturation-netlist
 
 # Scan shift through every chain of a gate-level netlist, placed by default (NETLIST, and CHAN_NETLIST at the top)
 SCAN_SHIFT := build/scan_shift
@@ -624,8 +638,8 @@ FLAT_TIMING_OPTIONS ?=
 
 flat-timing:
 	@$(PYTHON) checks/flat_timing.py --design dqb_top --partition dqb_chan --partitions $(CHAN_INSTANCES) \
-		--netlists $(SIGNED_CHAN)/9_final.v $(SIGNED_TOP)/9_final.v --top-spef $(SIGNED_TOP)/9_final.spef \
-		--partition-spef $(SIGNED_CHAN)/9_final.spef \
+		--netlists $(CHAN)/9_final.v $(TOP)/9_final.v --top-spef $(TOP)/9_final.spef \
+		--partition-spef $(CHAN)/9_final.spef \
 		--mode func constraints/dqb_top.func.sdc --mode scan constraints/dqb_top.scan.sdc --crossing-modes func \
 		--slow-libs $(TIMING_SLOW_LIBS) --fast-libs $(TIMING_FAST_LIBS) $(TIMING_SESSIONS) \
 		--out $(FLAT)/timing --report $(REPORT) $(FLAT_TIMING_OPTIONS)
@@ -639,8 +653,8 @@ CLOCK_REPORT_OPTIONS ?=
 
 clock-report:
 	@$(PYTHON) checks/clock_report.py --design dqb_top --partition dqb_chan --partitions $(CHAN_INSTANCES) \
-		--netlists $(SIGNED_CHAN)/9_final.v $(SIGNED_TOP)/9_final.v --spefs $(SIGNED_CHAN)/9_final.spef $(SIGNED_TOP)/9_final.spef \
-		--views $(SIGNED_CHAN_VIEW) $(SIGNED_CHAN_FAST_VIEW) \
+		--netlists $(CHAN)/9_final.v $(TOP)/9_final.v --spefs $(CHAN)/9_final.spef $(TOP)/9_final.spef \
+		--views $(CHAN_VIEW) $(CHAN_FAST_VIEW) \
 		--partition-modes func=constraints/dqb_chan.func.sdc scan=constraints/dqb_chan.scan.sdc \
 		--top-modes func=constraints/dqb_top.func.sdc scan=constraints/dqb_top.scan.sdc --crossing-modes func \
 		--partition-domains func=bclk,cclk scan=scan_clk --top-domains func=bclk,pclk scan=scan_clk \

@@ -6,6 +6,8 @@ CHANNELS = 8
 READ_BYTES = 64
 BEATS = 4
 BALANCE_MAX = (1 << 24) - 1
+DROPS_MAX = 0xFFFF
+GRANTS_IGNORED_MAX = 0xFFFFFFFF
 BUNDLE_DEFAULT = 4
 BUNDLE_MAX = 8
 CLEAR_CYCLES = 256
@@ -149,9 +151,9 @@ class Batcher:
             ready = 0 if self.in_reset else 1
             return ready | (int(self.saturated) << 1) | (self.chan_down << 8), False
         if offset == GRANTS_IGNORED:
-            return self.grants_ignored & 0xFFFFFFFF, False
+            return self.grants_ignored, False
         if DROPS_BASE <= offset < DROPS_BASE + 4 * CHANNELS and offset % 4 == 0:
-            return self.drops[(offset - DROPS_BASE) // 4] & 0xFFFF, False
+            return self.drops[(offset - DROPS_BASE) // 4], False
         return 0, True
 
     def preset(self):
@@ -160,7 +162,7 @@ class Batcher:
     # Credit
     def grant(self, queue, amount):
         if self.in_reset:
-            self.grants_ignored += 1
+            self.grants_ignored = min(self.grants_ignored + 1, GRANTS_IGNORED_MAX)
             return
         total = self.balance[queue] + amount
         if total > BALANCE_MAX:
@@ -189,7 +191,7 @@ class Batcher:
             dropped = not (self.chan_enable >> channel) & 1 or (self.chan_down >> channel) & 1
             read = Read(self.next_tag, queue, address, bool(dropped))
             if read.dropped:
-                self.drops[channel] = (self.drops[channel] + 1) & 0xFFFF
+                self.drops[channel] = min(self.drops[channel] + 1, DROPS_MAX)
             reads.append(read)
             self.next_tag = (self.next_tag + 1) % SLOTS
             self.head[queue] = advance(address)

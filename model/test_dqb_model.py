@@ -87,3 +87,81 @@ def test_start_offsets_spread_queues_over_channels_and_banks():
     queues = [3 + 21 * i for i in range(48)]
     spread = m.round_robin_stream(queues, 4, 20, [0] * 48)
     assert m.dispatch_rate(spread) > 0.99
+
+
+def drop_reads(model, channel, count):
+    # Queue q starts on channel q[2:0], so each fresh queue gives one read of the channel
+    for step in range(count):
+        model.grant(channel + m.CHANNELS * step, m.READ_BYTES)
+        model.drain()
+
+
+def test_drops_saturate_and_hold():
+    model = m.Batcher()
+    model.write(m.CTRL, (0xFF & ~(1 << 2)) << 8 | 1)
+    model.drops[2] = m.DROPS_MAX - 3
+
+    # Count exactly below all ones
+    drop_reads(model, 2, 2)
+    assert model.read(m.DROPS_BASE + 8) == (m.DROPS_MAX - 1, False)
+
+    # Reach all ones and hold there
+    drop_reads(model, 2, 4)
+    assert model.read(m.DROPS_BASE + 8) == (m.DROPS_MAX, False)
+    drop_reads(model, 2, 3)
+    assert model.read(m.DROPS_BASE + 8) == (m.DROPS_MAX, False)
+    assert all(model.read(m.DROPS_BASE + 4 * n)[0] == 0 for n in range(m.CHANNELS) if n != 2)
+
+
+def test_grants_ignored_saturate_and_hold():
+    model = m.Batcher()
+    model.in_reset = True
+    model.grants_ignored = m.GRANTS_IGNORED_MAX - 3
+
+    # Count exactly below all ones
+    model.grant(7, 64)
+    model.grant(7, 64)
+    assert model.read(m.GRANTS_IGNORED) == (m.GRANTS_IGNORED_MAX - 1, False)
+
+    # Reach all ones and hold there
+    for _ in range(5):
+        model.grant(7, 64)
+    assert model.read(m.GRANTS_IGNORED) == (m.GRANTS_IGNORED_MAX, False)
+    assert model.balance[7] == 0
+
+    # Ignore grants out of reset
+    model.in_reset = False
+    model.grant(7, 64)
+    assert model.read(m.GRANTS_IGNORED) == (m.GRANTS_IGNORED_MAX, False)
+    assert model.balance[7] == 64
+
+
+def test_block_reset_clears_saturated_counters():
+    model = m.Batcher()
+    model.write(m.CTRL, (0xFF & ~(1 << 5)) << 8 | 1)
+    model.drops[5] = m.DROPS_MAX
+    model.grants_ignored = m.GRANTS_IGNORED_MAX
+    drop_reads(model, 5, 2)
+    assert model.read(m.DROPS_BASE + 20)[0] == m.DROPS_MAX
+
+    # Clear both counters
+    model.reset()
+    assert model.read(m.GRANTS_IGNORED) == (0, False)
+    assert model.read(m.DROPS_BASE + 20) == (0, False)
+
+    # Count again from 0
+    model.in_reset = True
+    model.grant(3, 64)
+    model.in_reset = False
+    drop_reads(model, 5, 3)
+    assert model.read(m.GRANTS_IGNORED)[0] == 1
+    assert model.read(m.DROPS_BASE + 20)[0] == 3
+
+
+def test_presetn_keeps_saturated_counters():
+    model = m.Batcher()
+    model.drops[1] = m.DROPS_MAX
+    model.grants_ignored = m.GRANTS_IGNORED_MAX
+    model.preset()
+    assert model.read(m.DROPS_BASE + 4)[0] == m.DROPS_MAX
+    assert model.read(m.GRANTS_IGNORED)[0] == m.GRANTS_IGNORED_MAX

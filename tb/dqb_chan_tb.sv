@@ -6,6 +6,7 @@ module dqb_chan_tb;
   localparam int         BANK_CYCLE   = 16;
   localparam int         RETURN_READS = 32;
   localparam int         TAGS         = 1024;
+  localparam int         DROP_FULL    = 65535;
 
   // Clocks and resets
   logic bclk     = 1'b0;
@@ -214,7 +215,7 @@ module dqb_chan_tb;
   int          first_ret_ok  = 0;
   int          boundary_issued  = 0;
   int          boundary_dropped = 0;
-  int          drop_wraps       = 0;
+  int          drops_at_full    = 0;
 
   // Reset bookkeeping
   bit          in_brst         = 1'b0;
@@ -345,6 +346,11 @@ module dqb_chan_tb;
     pend[tag]  = 1'b0;
     pend_count = pend_count - 1;
   endtask
+
+  // Drops that sts_drop_count shows, held at all ones
+  function automatic int drops_counted();
+    return drops_seen < DROP_FULL ? drops_seen : DROP_FULL;
+  endfunction
 
   // Name the read that a beat's data belongs to
   function automatic string beat_origin(logic [127:0] data);
@@ -670,6 +676,7 @@ module dqb_chan_tb;
   logic [141:0] ret_held_word = '0;
   bit           ret_held      = 1'b0;
   logic [15:0]  drop_count_prev = '0;
+  bit           drop_count_full = 1'b0;
 
   always @(posedge bclk) begin
     bit transfer;
@@ -720,6 +727,7 @@ module dqb_chan_tb;
       brst_wait  = 1'b1;
       ack_seen   = 1'b0;
       drop_count_prev = '0;
+      drop_count_full = 1'b0;
       ret_held   = 1'b0;
       next_tag   = 0;
       req_valid <= 1'b0;
@@ -821,20 +829,25 @@ module dqb_chan_tb;
         end
       end
 
-      // Check the drop counter against the drops seen
+      // Check the drop counter against the drops seen, held at all ones
       begin
-        logic signed [15:0] lead;
-        lead = $signed(sts_drop_count - drops_seen[15:0]);
-        if (sts_drop_count - drop_count_prev > 16'd8) begin
-          fail("sts_drop_count went backwards or jumped");
-        end
+        int lead;
+        lead = int'(sts_drop_count) - drops_counted();
         if (sts_drop_count < drop_count_prev) begin
-          drop_wraps++;
-          $display("[%0d] sts_drop_count wraps from %0d to %0d, %0d drops seen", bclk_cycle, drop_count_prev,
-                   sts_drop_count, drops_seen);
+          fail($sformatf("sts_drop_count went backwards from %0d to %0d", drop_count_prev, sts_drop_count));
         end
-        if (lead < -16'sd4 || int'(lead) > pend_count + 1) begin
+        if (sts_drop_count - drop_count_prev > 16'd8) begin
+          fail("sts_drop_count jumped");
+        end
+        if (lead < -4 || lead > pend_count + 1) begin
           fail($sformatf("sts_drop_count %0d far from the %0d drops seen", sts_drop_count, drops_seen));
+        end
+        if (drop_count_full && ret_valid && ret_ready && ret_drop) begin
+          drops_at_full++;
+        end
+        if (int'(sts_drop_count) == DROP_FULL && !drop_count_full) begin
+          drop_count_full = 1'b1;
+          $display("[%0d] sts_drop_count reaches %0d, %0d drops seen", bclk_cycle, sts_drop_count, drops_seen);
         end
         drop_count_prev = sts_drop_count;
       end
@@ -1005,7 +1018,7 @@ module dqb_chan_tb;
     if (sts_down) begin
       fail($sformatf("%s: sts_down while idle", phase));
     end
-    if (sts_drop_count != drops_seen[15:0]) begin
+    if (int'(sts_drop_count) != drops_counted()) begin
       fail($sformatf("%s: sts_drop_count %0d, %0d drops seen since brst_n", phase, sts_drop_count, drops_seen));
     end
     $display("[%0d] %s done: %0d accepted, %0d returned, %0d dropped, %0d stale commands",
@@ -1410,23 +1423,25 @@ module dqb_chan_tb;
       fail("cfg_enable test saw no drop");
     end
 
-    // Run sts_drop_count past its wrap with the channel disabled
+    // Run sts_drop_count to all ones and past it with the channel disabled
     max_cycles = bclk_cycle + 200000;
     set_enable(1'b0);
     wait_bclk(4);
     feed_mode = 2;
-    while (drops_seen < 65536 + 300) begin
+    while (drops_seen < DROP_FULL + 300) begin
       @(posedge bclk);
     end
-    quiesce("drop count wrap");
-    if (drop_wraps != 1) begin
-      fail($sformatf("sts_drop_count wrapped %0d times in %0d drops", drop_wraps, drops_seen));
+    quiesce("drop count saturation");
+    if (int'(sts_drop_count) != DROP_FULL || drops_at_full < 290) begin
+      fail($sformatf("sts_drop_count %0d after %0d drops, %0d of them taken at all ones", sts_drop_count,
+                     drops_seen, drops_at_full));
     end
+    $display("[%0d] sts_drop_count holds at %0d through %0d drops", bclk_cycle, sts_drop_count, drops_at_full);
     set_enable(1'b1);
     for (int i = 0; i < 40; i++) begin
       push_bank(prog_range(0, 15));
     end
-    quiesce("enabled after the wrap");
+    quiesce("enabled after the saturation");
   endtask
 
   task automatic test_bank_map();

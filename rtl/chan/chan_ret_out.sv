@@ -136,11 +136,11 @@ module chan_ret_out (
   // Qualify the flag with the slot, so that it is 0, never unknown, while no beat is offered
   assign ret_drop  = slot_valid[0] && slot[0].drop;
 
-  // Count drops as they leave
+  // Count drops as they leave, holding at all ones
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_count <= '0;
-    end else if (pop && slot[0].drop) begin
+    end else if (pop && slot[0].drop && drop_count != '1) begin
       drop_count <= drop_count + 16'd1;
     end
   end

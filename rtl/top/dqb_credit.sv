@@ -63,7 +63,7 @@ module dqb_credit (
   assign size_change = size_request != size;
   assign candidate_size = size;
 
-  // register the grant, count those that arrive before the clear is done
+  // register the grant, count those that arrive before the clear is done, holding at all ones
   logic        gr_valid;
   logic [9:0]  gr_queue;
   logic [15:0] gr_amount;
@@ -77,7 +77,7 @@ module dqb_credit (
     end else begin
       gr_valid <= grant_valid && sts_ready;
       gr_ignored <= grant_valid && !sts_ready;
-      if (gr_ignored) begin
+      if (gr_ignored && sts_grants_ignored != '1) begin
         sts_grants_ignored <= sts_grants_ignored + 1'b1;
       end
     end
