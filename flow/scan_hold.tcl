@@ -19,7 +19,10 @@ repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRIC
 repair_timing -setup -setup_margin $::env(SCAN_SETUP_MARGIN) -few_cells
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Scan-mode hold is repaired only here, on placement parasitics, so this pass keeps a margin of its own for what
+# routing takes: the partition's cclk to bclk synchronizer paths came out of routing 4.7 ps under the 5 ps that
+# they were repaired to (run release-1.0)
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN)
 detailed_placement
 check_placement
 estimate_parasitics -placement

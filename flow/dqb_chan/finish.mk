@@ -20,6 +20,8 @@ HAND_TREE_DIRECT =
 # 20 ps worse than the router's (run chan-q3)
 CTS_SETUP_MARGIN = 30
 HOLD_MARGIN = 5
+# Hold slack kept in hand by the scan-mode repair, which no later stage repeats
+SCAN_HOLD_MARGIN = 12
 # Setup slack kept in hand by the scan-mode repair, ps
 SCAN_SETUP_MARGIN = 100
 # Percent of each slew and load limit kept in hand by the repairs

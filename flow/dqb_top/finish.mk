@@ -25,6 +25,9 @@ CTS_SETUP_MARGIN = 10
 # Cell-packer outputs: ports, clock, share of the period in the constraints, margin in ps
 OUTPUT_REPAIR_MARGIN = out_* bclk 0.45 70
 HOLD_MARGIN = 5
+# Hold slack kept in hand by the scan-mode repair; the top's scan-mode hold came out of routing at +6.3 ps at
+# sign-off with it (run release-1.0)
+SCAN_HOLD_MARGIN = 5
 # Setup slack kept in hand by the scan-mode repair, ps
 SCAN_SETUP_MARGIN = 100
 # Percent of each slew and load limit kept in hand by the repairs
