@@ -39,6 +39,9 @@ COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 CHAN_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/chan/*.sv))
 TOP_RTL := $(CHAN_RTL) $(sort $(wildcard rtl/top/*.sv))
 
+# One setting of a level: $(call setting,FILE,NAME)
+setting = $(shell sed -n 's/^$(2) *= *//p' $(1))
+
 # Settings of a level as NAME="value" words for env
 settings_env = $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *= *\(.*\)$$/\1="\2"/p' $(1))
 
@@ -109,7 +112,7 @@ $(CHAN)/4_grid.odb: $(CHAN)/4_grid.stamp
 	@$(ROUTER_LOG_CHECK) $(CHAN)/4_grid.log
 
 $(CHAN)/5_place.stamp: $(CHAN)/4_grid.odb FORCE
-	@$(call stamp,$@,,$< flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/path_summary.py $(CHAN_STAGE_SCRIPTS))
+	@$(call stamp,$@,,$< flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl flow/path_summary.py $(CHAN_STAGE_SCRIPTS))
 
 $(CHAN)/5_place.odb: $(CHAN)/5_place.stamp
 	@echo "placement: dqb_chan"
@@ -222,7 +225,7 @@ $(TOP)/4_grid.odb: $(TOP)/4_grid.stamp
 	@$(ROUTER_LOG_CHECK) $(TOP)/4_grid.log
 
 $(TOP)/5_place.stamp: $(TOP)/4_grid.odb FORCE
-	@$(call stamp,$@,,$< flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/path_summary.py $(TOP_STAGE_SCRIPTS))
+	@$(call stamp,$@,,$< flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl flow/path_summary.py $(TOP_STAGE_SCRIPTS))
 
 $(TOP)/5_place.odb: $(TOP)/5_place.stamp
 	@echo "placement: dqb_top"
@@ -243,7 +246,7 @@ place-top: $(TOP)/5_place.odb $(TOP)/5_place.png
 floorplan-check-top: $(TOP)/5_place.odb
 	@$(PYTHON) checks/floorplan_check.py --settings $(TOP_SETTINGS) --plan $(TOP)/2_floorplan.plan.json \
 		--netlist $(TOP)/1_synth.v --lef $(CELL_LEFS) $(TOP_STAGE_LEFS) \
-		--floorplan-def $(TOP)/2_floorplan.def --def $(TOP)/5_place.def --chains 24
+		--floorplan-def $(TOP)/2_floorplan.def --def $(TOP)/5_place.def --chains 24 --spares $(TOP)/5_place.spares.json
 
 # Constraints of the placed top, before routing
 early-top-placed: $(TOP)/5_place.odb
@@ -402,17 +405,22 @@ handoff_readback = $(PYTHON) checks/sdc_readback.py --design $(2) --db $(1)/8_ro
 	--report $(HANDOFF)/$(3)/$(2).readback.txt
 
 handoff: $(foreach level,$(CHAN) $(TOP),$(level)/9_final.gds $(level)/9_final.lef \
-		$(foreach corner,$(CORNERS),$(level)/9_final.$(corner).lib)) $(HANDOFF_SDCS) $(REPORT)/hold_report.rst
+		$(foreach corner,$(CORNERS),$(level)/9_final.$(corner).lib)) $(HANDOFF_SDCS) $(REPORT)/hold_report.rst \
+		$(SPARES)/dqb_chan.figures.csv $(SPARES)/dqb_top.figures.csv
 	@rm -rf $(HANDOFF)
 	@echo "hand-off: copying the views of dqb_chan and dqb_top to $(HANDOFF)"
 	@$(call handoff_level,$(CHAN),dqb_chan,chan)
 	@$(call handoff_level,$(TOP),dqb_top,top)
 	@cp $(REPORT)/hold_report.rst $(HANDOFF)/hold_report.rst
+	@cp $(SPARES)/dqb_chan.spares.csv $(HANDOFF)/chan/dqb_chan.spares.csv
+	@cp $(SPARES)/dqb_top.spares.csv $(HANDOFF)/top/dqb_top.spares.csv
 	@$(call handoff_readback,$(CHAN),dqb_chan,chan,$(CHAN_LIBS),$(CHAN_TYPICAL_LIBS),$(CHAN_FAST_LIBS))
 	@$(call handoff_readback,$(TOP),dqb_top,top,$(call top_view_libs,slow),$(call top_view_libs,typical),\
 		$(call top_view_libs,fast))
 	@$(PYTHON) flow/handoff_readme.py --out $(HANDOFF)/README.rst --hold-report $(HANDOFF)/hold_report.rst \
-		--level dqb_chan $(CHAN) $(HANDOFF)/chan --level dqb_top $(TOP) $(HANDOFF)/top
+		--level dqb_chan $(CHAN) $(HANDOFF)/chan --level dqb_top $(TOP) $(HANDOFF)/top \
+		--spares dqb_chan $(SPARES)/dqb_chan.figures.csv $(SPARES)/dqb_chan.spares.csv \
+		--spares dqb_top $(SPARES)/dqb_top.figures.csv $(SPARES)/dqb_top.spares.csv
 
 .PHONY: handoff
 
@@ -430,7 +438,7 @@ signoff: final-chan final-top
 	$(MAKE) --no-print-directory scan-shift-top NETLIST=$(TOP)/9_final.v CHAN_NETLIST=$(CHAN)/9_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_CHAN_NETLIST=$(CHAN)/9_final.v XCHECK_TOP_NETLIST=$(TOP)/9_final.v || status=1; \
 	for check in flat-timing clock-report hold-report counter-saturation counter-saturation-netlist equivalence \
-		floorplan-check floorplan-check-top; do \
+		spare-report floorplan-check floorplan-check-top; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed; see above and signoff/pending"; fi; \
@@ -457,7 +465,7 @@ early: $(CHAN)/5_place.odb $(TOP)/1_synth.v
 floorplan-check: $(CHAN)/5_place.odb
 	@$(PYTHON) checks/floorplan_check.py --settings $(CHAN_SETTINGS) --plan $(CHAN)/2_floorplan.plan.json \
 		--netlist $(CHAN)/1_synth.v --lef $(CELL_LEFS) $(CHAN_MACRO_LEFS) \
-		--floorplan-def $(CHAN)/2_floorplan.def --def $(CHAN)/5_place.def --chains 16
+		--floorplan-def $(CHAN)/2_floorplan.def --def $(CHAN)/5_place.def --chains 16 --spares $(CHAN)/5_place.spares.json
 
 # Flow through global placement of the partition, from its RTL
 ci-flow: $(CHAN)/5_place.odb
@@ -512,6 +520,32 @@ equivalence-top: $(TOP)/9_final.v
 equivalence: equivalence-chan equivalence-top
 
 .PHONY: equivalence equivalence-chan equivalence-top
+
+## Spare cells
+
+# Spare figures and the hand-off's spare list of each routed level: counts by master and clock domain, share of the
+# standard-cell area, and the largest distance from a cell to the nearest cluster and to the nearest spare flop of
+# its own domain, which the specification bounds at 36 um
+SPARES := build/spares
+SPARE_DISTANCE_UM := 36
+
+$(SPARES)/dqb_chan.figures.csv: $(CHAN)/9_final.def checks/spare_report.py
+	@mkdir -p $(SPARES)
+	@$(PYTHON) checks/spare_report.py --level dqb_chan --def $(CHAN)/9_final.def --lef $(TECH_LEF) $(CELL_LEFS) $(CHAN_MACRO_LEFS) \
+		--plan $(CHAN)/5_place.spares.json --clock-ports bclk cclk --scan-clock scan_clk --max-distance-um $(SPARE_DISTANCE_UM) \
+		--keepout-halo-um $(call setting,$(CHAN_SETTINGS),MACRO_HALO) \
+		--csv $@ --list $(SPARES)/dqb_chan.spares.csv --report $(SPARES)/dqb_chan.txt
+
+$(SPARES)/dqb_top.figures.csv: $(TOP)/9_final.def checks/spare_report.py
+	@mkdir -p $(SPARES)
+	@$(PYTHON) checks/spare_report.py --level dqb_top --def $(TOP)/9_final.def --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_STAGE_LEFS) \
+		--plan $(TOP)/5_place.spares.json --clock-ports bclk pclk --scan-clock scan_clk --max-distance-um $(SPARE_DISTANCE_UM) \
+		--keepout-halo-um $(call setting,$(TOP_SETTINGS),MACRO_HALO) \
+		--csv $@ --list $(SPARES)/dqb_top.spares.csv --report $(SPARES)/dqb_top.txt
+
+spare-report: $(SPARES)/dqb_chan.figures.csv $(SPARES)/dqb_top.figures.csv
+
+.PHONY: spare-report
 
 ## Hold report
 

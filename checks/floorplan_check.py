@@ -5,6 +5,7 @@ import argparse
 import json
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
@@ -17,11 +18,13 @@ TOLERANCE_PCT = 2.0
 class Def:
     """The parts of a DEF file that the checks read, in microns."""
 
-    def __init__(self, path):
+    def __init__(self, path, shapes=True):
         text = Path(path).read_text()
         self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         box = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()
         self.die = [float(value) / self.units for value in box]
+        self.declared = {name: int(count) for name, count in
+                         re.findall(r"^(COMPONENTS|PINS|NETS) (\d+) ;", text, re.M)}
         self.components = {}
         for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", self.section(text, "COMPONENTS"), re.M | re.S):
             place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", match.group(3))
@@ -32,20 +35,33 @@ class Def:
             else:
                 self.components[match.group(1).replace("\\", "")] = (match.group(2), None, None, None)
         self.pins = {}
+        self.pin_directions = {}
+        self.supply_pins = 0
         for entry in self.section(text, "PINS").split(";"):
             name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
             place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
             layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
-            if name and "USE POWER" not in entry and "USE GROUND" not in entry:
+            direction = re.search(r"\+\s+DIRECTION\s+(\w+)", entry)
+            if name and ("USE POWER" in entry or "USE GROUND" in entry):
+                self.supply_pins += 1
+            elif name:
                 self.pins[name.group(1).replace("\\", "")] = (
                     float(place.group(1)) / self.units if place else None,
                     float(place.group(2)) / self.units if place else None,
                     layer.group(1) if layer else None)
+                self.pin_directions[name.group(1).replace("\\", "")] = direction.group(1) if direction else None
+
+        # Connections only: a routed net's wiring follows its first option
         self.nets = {}
         for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", self.section(text, "NETS"), re.M | re.S):
+            connections = match.group(2).split("+", 1)[0]
             self.nets[match.group(1).replace("\\", "")] = [
-                (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))]
+                (inst.replace("\\", ""), pin.replace("\\", ""))
+                for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
         self.special = []
+        self.blockages = []
+        if not shapes:
+            return
         for layer, width, points in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+\S+\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d*]+)?\s*\)\s*)+)",
                                                self.section(text, "SPECIALNETS")):
             coordinates = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
@@ -57,6 +73,78 @@ class Def:
     def section(text, name):
         match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
         return match.group(1) if match else ""
+
+
+def read_lef_cells(paths):
+    """Class and the direction of every signal pin of every macro in the given LEF files."""
+    classes = {}
+    pins = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                pin = None
+                classes[name] = ""
+                pins[name] = {}
+            elif name is None:
+                continue
+            elif words[0] == "CLASS" and pin is None and not classes[name]:
+                classes[name] = " ".join(words[1:])
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif pin and words[0] == "DIRECTION":
+                pins[name][pin] = words[1]
+            elif pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                pins[name].pop(pin, None)
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return classes, pins
+
+
+def base_name(master):
+    """A kit cell's name without its track and Vt suffix."""
+    return re.sub(r"_ASAP7_75t_(L|R|SL)$", "", master)
+
+
+def physical_only(master, cell_class):
+    """Taps, fillers and decaps, which carry no logic."""
+    kind = cell_class.split()[1:2]
+    return kind in (["WELLTAP"], ["SPACER"], ["ENDCAP"]) or re.match(r"^(TAPCELL|FILLER|DECAP)", master) is not None
+
+
+def cell_box(entry, sizes):
+    """Outline of a placed component in microns."""
+    master, x, y, orientation = entry
+    width, height, _ = sizes[master]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def drivers(placed, directions, net):
+    """Output pins and input ports on a net."""
+    found = []
+    for inst, pin in placed.nets.get(net, []):
+        if inst == "PIN":
+            if placed.pin_directions.get(pin) in ("INPUT", "INOUT"):
+                found.append((inst, pin))
+        elif inst in placed.components and \
+                directions.get(placed.components[inst][0], {}).get(pin) in ("OUTPUT", "INOUT"):
+            found.append((inst, pin))
+    return found
+
+
+def spare_plan_cells(spares):
+    """Cluster and record of every planned spare cell, by instance name."""
+    return {cell["name"]: (cluster["name"], cell) for cluster in spares["clusters"] for cell in cluster["cells"]}
 
 
 def interface_south_order(path):
@@ -332,7 +420,7 @@ def check_top(options, settings, plan, sizes, check):
 
 
 def check_chains(placed, expected, check):
-    """Scan chains from scan_in to scan_out, through repair buffers."""
+    """Scan chains from scan_in to scan_out, through repair buffers and inverters."""
     masters = {name: entry[0] for name, entry in placed.components.items()}
     output_of = {}
     for net, terms in placed.nets.items():
@@ -341,13 +429,13 @@ def check_chains(placed, expected, check):
                 output_of[inst] = net
 
     def reach(net):
-        """The net and every net behind buffers on it."""
+        """The net and every net behind buffers and inverters on it."""
         nets, todo = [], [net]
         while todo:
             current = todo.pop()
             nets.append(current)
             for inst, pin in placed.nets.get(current, []):
-                if pin == "A" and masters.get(inst, "").startswith("BUF") and inst in output_of:
+                if pin == "A" and masters.get(inst, "").startswith(("BUF", "INV")) and inst in output_of:
                     todo.append(output_of[inst])
         return nets
 
@@ -374,9 +462,128 @@ def check_chains(placed, expected, check):
             flops = [inst for inst, _ in loads(qn, {"SI"})]
         if reached and length:
             chains += 1
-    scan_flops = [name for name, entry in placed.components.items() if entry[0].startswith("SDFH")]
+    flops = [name for name, entry in placed.components.items() if entry[0].startswith("SDFH")]
+    scan_flops = [name for name in flops if not name.startswith("spare_")]
+    chained = len(on_chain.intersection(scan_flops))
     check(chains == expected, f"{chains} scan chains from scan_in to scan_out, {expected} planned")
-    check(len(on_chain) == len(scan_flops), f"{len(on_chain)} of {len(scan_flops)} scan flops on a chain")
+    check(chained == len(scan_flops), f"{chained} of {len(scan_flops)} scan flops on a chain "
+                                      f"({len(flops) - len(scan_flops)} spare flops left out)")
+    return on_chain
+
+
+def check_spares(options, settings, plan, sizes, placed, on_chain, check):
+    """Spare clusters of the plan, placed clear of the keep-outs, inputs tied, off the chains."""
+    path = Path(options.spares)
+    try:
+        spares = json.loads(path.read_text())
+        planned = spare_plan_cells(spares)
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        check(False, f"spare plan {path} read ({error!r})")
+        return
+    classes, directions = read_lef_cells(options.lef)
+    clusters = {cluster["name"]: cluster for cluster in spares["clusters"]}
+    show = 5
+
+    def names(items):
+        return f": {', '.join(sorted(items)[:show])}" if items else ""
+
+    # Plan against the DEF
+    missing = [name for name in planned if name not in placed.components]
+    wrong = [name for name, (_, cell) in planned.items()
+             if name in placed.components and base_name(placed.components[name][0]) != cell["master"]]
+    broken = {planned[name][0] for name in missing + wrong}
+    check(planned and not missing and not wrong,
+          f"{len(clusters) - len(broken)} of {len(clusters)} spare clusters complete, {len(planned) - len(missing)} of "
+          f"{len(planned)} planned spare cells in the DEF ({len(missing)} missing, {len(wrong)} of another master)"
+          + names(missing + wrong))
+    extra = [name for name in placed.components if name.startswith("spare_") and name not in planned]
+    check(not extra, f"no spare cell outside the plan ({len(extra)} found)" + names(extra))
+    present = {name: placed.components[name] for name in planned if name in placed.components}
+    unknown = sorted({entry[0] for entry in present.values()
+                      if entry[0] not in sizes or entry[0] not in directions})
+    check(not unknown, "every spare master in the LEFs" + names(unknown))
+    present = {name: entry for name, entry in present.items() if entry[0] not in unknown}
+
+    # Placement: inside the core, clear of every macro and partition and its halo
+    unplaced = [name for name, entry in present.items() if entry[1] is None]
+    check(not unplaced, f"every spare cell placed ({len(unplaced)} not)" + names(unplaced))
+    placed_spares = {name: cell_box(entry, sizes) for name, entry in present.items() if entry[1] is not None}
+    core = plan["core"]
+    outside = [name for name, box in placed_spares.items() if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3
+               or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3]
+    check(not outside, f"every spare cell inside the core ({len(outside)} outside)" + names(outside))
+    halo = float(settings["MACRO_HALO"])
+    partition_master = settings.get("PARTITION_MASTER")
+    keepouts = []
+    for name, entry in placed.components.items():
+        if entry[1] is None or sizes.get(entry[0], (0, 0, ""))[2] != "BLOCK":
+            continue
+        x0, y0, x1, y1 = cell_box(entry, sizes)
+
+        # Spares keep out of the rows under a partition as well, which the channel ports' cells hold
+        bottom = float("-inf") if entry[0] == partition_master else y0 - halo
+        keepouts.append((x0 - halo, bottom, x1 + halo, y1 + halo))
+    inside = [name for name, box in placed_spares.items()
+              if any(box[0] < keepout[2] - 1e-3 and box[2] > keepout[0] + 1e-3 and
+                     box[1] < keepout[3] - 1e-3 and box[3] > keepout[1] + 1e-3 for keepout in keepouts)]
+    where = "macros and partitions and the rows under the partitions" if partition_master else "macros"
+    check(not inside, f"no spare cell in the {halo} um keep-out of the {where} ({len(inside)} inside)" + names(inside))
+
+    # Connections of every spare pin
+    pins = {name: {} for name in present}
+    for net, terms in placed.nets.items():
+        for inst, pin in terms:
+            if inst in pins:
+                pins[inst][pin] = net
+    floating = [f"{name}/{pin}" for name, entry in present.items()
+                for pin, direction in directions[entry[0]].items() if direction == "INPUT" and pin not in pins[name]]
+    check(not floating, f"every input of every spare cell on a net ({len(floating)} floating)" + names(floating))
+
+    # Logic inputs and flop D, SI and SE on a tie cell of their own cluster
+    untied = []
+    for name, entry in present.items():
+        cluster, cell = planned[name]
+        inputs = {"logic": [pin for pin, direction in directions[entry[0]].items() if direction == "INPUT"],
+                  "flop": ["D", "SI", "SE"]}.get(cell["role"], [])
+        for pin in inputs:
+            sources = drivers(placed, directions, pins[name].get(pin))
+            tie = len(sources) == 1 and sources[0][0] in planned and planned[sources[0][0]][0] == cluster \
+                and planned[sources[0][0]][1]["role"] == "tie"
+            if not tie:
+                untied.append(f"{name}/{pin}")
+    roles = Counter(cell["role"] for _, cell in planned.values())
+    check(not untied, f"inputs of {roles['logic']} spare logic cells and D, SI and SE of {roles['flop']} spare flops "
+                      f"driven by a tie cell of their cluster ({len(untied)} not)" + names(untied))
+
+    # Outputs open, but for the ties that hold the cluster's inputs
+    driving = []
+    for name, entry in present.items():
+        for pin, direction in directions[entry[0]].items():
+            net = pins[name].get(pin)
+            if direction != "OUTPUT" or net is None:
+                continue
+            loads = [inst for inst, _ in placed.nets[net] if inst != name]
+            if loads and (planned[name][1]["role"] != "tie" or
+                          any(planned.get(inst, ("",))[0] != planned[name][0] for inst in loads)):
+                driving.append(f"{name}/{pin}")
+    check(not driving, f"every spare output open, but for ties on their own cluster ({len(driving)} driving)"
+          + names(driving))
+
+    # Flop clocks, and no flop on a chain
+    flops = [name for name, (_, cell) in planned.items() if cell["role"] == "flop" and name in present]
+    unclocked = [name for name in flops if not drivers(placed, directions, pins[name].get("CLK"))]
+    check(not unclocked, f"CLK of every spare flop on a driven net ({len(unclocked)} not)" + names(unclocked))
+    chained = [name for name in flops if name in on_chain]
+    check(not chained, f"no spare flop on a scan chain ({len(chained)} on one)" + names(chained))
+
+    # Area share of the standard cells, spares included
+    cells = {name: entry for name, entry in placed.components.items() if entry[0] in sizes and
+             sizes[entry[0]][2] != "BLOCK" and not physical_only(entry[0], classes.get(entry[0], ""))}
+    total = sum(sizes[entry[0]][0] * sizes[entry[0]][1] for entry in cells.values())
+    area = sum(sizes[entry[0]][0] * sizes[entry[0]][1] for name, entry in cells.items() if name in planned)
+    share = 100 * area / total if total else 0.0
+    check(1.0 <= share <= 2.0, f"spare area {area:.1f} um2, {share:.2f}% of {total:.0f} um2 of standard cells "
+                               "(spares included), within 1% to 2%")
 
 
 def main():
@@ -389,6 +596,7 @@ def main():
     parser.add_argument("--def", dest="placed_def", required=True)
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--spares", required=True, help="spare plan of the placement stage")
     options = parser.parse_args()
 
     settings = read_settings(options.settings)
@@ -405,7 +613,8 @@ def main():
         placed = check_top(options, settings, plan, sizes, check)
     else:
         placed = check_partition(options, settings, plan, sizes, check)
-    check_chains(placed, options.chains, check)
+    on_chain = check_chains(placed, options.chains, check)
+    check_spares(options, settings, plan, sizes, placed, on_chain, check)
 
     if failures:
         sys.exit(f"floorplan check: {len(failures)} failed")

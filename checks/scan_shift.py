@@ -227,6 +227,10 @@ def is_scan_flop(cell):
     return cell.startswith("SDFH") or cell.startswith("SDFL")
 
 
+def is_spare(instance):
+    return instance.name.startswith("spare_")
+
+
 def buffer_kind(instance):
     if instance.cell == "assign" or re.match(r"^(BUF|HB)", instance.cell):
         return 0
@@ -366,6 +370,8 @@ class Level:
         """Scan flops and partitions whose scan_en or scan_mode is not on the port's buffer tree."""
         faults = []
         for instance in self.module.instances:
+            if is_scan_flop(instance.cell) and is_spare(instance):
+                continue
             if is_scan_flop(instance.cell):
                 if self.scan_en.get(instance.pins.get("SE")) != 0:
                     faults.append(f"{self.module.name}: flop {instance.name} has SE on net "
@@ -379,7 +385,26 @@ class Level:
 
     def unchained(self):
         return [instance.name for instance in self.module.instances
-                if is_scan_flop(instance.cell) and instance.name not in self.chained]
+                if is_scan_flop(instance.cell) and not is_spare(instance) and instance.name not in self.chained]
+
+    def spare_faults(self):
+        """Spare flops, and those of them that are on a chain or have SE, SI or D off a tie cell."""
+        tied = set()
+        for instance in self.module.instances:
+            if re.match(r"^TIE(LO|HI)", instance.cell):
+                tied.update(instance.pins.values())
+        spares = 0
+        faults = []
+        for instance in self.module.instances:
+            if not (is_scan_flop(instance.cell) and is_spare(instance)):
+                continue
+            spares += 1
+            if instance.name in self.chained:
+                faults.append(f"{self.module.name}: spare flop {instance.name} is on a chain")
+            loose = [pin for pin in ("SE", "SI", "D") if instance.pins.get(pin) not in tied]
+            if loose:
+                faults.append(f"{self.module.name}: spare flop {instance.name} has {', '.join(loose)} on no tie cell")
+        return spares, faults
 
 
 def describe(leaf):
@@ -582,6 +607,10 @@ def main():
             unchained = level.unchained()
             if unchained:
                 failures.append(f"{name}: {len(unchained)} scan flops on no chain ({', '.join(unchained[:REPORTED])})")
+            spares, faults = level.spare_faults()
+            failures += faults
+            log(f"{name}: {spares} spare flops, {len(faults)} faults among them (a spare is on no chain and has "
+                "SE, SI and D on a tie cell)")
             lengths = [chain["flops"] for chain in partition_chains[name] if "flops" in chain]
             log(f"{name}: {len(lengths)} of {args.partition_chains} chains traced, "
                 f"{min(lengths, default=0)} to {max(lengths, default=0)} flops")
@@ -605,12 +634,20 @@ def main():
         unchained = level.unchained()
         if unchained:
             failures.append(f"{top.name}: {len(unchained)} scan flops on no chain ({', '.join(unchained[:REPORTED])})")
+        spares, faults = level.spare_faults()
+        failures += faults
+        log(f"{top.name}: {spares} spare flops, {len(faults)} faults among them (a spare is on no chain and has "
+            "SE, SI and D on a tie cell)")
     except NetlistError as error:
         return give_up(error)
-    flop_count = sum(1 for instance in top.instances if is_scan_flop(instance.cell))
+    flop_count = sum(1 for instance in top.instances if is_scan_flop(instance.cell) and not is_spare(instance))
+    spare_count = sum(1 for instance in top.instances if is_scan_flop(instance.cell) and is_spare(instance))
     for instance in instances:
-        flop_count += sum(1 for inner in modules[instance.cell].instances if is_scan_flop(inner.cell))
-    log(f"{flop_count} scan flops, SE checked on every one")
+        inner_flops = [inner for inner in modules[instance.cell].instances if is_scan_flop(inner.cell)]
+        flop_count += sum(1 for inner in inner_flops if not is_spare(inner))
+        spare_count += sum(1 for inner in inner_flops if is_spare(inner))
+    log(f"{flop_count} scan flops, SE checked on every one, and {spare_count} spare flops, each checked to be on no "
+        "chain and tied")
 
     # Write models, pattern and testbench
     width = len(top.bits("scan_in")) if top.port("scan_in") else 0
@@ -707,7 +744,8 @@ def main():
     if len(failures) > 20:
         log(f"FAIL: {len(failures) - 20} more faults")
     log(f"{top.name}: {passed} of {args.chains} chains shift, {min(lengths, default=0)} to "
-        f"{max(lengths, default=0)} flops, {flop_count} scan flops, {time.time() - started:.0f} s")
+        f"{max(lengths, default=0)} flops, {flop_count} scan flops, {spare_count} spare flops, "
+        f"{time.time() - started:.0f} s")
     ok = passed == args.chains and not failures
     print("SCAN SHIFT PASS" if ok else "SCAN SHIFT FAIL")
     return 0 if ok else 1

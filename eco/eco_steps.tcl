@@ -188,3 +188,77 @@ proc eco_finish {changed_pins} {
     report_checks -path_delay min -group_path_count 20 -digits 1 > $reports.hold.rpt
     puts "eco: [llength $::eco_new_cells] cells added"
 }
+
+# Cells of a register's D-pin cone, through combinational cells to registers and ports, nearest first; a change
+# finds the terms it rewires here rather than by generated net names
+proc eco_d_cone {register {depth 6}} {
+    set term [[eco_inst $register] findITerm D]
+    if {$term eq "NULL"} {
+        error "eco: $register has no D pin"
+    }
+    set cone {}
+    set level [list [$term getNet]]
+    for {set step 0} {$step < $depth && [llength $level]} {incr step} {
+        set next {}
+        foreach net $level {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[lsearch -exact $cone $inst] >= 0 || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            lappend cone $inst
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend next [$input getNet]
+                }
+            }
+        }
+        set level $next
+    }
+    return $cone
+}
+
+# Nearest free spare of a master to a point in DBU; its inputs come off the cluster's tie net, ready to be wired. A
+# spare flop keeps its clock pin on its domain's clock net.
+proc eco_take_spare {master_name x y} {
+    set best ""
+    foreach inst [$::eco_block getInsts] {
+        if {![string match spare_* [$inst getName]] || ![string match ${master_name}_ASAP7_75t_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set free 1
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [[$term getMTerm] getName] ne "CLK"
+                && ([$term getNet] eq "NULL" || ![string match spare_*_low [[$term getNet] getName]])} {
+                set free 0
+            }
+        }
+        if {!$free} {
+            continue
+        }
+        lassign [$inst getLocation] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $inst]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no free spare $master_name"
+    }
+    set inst [lindex $best 1]
+    $inst setDoNotTouch 0
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] ne "CLK"} {
+            set tie [$term getNet]
+            eco_touch $tie
+            $tie setDoNotTouch 0
+            $term disconnect
+            $tie setDoNotTouch 1
+        }
+    }
+    puts "eco: took spare [$inst getName] at [expr {[lindex $best 0] / double([$::eco_block getDefUnits])}] um"
+    return $inst
+}

@@ -2,6 +2,7 @@
 # Hand-off folder's README
 
 import argparse
+import csv
 import subprocess
 import sys
 from datetime import datetime, timezone
@@ -23,7 +24,7 @@ def date_of(path):
     return datetime.fromtimestamp(path.stat().st_mtime, timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
 
 
-def level_files(name, build):
+def level_files(name, build, spare_list=None):
     """Each handed-over file of a level with its source and contents."""
     level = "partition" if name == "dqb_chan" else "top"
     files = [
@@ -51,7 +52,63 @@ def level_files(name, build):
     files.append((f"{name}.readback.txt", None,
                   "Worst setup and hold slack of each mode and corner under these constraints, read with the "
                   "netlist, SPEF and Liberty above, against the working constraints on the routed database."))
+    if spare_list is not None:
+        files.append((f"{name}.spares.csv", spare_list,
+                      "Spare cells: instance, cluster, master, role, lower-left corner and centre in um, orientation "
+                      "and clock domain of each."))
     return files
+
+
+def read_spare_figures(name, path):
+    """Figures of one level's spare report, by name."""
+    if not path.is_file():
+        sys.exit(f"hand-off: {path} is missing")
+    with path.open(newline="") as file:
+        rows = list(csv.DictReader(file))
+    if not rows or set(rows[0]) != {"level", "figure", "value"}:
+        sys.exit(f"hand-off: {path} is not a spare figures file")
+    figures = {row["figure"]: row["value"] for row in rows if row["level"] == name}
+    needed = ["spares", "clusters", "spare_area_um2", "standard_cell_area_um2", "spare_area_pct", "cells_measured",
+              "cells_without_domain", "cluster_distance_um", "cluster_distance_cell", "flop_distance_um",
+              "flop_distance_cell"]
+    for figure in list(figures):
+        if figure.startswith("flop_distance_um."):
+            clock = figure.split(".", 1)[1]
+            needed += [f"cells.{clock}", f"flop_distance_cell.{clock}"]
+    missing = [figure for figure in needed if figure not in figures]
+    if missing:
+        sys.exit(f"hand-off: {path} has no {', '.join(missing)} for {name}")
+    return figures
+
+
+def spare_section(name, folder, figures):
+    """Short section on a level's spare cells, with its figures."""
+    masters = [(figure.split(".", 1)[1], value) for figure, value in figures.items() if figure.startswith("master.")]
+    domains = [(figure.split(".", 1)[1], value) for figure, value in figures.items() if figure.startswith("domain.")]
+    clocks = [figure.split(".", 1)[1] for figure in figures if figure.startswith("flop_distance_um.")]
+    rows = [
+        ["Spare cells", f"{figures['spares']} in {figures['clusters']} clusters"],
+        ["By master", ", ".join(f"{master} {count}" for master, count in masters)],
+        ["By domain (logic and ties as none)", ", ".join(f"{domain} {count}" for domain, count in domains)],
+        ["Area", f"{float(figures['spare_area_um2']):.1f} um2, {float(figures['spare_area_pct']):.2f}% of "
+                 f"{float(figures['standard_cell_area_um2']):.0f} um2 of standard cells, spares included"],
+        ["Largest distance to a cluster",
+         f"{figures['cluster_distance_um']} um (``{figures['cluster_distance_cell']}``)"],
+        ["Largest distance to a spare flop of the cell's domain",
+         f"{figures['flop_distance_um']} um (``{figures['flop_distance_cell']}``)"],
+    ]
+    for clock in clocks:
+        rows.append([f"Largest distance to a spare flop, {clock} cells",
+                     f"{figures[f'flop_distance_um.{clock}']} um (``{figures[f'flop_distance_cell.{clock}']}``), "
+                     f"{figures[f'cells.{clock}']} cells"])
+    rows.append(["Cells without a domain", f"{figures['cells_without_domain']} of {figures['cells_measured']}, "
+                                           "measured to the nearest cluster only"])
+    title = f"Spare cells of {name}"
+    lines = [title, "~" * len(title), "",
+             f"``{folder.name}/{name}.spares.csv`` lists every spare cell. Distances run from the centre of each "
+             "placed standard cell that is not a spare to the centre of the nearest cluster's logic spares, and to "
+             "the nearest spare flop of the cell's own clock domain.", ""]
+    return lines + list_table(["figure", "value"], rows)
 
 
 def main():
@@ -60,7 +117,13 @@ def main():
                         help="level name, its build folder and its hand-off folder")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--hold-report", type=Path, required=True, help="hold report, copied into the hand-off")
+    parser.add_argument("--spares", action="append", nargs=3, default=[], metavar=("NAME", "FIGURES", "LIST"),
+                        help="level name, its spare figures and its spare list")
     options = parser.parse_args()
+    spares = {name: (Path(figures), Path(listing)) for name, figures, listing in options.spares}
+    unknown = sorted(set(spares) - {name for name, _, _ in options.level})
+    if unknown:
+        sys.exit(f"hand-off: spare figures for {', '.join(unknown)}, which are not among the levels")
 
     commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True)
     if commit.returncode != 0 or not commit.stdout.strip():
@@ -79,7 +142,8 @@ def main():
 
         # Check each copy against its source
         rows = []
-        for file_name, source, contents in level_files(name, build):
+        spare_list = spares[name][1] if name in spares else None
+        for file_name, source, contents in level_files(name, build, spare_list):
             copy = folder / file_name
             if source is None:
                 if not copy.is_file() or "SDC READ-BACK PASS" not in copy.read_text():
@@ -95,7 +159,12 @@ def main():
         extra = sorted(path.name for path in folder.iterdir() if f"``{folder.name}/{path.name}``" not in expected)
         if extra:
             sys.exit(f"hand-off: {folder} holds files that no rule made: {', '.join(extra)}")
-        sections.append((name, rows))
+        spare_lines = []
+        if name in spares:
+            figures = read_spare_figures(name, spares[name][0])
+            spare_lines = spare_section(name, folder, figures)
+            log(f"{name}: {figures['spares']} spare cells in {figures['clusters']} clusters")
+        sections.append((name, rows, spare_lines))
         log(f"{name}: {len(rows)} files in {folder}")
 
     if not options.hold_report.is_file():
@@ -111,9 +180,10 @@ def main():
               "the databases are those of the sources at that commit. The repository's README says whether that "
               "commit is signed off.", ""]
     lines += list_table(["level", "routed database", "written"], runs)
-    for name, rows in sections:
+    for name, rows, spare_lines in sections:
         lines += [name, "-" * len(name), ""]
         lines += list_table(["file", "contents", "made from"], rows)
+        lines += spare_lines
     lines += ["Both levels", "-----------", ""]
     lines += list_table(["file", "contents", "made from"],
                         [[f"``{options.hold_report.name}``",

@@ -21,9 +21,12 @@ foreach region [$block getRegions] {
 source $::env(FLOW_DIR)/scan_stitch.tcl
 global_connect
 
-# Repair slew and load, then legalize
+# Repair slew and load
 estimate_parasitics -placement
 repair_design
+
+# Spare cells, once the chains are stitched and the repeaters are in, then legalize
+source $::env(FLOW_DIR)/spares.tcl
 detailed_placement
 
 # Repair setup where the level asks for it, then legalize again
