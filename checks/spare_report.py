@@ -5,6 +5,7 @@ import argparse
 import csv
 import json
 import math
+import re
 import sys
 import time
 from collections import Counter, defaultdict
@@ -491,6 +492,20 @@ def report(options, started):
     spare_domains = Counter(cell["domain"] if cell["role"] == "flop" else "none" for _, cell in planned.values())
     figures = [("spares", len(planned)), ("clusters", len(plan["clusters"]))]
     figures += [(f"master.{master}", count) for master, count in sorted(masters.items())]
+
+    # Unit of each cluster: the first name of the hierarchy, indices aside, that most named cells within 20 um carry
+    buckets = defaultdict(list)
+    for name, ((x, y), _) in measured.items():
+        if "." in name:
+            unit = re.sub(r"\[\d+\]$", "", name.split(".")[0])
+            buckets[(math.floor(x / 20), math.floor(y / 20))].append((x, y, unit))
+    units = Counter()
+    for x, y, _ in points:
+        near = Counter(unit for i in (-1, 0, 1) for j in (-1, 0, 1)
+                       for cx, cy, unit in buckets.get((math.floor(x / 20) + i, math.floor(y / 20) + j), [])
+                       if abs(cx - x) + abs(cy - y) <= 20)
+        units[near.most_common(1)[0][0] if near else "unnamed"] += 1
+    figures += [(f"unit.{unit}", count) for unit, count in sorted(units.items())]
     figures += [(f"domain.{domain}", spare_domains[domain]) for domain in sorted(options.clock_ports) + ["none"]]
     figures += [("spare_area_um2", f"{area:.3f}"), ("standard_cell_area_um2", f"{standard:.3f}"),
                 ("spare_area_pct", f"{100 * area / standard:.3f}"),
@@ -537,6 +552,7 @@ def report(options, started):
              "are ignored.", "",
              f"Spares: {len(planned)} in {len(plan['clusters'])} clusters",
              "By master: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())),
+             "Clusters by the unit around them (unnamed: only repeaters and glue logic within 20 um): " + ", ".join(f"{unit} {count}" for unit, count in sorted(units.items())),
              "By domain: " + ", ".join(f"{domain} {spare_domains[domain]}"
                                        for domain in sorted(options.clock_ports) + ["none"]),
              f"Area: {area:.1f} um2, {100 * area / standard:.2f}% of {standard:.1f} um2 of standard cells. The "

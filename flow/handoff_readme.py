@@ -69,6 +69,7 @@ def read_spare_figures(name, path):
         sys.exit(f"hand-off: {path} is not a spare figures file")
     figures = {row["figure"]: row["value"] for row in rows if row["level"] == name}
     needed = ["spares", "clusters", "spare_area_um2", "standard_cell_area_um2", "spare_area_pct", "cells_measured",
+              "port_buffers", "cluster_distance_um_port_buffers", "cells_in_keepouts", "cluster_distance_um_in_keepouts",
               "cells_without_domain", "cluster_distance_um", "cluster_distance_cell", "flop_distance_um",
               "flop_distance_cell"]
     for figure in list(figures):
@@ -92,8 +93,12 @@ def spare_section(name, folder, figures):
         ["By domain (logic and ties as none)", ", ".join(f"{domain} {count}" for domain, count in domains)],
         ["Area", f"{float(figures['spare_area_um2']):.1f} um2, {float(figures['spare_area_pct']):.2f}% of "
                  f"{float(figures['standard_cell_area_um2']):.0f} um2 of standard cells, spares included"],
-        ["Largest distance to a cluster",
+        ["Largest distance to a cluster, cells of the level's domains",
          f"{figures['cluster_distance_um']} um (``{figures['cluster_distance_cell']}``)"],
+        ["Largest distance to a cluster, port buffers",
+         f"{figures['cluster_distance_um_port_buffers']} um, {figures['port_buffers']} cells"],
+        ["Largest distance to a cluster, cells in the halo of a macro or partition",
+         f"{figures['cluster_distance_um_in_keepouts']} um, {figures['cells_in_keepouts']} cells"],
         ["Largest distance to a spare flop of the cell's domain",
          f"{figures['flop_distance_um']} um (``{figures['flop_distance_cell']}``)"],
     ]
