@@ -677,3 +677,146 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - not run
      - not recorded
      - :doc:`ci`
+   * - rebuild-1.1
+     - both
+     - f831b93
+     - the four GDS of release 1.1 rebuilt from a fresh clone, bit for bit
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`rebuild-1.1`
+   * - chan-v1
+     - dqb_chan
+     - working tree before ca56e77
+     - sign-off passes; spares right after global placement, 28 clusters
+     - +6.8
+     - 0
+     - +9.0
+     - not recorded
+     - 0
+     - 4,311
+     - :doc:`spares-1`
+   * - chan-v2
+     - dqb_chan
+     - working tree before fa3e9bd
+     - routing; scan-mode hold margin 12 ps
+     - +33.2
+     - 0
+     - +7.5
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`spares-1`
+   * - chan-v3
+     - dqb_chan
+     - working tree before ca56e77
+     - sign-off fails only record; spares after the placement's repairs
+     - +15.2
+     - 0
+     - +7.7
+     - not recorded
+     - 0
+     - 4,321
+     - :doc:`spares-1`
+   * - chan-v4
+     - dqb_chan
+     - ca56e77
+     - sign-off passes, figures recorded; halo cells counted where legalized; base of release 2.0
+     - +14.8
+     - 0
+     - +8.1
+     - 14
+     - 0
+     - 4,309
+     - :doc:`spares-1`
+   * - top-v1
+     - dqb_top
+     - working tree before ca56e77
+     - routing; spares right after global placement, 119 clusters, none in the channels
+     - +9.0
+     - 0
+     - +8.9
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`spares-1`
+   * - top-v2
+     - dqb_top
+     - working tree before ca56e77
+     - 19 sign-off checks pass; 2,684 cells beyond 36 um of a cluster
+     - +10.5
+     - 0
+     - +9.6
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`spares-1`
+   * - top-v3
+     - dqb_top
+     - working tree before ca56e77
+     - routing; clusters added for reach, 163 clusters, 1.92%
+     - +4.4
+     - 0
+     - +10.1
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`spares-1`
+   * - top-v4
+     - dqb_top
+     - working tree before ca56e77
+     - placement; 176 clusters, 356 um2, dropped
+     - +63.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`spares-1`
+   * - top-v5
+     - dqb_top
+     - working tree before ca56e77
+     - placement; ports counted for reach, 2.0%, dropped
+     - +36.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`spares-1`
+   * - top-v6
+     - dqb_top
+     - working tree before ca56e77
+     - routing; reach 32 um, 171 clusters; 2 cells at 39.5 um
+     - +10.5
+     - 0
+     - +9.9
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`spares-1`
+   * - top-v7
+     - dqb_top
+     - ca56e77
+     - routing, spare report passes (33.9 um); 176 clusters, 1.89%; base of release 2.0
+     - +2.2
+     - 0
+     - +10.3
+     - 274
+     - 0
+     - 17,264
+     - :doc:`spares-1`
+   * - CI (local clone)
+     - both
+     - d754957
+     - ``make ci`` from a clean clone with an empty HOME passes in 11.7 minutes, with the spare lines of the floorplan check
+     - -2.5 (placement)
+     - -7.7
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`ci`

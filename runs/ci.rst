@@ -1,3 +1,24 @@
+CI at commit d754957 (toward release 2.0), local clone
+=====================================================
+
+``make ci`` from a clean clone of d754957, with an empty HOME, passed in 11.7 minutes (704 s). It ran the quick
+sign-off groups with mutants and coverage at both levels, the model's tests (13 passed), both benches in the
+four-state simulator (12 and 12 runs) with the top's saturation bench, now a regular bench, the partition's flow
+through placement with its spare cells (WNS -2.5 ps, TNS -7.7 ps, 28 clusters), the equivalence proof of that placed
+netlist with its spares against the RTL (EQUIVALENT, exit 0), the early sign-off runs and the floorplan check with
+its new spare lines::
+
+   counter-saturation: pass (1.2 s, log build/saturation/rtl/run.log)
+   floorplan check: pass 28 of 28 spare clusters complete, 548 of 548 planned spare cells in the DEF (0 missing, 0 of another master)
+   floorplan check: pass no spare flop on a scan chain (0 on one)
+   floorplan check: pass spare area 59.6 um2, 1.48% of 4021 um2 of standard cells (spares included), within 1% to 2%
+   floorplan check: all pass
+
+Mutants caught: partition 28 of 30 and 17 of 20, top 28 of 30 and 15 of 20, with the survivors of the table in the
+specification. Coverage: partition 100% of lines and 98.3% of branches, top 99.6% and 99.2%. A whole sign-off run of
+the top ran beside it, and the system stopped that run for want of memory while this one's equivalence proofs and
+mutants ran. CI itself was not affected.
+
 CI at commit f831b93 (release 1.1), local clone
 ===============================================
 

@@ -1,32 +1,18 @@
 name,figure,value
 dqb_chan,bench_cclk_per_read,4
-dqb_chan,cell_area_um2,4233.71
+dqb_chan,cell_area_um2,4308.96
 dqb_chan,core_area_um2,7562.65
 dqb_chan,die_area_um2,7965.64
 dqb_chan,excepted_endpoints,124
 dqb_chan,exceptions,11
-dqb_chan,hold_slack_ns,0.000292
+dqb_chan,hold_slack_ns,0.008128
 dqb_chan,max_delays_ns,0.8333
 dqb_chan,period_ns,0.8333
-dqb_chan,power_mw,21.1865
-dqb_chan,setup_slack_ns,0.009498
-dqb_chan,synth_cells,23044
+dqb_chan,power_mw,21.2449
+dqb_chan,setup_slack_ns,0.01483
+dqb_chan,synth_cells,23115
 dqb_chan,timed_endpoints,31305
-dqb_chan,wire_length_um,158298
-dqb_chan-eco,bench_cclk_per_read,4
-dqb_chan-eco,cell_area_um2,4234.31
-dqb_chan-eco,core_area_um2,7562.65
-dqb_chan-eco,die_area_um2,7965.64
-dqb_chan-eco,excepted_endpoints,124
-dqb_chan-eco,exceptions,11
-dqb_chan-eco,hold_slack_ns,0.000292
-dqb_chan-eco,max_delays_ns,0.8333
-dqb_chan-eco,period_ns,0.8333
-dqb_chan-eco,power_mw,21.1865
-dqb_chan-eco,setup_slack_ns,0.009498
-dqb_chan-eco,synth_cells,23115
-dqb_chan-eco,timed_endpoints,31305
-dqb_chan-eco,wire_length_um,158320
+dqb_chan,wire_length_um,161805
 dqb_top,bench_grant_every_cycle_granules_per_cycle,0.9992
 dqb_top,bench_granules_per_cycle,0.9985
 dqb_top,bench_hot_queue_granules_per_cycle,0.993
@@ -34,36 +20,16 @@ dqb_top,bench_hot_queue_size1_granules_per_cycle,0.768
 dqb_top,bench_return_latency_cycles,13.8
 dqb_top,bench_same_macro_granules_per_cycle,0.5
 dqb_top,bench_single_queue_granules_per_cycle,0.5
-dqb_top,cell_area_um2,16966.9
+dqb_top,cell_area_um2,17264.3
 dqb_top,core_area_um2,236986
 dqb_top,die_area_um2,239847
 dqb_top,excepted_endpoints,424
 dqb_top,exceptions,21
-dqb_top,hold_slack_ns,0.006284
+dqb_top,hold_slack_ns,0.008683
 dqb_top,max_delays_ns,0.8333
 dqb_top,period_ns,0.8333
-dqb_top,power_mw,345.429
-dqb_top,setup_slack_ns,0.009913
-dqb_top,synth_cells,69525
+dqb_top,power_mw,345.446
+dqb_top,setup_slack_ns,0.002347
+dqb_top,synth_cells,69016
 dqb_top,timed_endpoints,107303
-dqb_top,wire_length_um,1.8255e+06
-dqb_top-eco,bench_grant_every_cycle_granules_per_cycle,0.9992
-dqb_top-eco,bench_granules_per_cycle,0.9985
-dqb_top-eco,bench_hot_queue_granules_per_cycle,0.993
-dqb_top-eco,bench_hot_queue_size1_granules_per_cycle,0.768
-dqb_top-eco,bench_return_latency_cycles,13.8
-dqb_top-eco,bench_same_macro_granules_per_cycle,0.5
-dqb_top-eco,bench_single_queue_granules_per_cycle,0.5
-dqb_top-eco,cell_area_um2,16968.1
-dqb_top-eco,core_area_um2,236986
-dqb_top-eco,die_area_um2,239847
-dqb_top-eco,excepted_endpoints,424
-dqb_top-eco,exceptions,21
-dqb_top-eco,hold_slack_ns,0.006284
-dqb_top-eco,max_delays_ns,0.8333
-dqb_top-eco,period_ns,0.8333
-dqb_top-eco,power_mw,345.43
-dqb_top-eco,setup_slack_ns,0.009913
-dqb_top-eco,synth_cells,69016
-dqb_top-eco,timed_endpoints,107303
-dqb_top-eco,wire_length_um,1.82557e+06
+dqb_top,wire_length_um,1.83807e+06
