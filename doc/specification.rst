@@ -639,6 +639,88 @@ Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power
 
 bclk enters at the centre of the south edge. The top's tree drives the eight partition pins through a balanced trunk and delays its own registers to match the partitions' leaves.
 
+Spare cells
+^^^^^^^^^^^
+
+Both levels carry placed spare cells, so that a later functional change can be made in metal alone. Spares sit in clusters on a grid, each cluster with its own tie cells, every input tied low and every output open. A change takes a gate from the nearest cluster, lifts its inputs off the tie net and wires it in. The plan below sets the mix of a cluster, the pitch of the grid and the total, and ``flow/spares.tcl`` places them after global placement.
+
+The mix follows the gates that a functional change of this block needs. Release 1.1 made two status counters saturate, which took 4-input ANDs and ORs for the all-ones detects, a NOR2 to join them and an OR2 to hold the count. Other likely changes are an enable or a clear added to a register, a multiplexed source, a comparison and a polarity fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um2)
+     - use
+   * - ``INVx1``
+     - 2
+     - 0.087
+     - polarity, and with a NAND or NOR any 2-input function
+   * - ``BUFx4``
+     - 1
+     - 0.102
+     - a new load or a detour longer than 41 um
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 0.350
+     - 2-input logic, enables and clears
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - 0.175
+     - a held term without inversion, as 1.1's OR2
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 0.292
+     - an and-or term in one stage
+   * - ``AO22x1``
+     - 1
+     - 0.131
+     - a 2:1 multiplexer with one inverter (the kit's libraries have no multiplexer)
+   * - ``XOR2x1``
+     - 1
+     - 0.175
+     - a comparison, a parity or a counter bit
+   * - ``AND4x1``, ``OR4x1``
+     - 1 each
+     - 0.204
+     - wide detects, as 1.1's all-ones detects
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 0.087
+     - the cluster's tie net, and a spare constant 1
+   * - ``SDFHx1`` with its own ``TIELOx1``
+     - 1 a clock domain
+     - 0.408
+     - a new register bit, on the domain's clock net
+
+A cluster's logic takes 1.60 um2, and each flop with its tie 0.41 um2. The flop is the design's own scan flop, so its clock, scan input and enable pins are those of every other register. It joins no scan chain, and its D, SI and SE pins sit on its tie net, so a bit added by a metal change is not scanned. Each flop's clock pin is on its domain's clock net before the clock trees are built, so a change that uses it never touches a tree. In the partition the domains are bclk and cclk, and at the top bclk and pclk.
+
+The pitch follows from the longest wire that a change can add and still close at SS. A spare joins a path by a detour out to its cluster and back. The detour may take 100 ps at SS, which is about the slack that the counter paths changed by release 1.1 had (71 to 137 ps). A path with less slack than that needs a new layout, not a metal change. With the kit's wire figures averaged over M2 to M4 (34.3 ohm and 0.176 fF a um), a 1x gate's drive at SS (5.1 ps a fF, from the NAND2x1 tables) and 0.6 fF of pin load, each leg of length d takes 5.1 (0.176 d + 0.6) + 0.0343 d (0.088 d + 0.6) ps, and the spare gate itself about 20 ps. Two legs and the gate reach 100 ps at d = 36 um. With ``BUFx4`` driving the way back (1.28 ps a fF and 30 ps of its own) the limit is 34 um, so the buffer pays only beyond 41 um. A cluster at the centre of a square of side p lies within p of every cell in it, measured along the wires, so the squares may be at most 36 um wide, and no cell of the level's own domains may lie further than 36 um from its nearest cluster.
+
+The total follows from the area. About 1.5% of the standard-cell area is set aside (release 1.1 had 4,234 um2 in a partition and 16,968 um2 at the top, so about 64 and 255 um2). A square that holds at least 40 of the level's logic cells after the placement's repairs gets one cluster, at the centre of that logic, so spares stand where there is logic to change, and none stand over the partitions or in empty parts of the top. Where logic still lies further than 32 um from every cluster, more clusters are added, each at the centre of the uncovered logic of the square that holds most of it, until none is left. The 4 um under the bound leave room for legalization and for the cells that later stages add. A square with registers of a domain gets a flop of that domain beside them. Cells that belong to no domain of the level are measured but not held to the bound, and so are two more kinds: the port buffers, which the clock tree stage adds at every port after the spares are placed and which carry no logic, and at the top the cells in the rows under the partitions (the channel ports' buffers and clock muxes, and repair buffers), where no spare may stand because the rows lie in the partitions' keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - squares
+     - clusters
+     - flops
+     - spare area
+   * - partition, pitch at most 17.6 um
+     - 7 x 4 of 17.55 x 15.39 um
+     - 28
+     - 36: one in each cluster on bclk, and 8 on cclk along the south strip
+     - 59.6 um2, 1.38%
+   * - top, pitch at most 34 um
+     - 32 x 6 of 34.63 x 35.64 um
+     - 176, 49 of them added for reach
+     - 107: 102 on bclk, 5 on pclk
+     - 326.0 um2, 1.89%
+
+The partition's logic is dense, so its squares are finer than the 36 um bound: at 17.6 um its 28 clusters spend about the 1.5%, and every cell lies within 17 um of one. The top's logic is spread thin over a large die, so its squares are close to the bound and 49 clusters are added for reach. Its clusters follow the credit accumulator, bundle former, dispatcher, link slices and their repeaters in the channels, ROB write and read logic, output stage and APB registers. The table gives the routed layouts of release 2.0 (run release-2.0). The distances measured on them are in the README and in each hand-off.
+
 Power and IR drop
 -----------------
 
@@ -695,12 +777,12 @@ Verification
 
 A Python reference model follows this specification and :doc:`interface` at transaction level. Each level has a self-checking testbench. The partition bench reports ``FIGURE cclk_per_read`` from its workload, and the top bench reports ``FIGURE granules_per_cycle`` from a workload in which the channel models serve reads at up to full bandwidth. Every reset is tested alone in mid-traffic, with an access in the first cycle after it ends. The runs that cover each review finding are listed in :doc:`design_review`. What the two Murphi models found, what their writers had to decide, and what the models leave out are given in :doc:`models`.
 
-The status counters are tested at their limit by the top's saturation bench (``make counter-saturation``), since no short run reaches all ones through the ports. A preload module sets ``GRANTS_IGNORED`` and each ``DROPS<N>`` just below all ones, by force and release on the RTL register or, in a netlist, by forcing each register cell's D pin across one clock edge. The bench then gives more events through the ports and checks through APB that a count one short of all ones reads exactly, that all ones holds under further events, and that ``brst_n`` clears both counters, after which they count again from 0. It runs on the RTL and on the routed netlists (``make counter-saturation-netlist``), and on the RTL of release 1.0, where it must fail because those counters wrap. The partition bench's ``disable`` run drops 65,835 reads for real and checks that ``sts_drop_count`` follows them, reaches 0xFFFF and stays there. In release 1.0 the same bench and run checked the wrap instead.
+The status counters are tested at their limit by the top's saturation bench (``make counter-saturation``), since no short run reaches all ones through the ports. A preload module sets ``GRANTS_IGNORED`` and each ``DROPS<N>`` just below all ones, by force and release on the RTL register or, in a netlist, by forcing each register cell's D pin across one clock edge. The bench then gives more events through the ports and checks through APB that a count one short of all ones reads exactly, that all ones holds under further events, and that ``brst_n`` clears both counters, after which they count again from 0. It runs on the RTL and on the routed netlists (``make counter-saturation-netlist``). On the RTL of release 1.0, whose counters wrap, it fails as it must (run release-1.1). The partition bench's ``disable`` run drops 65,835 reads for real and checks that ``sts_drop_count`` follows them, reaches 0xFFFF and stays there. In release 1.0 the same bench and run checked the wrap instead.
 
 Mutants that survive
 ^^^^^^^^^^^^^^^^^^^^
 
-The sign-off command draws 30 mutants from all of a level's logic and 20 from its control logic, and runs the level's bench against each. The partition's bench catches 28 and 17 of them, and the top's 28 and 15, against bars of 26 and 14 (runs chan-s14, top-s7 and release-1.0, and on the patched RTL of release 1.1 runs chan-e1 and top-es1). Every survivor changes only what this specification and :doc:`interface` leave free, or acts where no legal stimulus reaches, as the table below shows. They are weaknesses of the benches that no better legal run can remove, and the README lists them as such. The numbers are those of the command's draw (``mutants/mutants.csv`` in its output folder) on the RTL of release 1.1, which is the same at every run of an unchanged design. The draw on the RTL of 1.0 gave the same survivors, with the top's control mutants 101, 106 and 109 numbered 100, 105 and 108.
+The sign-off command draws 30 mutants from all of a level's logic and 20 from its control logic, and runs the level's bench against each. The partition's bench catches 28 and 17 of them, and the top's 28 and 15, against bars of 26 and 14 (runs chan-s14, top-s7 and release-1.0, on the patched RTL of release 1.1 runs chan-e1 and top-es1, and on the RTL of release 2.0, which holds the same change, run release-2.0). Every survivor changes only what this specification and :doc:`interface` leave free, or acts where no legal stimulus reaches, as the table below shows. They are weaknesses of the benches that no better legal run can remove, and the README lists them as such. The numbers are those of the command's draw (``mutants/mutants.csv`` in its output folder) on the RTL of releases 1.1 and 2.0, which is the same at every run of an unchanged design. The draw on the RTL of 1.0 gave the same survivors, with the top's control mutants 101, 106 and 109 numbered 100, 105 and 108.
 
 .. list-table::
    :header-rows: 1
