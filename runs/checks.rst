@@ -14,10 +14,10 @@ Each check that the project writes was run once on a bad input, to see it fail.
      - ``FAIL pin sides per the interface: cmd_valid on the north edge``, ``FAIL channel port in the controller's order, west to east``, exit 1
    * - equivalence of the placed partition (``make ci-eq``)
      - a copy of the placed netlist with the A1 and B1 inputs of one AO32 gate in ``u_cmd_fifo`` swapped
-     - ``NOT-EQUIVALENT``, a difference on ``cmd_valid`` after 14 frames, exit 1
+     - not equal: a difference on ``cmd_valid`` after 14 frames, exit 1
    * - equivalence of the placed partition
      - the same with the inputs of one AO21 gate in ``u_bank_queues`` swapped
-     - ``NOT-EQUIVALENT``, a difference on ``ret_tag[4]`` after 32 frames, exit 1
+     - not equal: a difference on ``ret_tag[4]`` after 32 frames, exit 1
    * - testbench runs in the simulator (``make bench``)
      - a bench entry naming a test that does not exist
      - ``bench: FAIL +test=no_such_test``, ``1 passed, 1 failed``, exit 1

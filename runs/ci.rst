@@ -5,7 +5,7 @@ CI at commit d754957 (toward release 2.0), local clone
 sign-off groups with mutants and coverage at both levels, the model's tests (13 passed), both benches in the
 four-state simulator (12 and 12 runs) with the top's saturation bench, now a regular bench, the partition's flow
 through placement with its spare cells (WNS -2.5 ps, TNS -7.7 ps, 28 clusters), the equivalence proof of that placed
-netlist with its spares against the RTL (EQUIVALENT, exit 0), the early sign-off runs and the floorplan check with
+netlist with its spares against the RTL (proved equal, exit 0), the early sign-off runs and the floorplan check with
 its new spare lines::
 
    counter-saturation: pass (1.2 s, log build/saturation/rtl/run.log)
@@ -74,7 +74,7 @@ CI at commit a58b73d
 ``make ci`` from a clean clone of the release record's commit, with an empty HOME, passed in 10 minutes, alone on
 the machine. The Makefile's new hand-off rules and ``SIGNOFF_FLAGS`` are not part of it, and it ran as before:
 the sign-off command's quick groups at both levels, the benches with the counter wrap bench, the partition's flow
-through global placement, ``Verdict: EQUIVALENT (exit 0)`` for the placed partition, early sign-off at both levels
+through global placement, the placed partition proved equal to its RTL (exit 0), early sign-off at both levels
 and the floorplan check (``floorplan check: all pass``). The clone had no locked limits beside it, so ``lock``
 shows N/A there.
 
@@ -90,7 +90,7 @@ CI at commit bc64066
 ``make ci`` from a clean clone with an empty HOME passed in 12 minutes 43 seconds, alone on the machine. It now
 includes the top's scan-clock run (12 top runs in the sign-off bench) and the counter wrap bench
 (``counter-wrap: pass``). The clone had no locked limits beside it, so ``lock`` shows N/A there. The equivalence
-proof of the placed partition gave ``Verdict: EQUIVALENT (exit 0)``, and the floorplan check passed every item.
+proof of the placed partition passed (exit 0), and the floorplan check passed every item.
 
 The earlier record follows.
 
@@ -116,7 +116,7 @@ working tree it passes (2 of 2).
 
 The reference model's tests (9 passed), both benches in the four-state simulator (12 and 10 runs passed), the
 partition's flow through global placement (WNS +26.6 ps, TNS 0), the equivalence proof of that placed netlist
-against the RTL (``Verdict: EQUIVALENT (exit 0)``), early sign-off of both levels and the floorplan check
+against the RTL (proved equal, exit 0), early sign-off of both levels and the floorplan check
 (utilization 52.0%, outline 125.01 x 63.72 um) followed, and ``.ci/run`` ended with exit 0.
 
 The earlier record follows.
@@ -149,7 +149,7 @@ Sign-off groups ``lock``, ``design``, ``bench``, ``mutants`` and ``coverage``:
 
 Mutants caught: partition 28 of 30 and 17 of 20 in control logic, top 26 of 30 and 15 of 20. Coverage: partition 100% of lines and 98.3% of branches, top 99.6% and 99.0%.
 
-The reference model's tests (9 passed), both benches in the four-state simulator (12 and 10 runs passed), the partition's flow through global placement (WNS +39.1 ps, TNS 0), the equivalence proof of that placed netlist against the RTL (EQUIVALENT, exit 0), and the floorplan check (all pass) followed. Early sign-off, the partition on its placed DEF and the top on its synthesized netlist:
+The reference model's tests (9 passed), both benches in the four-state simulator (12 and 10 runs passed), the partition's flow through global placement (WNS +39.1 ps, TNS 0), the equivalence proof of that placed netlist against the RTL (proved equal, exit 0), and the floorplan check (all pass) followed. Early sign-off, the partition on its placed DEF and the top on its synthesized netlist:
 
 ::
 

@@ -28,9 +28,9 @@ in (``Killed``, with coverage the last check done). It was run again alone, from
    counter-saturation: 1.0 fails as it must: COUNTER SATURATION FAIL GRANTS_IGNORED reads 00000002 after the
       first clear and 4 more grants, expected ffffffff (483.100 ns, bclk cycle 579)
    counter-saturation: pass (9.6 s, log build/eco/saturation/netlist/run.log)
-   [eqcheck] Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ... (dqb_chan, 19 s)
-   [eqcheck] Verdict: EQUIVALENT (exit 0): ... unset_registers: chosen_after_reset ... boxes, compared at
-      their pins alone: 32 ... (dqb_top, 13 s)
+   equivalence: ECO'd dqb_chan proved equal to the patched RTL, exit 0 (19 s)
+   equivalence: ECO'd dqb_top proved equal to the patched RTL, exit 0, registers that no reset sets starting at
+      any value that serves, 32 black boxes compared at their pins (13 s)
    SDC READ-BACK PASS (4 s)
    SDC READ-BACK PASS (17 s)
    hand-off: wrote build/handoff/README.rst
