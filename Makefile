@@ -331,6 +331,7 @@ $(TOP)/9_final.png: $(TOP)/9_final.gds flow/image.tcl
 # constraints of both modes at each corner, and the hold report of both levels
 HANDOFF := build/handoff
 REPORT := build/report
+SPARES := build/spares
 CORNERS := slow typical fast
 corner_tag_slow := SS
 corner_tag_typical := TT
@@ -526,7 +527,6 @@ equivalence: equivalence-chan equivalence-top
 # Spare figures and the hand-off's spare list of each routed level: counts by master and clock domain, share of the
 # standard-cell area, and the largest distance from a cell to the nearest cluster and to the nearest spare flop of
 # its own domain, which the specification bounds at 36 um
-SPARES := build/spares
 SPARE_DISTANCE_UM := 36
 
 $(SPARES)/dqb_chan.figures.csv: $(CHAN)/9_final.def checks/spare_report.py
