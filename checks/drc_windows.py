@@ -27,6 +27,8 @@ def judged(run, die, pitch):
     """Grid squares of the windows that one run cut out, from its window layouts."""
     import klayout.db as db
 
+    if not (run / "report.json").is_file():
+        raise SystemExit(f"drc windows: {run} has no report; the run did not finish")
     report = json.loads((run / "report.json").read_text())
     drc = report["checks"].get("drc")
     if drc is None or drc["status"] not in ("pass", "fail"):

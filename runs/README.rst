@@ -820,3 +820,36 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - not run
      - not recorded
      - :doc:`ci`
+   * - release-2.0 (first attempt)
+     - both
+     - d1d0e05
+     - ``make signoff SIGNOFF_FLAGS=--release`` passes at both levels (69 minutes); ``make handoff`` stops on a Makefile fault, fixed in 7a2f55a
+     - +14.8 / +2.3
+     - 0
+     - +8.1 / +8.7
+     - 14 / 274
+     - 0
+     - 4,309 / 17,264
+     - :doc:`release-2.0`
+   * - release-2.0
+     - both
+     - 7a2f55a
+     - release run from a clean clone: SIGNOFF PASS at both levels under the release bars, every own check passes, hand-off with read-back and spare lists; GDS bit for bit those of chan-v4 and top-v7
+     - +14.8 / +2.3
+     - 0
+     - +8.1 / +8.7
+     - 14 / 274
+     - 0
+     - 4,309 / 17,264
+     - :doc:`release-2.0`
+   * - drc-2.0
+     - both
+     - 7a2f55a
+     - further DRC draws on the GDS of release 2.0 (``--only drc --seed N``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not recorded
+     - :doc:`drc-2.0`
