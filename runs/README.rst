@@ -845,7 +845,7 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
    * - drc-2.0
      - both
      - 7a2f55a
-     - further DRC draws on the GDS of release 2.0 (``--only drc --seed N``)
+     - further DRC draws on the GDS of release 2.0 (``--only drc --seed N``): partition 89 of 91 windows judged (seeds 1 to 9), top 716 of 2,464 (seed 1), no marker
      - not run
      - not run
      - not run
