@@ -1,5 +1,5 @@
 CI at commit d754957 (toward release 2.0), local clone
-=====================================================
+======================================================
 
 ``make ci`` from a clean clone of d754957, with an empty HOME, passed in 11.7 minutes (704 s). It ran the quick
 sign-off groups with mutants and coverage at both levels, the model's tests (13 passed), both benches in the
