@@ -853,3 +853,14 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - 0
      - not recorded
      - :doc:`drc-2.0`
+   * - CI (local clone)
+     - both
+     - 05dd566
+     - ``make ci`` from a clean clone with an empty HOME passes in 10.6 minutes; a first try stopped on a full disk
+     - -2.5 (placement)
+     - -7.7
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`ci`

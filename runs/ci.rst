@@ -1,3 +1,13 @@
+CI at commit 05dd566 (release 2.0 and its records), local clone
+===============================================================
+
+The first ``.ci/run`` from a clean clone of 05dd566, with an empty HOME, stopped after 6 minutes in the top's
+mutants check with "No space left on device": the machine's disk was full of the release runs' clones and DRC
+window layouts, not of anything the CI makes. Once those were removed (45 GB free), the same command from a fresh
+clone passed in 10.6 minutes (633 s): the quick sign-off groups at both levels, the model's tests (13 passed), both
+benches with the saturation bench, the partition's flow through placement with its spares, its proof, early
+sign-off at both levels and the floorplan check (``floorplan check: all pass``).
+
 CI at commit d754957 (toward release 2.0), local clone
 ======================================================
 
