@@ -13,6 +13,7 @@ module chan_cmd_fifo (
   input  logic        c_rst_n,
   input  logic        c_run,
   input  logic        c_clear,
+  input  logic        room,
   output logic        cmd_valid,
   input  logic        cmd_ready,
   output logic [33:0] cmd_data,
@@ -74,7 +75,7 @@ module chan_cmd_fifo (
   assign empty = (read_gray == write_gray_cclk);
 
   // Space commands four cclk cycles apart
-  assign load     = c_run && !empty && !presented && (gap == 2'd0);
+  assign load     = c_run && room && !empty && !presented && (gap == 2'd0);
   assign transfer = cmd_valid && cmd_ready;
 
   // Withdraw the command as soon as a channel reset is asserted, so that a

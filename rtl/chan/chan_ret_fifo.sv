@@ -8,6 +8,7 @@ module chan_ret_fifo (
   input  logic         rd_valid,
   input  logic [127:0] rd_data,
   input  logic         cmd_transfer,
+  output logic         room,
 
   input  logic         bclk,
   input  logic         brst_n,
@@ -68,6 +69,10 @@ module chan_ret_fifo (
       outstanding <= outstanding_next;
     end
   end
+
+  // Let the next command out only while the controller owes fewer than 32 reads. After brst_n the bclk side
+  // issues again at once, while reads from before the reset may still be owed.
+  assign room = (outstanding < 6'd32);
 
   // Discard the returns of reads issued before a handshake clear
   always_ff @(posedge cclk) begin
@@ -146,6 +151,8 @@ module chan_ret_fifo (
   // Check occupancy and returns against commands
   no_overflow       : assert property (@(posedge cclk) disable iff (c_rst_n !== 1'b1 || b_run !== 1'b1)
     !(write && (8'(write_bin - read_bin) >= 8'd128)));
+  no_excess_reads    : assert property (@(posedge cclk) disable iff (c_rst_n !== 1'b1)
+    outstanding <= 6'd32);
   no_unexpected_beat : assert property (@(posedge cclk) disable iff (c_rst_n !== 1'b1)
     !(beat_valid && outstanding == 6'd0));
   no_read_when_empty : assert property (@(posedge bclk) disable iff (brst_n !== 1'b1 || b_run !== 1'b1)

@@ -55,6 +55,7 @@ module dqb_chan #(
   logic              c_run;
   logic              c_clear;
   logic              cmd_transfer;
+  logic              room;
 
   logic              push;
   logic [3:0]        push_bank;
@@ -242,6 +243,7 @@ module dqb_chan #(
     .c_rst_n    (c_rst_n),
     .c_run      (c_run),
     .c_clear    (c_clear),
+    .room       (room),
     .cmd_valid  (cmd_valid),
     .cmd_ready  (cmd_ready),
     .cmd_data   (cmd_data),
@@ -257,6 +259,7 @@ module dqb_chan #(
     .rd_valid     (rd_valid),
     .rd_data      (rd_data),
     .cmd_transfer (cmd_transfer),
+    .room         (room),
     .bclk         (bclk),
     .brst_n       (brst_n),
     .b_run        (b_up),
