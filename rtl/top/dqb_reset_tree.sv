@@ -5,24 +5,25 @@ module dqb_reset_tree #(
 ) (
   input  logic              clk,
   input  logic              rst_in_n,
-  output logic [LEAVES-1:0] rst_out_n
+  output logic [LEAVES-1:0] rst_out_n,
+  output logic [LEAVES-1:0] hold_n
 );
 
   // Each stage is a plain flop, so the tree carries the synchronized reset
   // and its release reaches every leaf on the same edge. Synthesis must keep
-  // the duplicated branch and leaf flops apart, one per destination.
-  logic              root;
+  // the duplicated flops apart, one chain per destination.
+  logic [LEAVES-1:0] root;
   logic [LEAVES-1:0] branch;
   logic [LEAVES-1:0] leaf;
 
-  // Root stage
+  // Root stage, one flop per destination
   always_ff @(posedge clk) begin
-    root <= rst_in_n;
+    root <= {LEAVES{rst_in_n}};
   end
 
-  // Branch stage, one flop per destination
+  // Branch stage
   always_ff @(posedge clk) begin
-    branch <= {LEAVES{root}};
+    branch <= root;
   end
 
   // Leaf stage, placed beside its destination
@@ -31,5 +32,9 @@ module dqb_reset_tree #(
   end
 
   assign rst_out_n = leaf;
+
+  // Hold each destination's handshakes from the first edge after the
+  // assertion until its leaf releases. The leaf alone acts three edges late.
+  assign hold_n = root & branch & leaf;
 
 endmodule

@@ -116,6 +116,10 @@ module dqb_top (
   logic              brst_sync_n;
   logic              prst_n;
   logic [LEAVES-1:0] rst_leaf;
+  logic [LEAVES-1:0] rst_hold_n;
+  logic              grant_open;
+  logic              rob_out_valid;
+  logic              rob_out_ready;
 
   // Configuration and status
   logic [3:0]   cfg_bundle_size;
@@ -275,8 +279,14 @@ module dqb_top (
   ) u_reset_tree (
     .clk       (bclk_root),
     .rst_in_n  (brst_sync_n),
-    .rst_out_n (rst_leaf)
+    .rst_out_n (rst_leaf),
+    .hold_n    (rst_hold_n)
   );
+
+  // Take no grant and offer no granule once the block reset is on its way down the tree
+  assign grant_open    = grant_valid && rst_hold_n[LEAF_CREDIT];
+  assign out_valid     = rob_out_valid && rst_hold_n[LEAF_ROB];
+  assign rob_out_ready = out_ready && rst_hold_n[LEAF_ROB];
 
   // APB registers
   dqb_apb u_apb (
@@ -330,7 +340,7 @@ module dqb_top (
   dqb_credit u_credit (
     .clk                (bclk_root),
     .rst_n              (rst_leaf[LEAF_CREDIT]),
-    .grant_valid        (grant_valid),
+    .grant_valid        (grant_open),
     .grant_queue        (grant_queue),
     .grant_amount       (grant_amount),
     .cfg_bundle_size    (cfg_bundle_size),
@@ -482,8 +492,8 @@ module dqb_top (
     .ret_tag   (rob_ret_tag),
     .ret_beat  (rob_ret_beat),
     .ret_drop  (rob_ret_drop),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
+    .out_valid (rob_out_valid),
+    .out_ready (rob_out_ready),
     .out_data  (out_data),
     .slot_free (slot_free)
   );
@@ -491,7 +501,7 @@ module dqb_top (
   // Channel 0
   dqb_chan u_chan0 (
     .bclk           (bclk_root),
-    .brst_n         (rst_leaf[0]),
+    .brst_n         (rst_hold_n[0]),
     .cclk           (cclk_root[0]),
     .crst_n         (crst0_n),
     .cmd_valid      (ch0_cmd_valid),
@@ -522,7 +532,7 @@ module dqb_top (
   // Channel 1
   dqb_chan u_chan1 (
     .bclk           (bclk_root),
-    .brst_n         (rst_leaf[1]),
+    .brst_n         (rst_hold_n[1]),
     .cclk           (cclk_root[1]),
     .crst_n         (crst1_n),
     .cmd_valid      (ch1_cmd_valid),
@@ -553,7 +563,7 @@ module dqb_top (
   // Channel 2
   dqb_chan u_chan2 (
     .bclk           (bclk_root),
-    .brst_n         (rst_leaf[2]),
+    .brst_n         (rst_hold_n[2]),
     .cclk           (cclk_root[2]),
     .crst_n         (crst2_n),
     .cmd_valid      (ch2_cmd_valid),
@@ -584,7 +594,7 @@ module dqb_top (
   // Channel 3
   dqb_chan u_chan3 (
     .bclk           (bclk_root),
-    .brst_n         (rst_leaf[3]),
+    .brst_n         (rst_hold_n[3]),
     .cclk           (cclk_root[3]),
     .crst_n         (crst3_n),
     .cmd_valid      (ch3_cmd_valid),
@@ -615,7 +625,7 @@ module dqb_top (
   // Channel 4
   dqb_chan u_chan4 (
     .bclk           (bclk_root),
-    .brst_n         (rst_leaf[4]),
+    .brst_n         (rst_hold_n[4]),
     .cclk           (cclk_root[4]),
     .crst_n         (crst4_n),
     .cmd_valid      (ch4_cmd_valid),
@@ -646,7 +656,7 @@ module dqb_top (
   // Channel 5
   dqb_chan u_chan5 (
     .bclk           (bclk_root),
-    .brst_n         (rst_leaf[5]),
+    .brst_n         (rst_hold_n[5]),
     .cclk           (cclk_root[5]),
     .crst_n         (crst5_n),
     .cmd_valid      (ch5_cmd_valid),
@@ -677,7 +687,7 @@ module dqb_top (
   // Channel 6
   dqb_chan u_chan6 (
     .bclk           (bclk_root),
-    .brst_n         (rst_leaf[6]),
+    .brst_n         (rst_hold_n[6]),
     .cclk           (cclk_root[6]),
     .crst_n         (crst6_n),
     .cmd_valid      (ch6_cmd_valid),
@@ -708,7 +718,7 @@ module dqb_top (
   // Channel 7
   dqb_chan u_chan7 (
     .bclk           (bclk_root),
-    .brst_n         (rst_leaf[7]),
+    .brst_n         (rst_hold_n[7]),
     .cclk           (cclk_root[7]),
     .crst_n         (crst7_n),
     .cmd_valid      (ch7_cmd_valid),
