@@ -4,6 +4,7 @@ module dqb_cfg_sync (
   // APB side
   input  logic         pclk,
   input  logic         prst_n,
+  input  logic         block_rst_n,
   input  logic [3:0]   ctrl_bundle_size,
   input  logic [7:0]   ctrl_chan_enable,
   input  logic [1:0]   ctrl_bank_map,
@@ -38,10 +39,11 @@ module dqb_cfg_sync (
   // status copies from older rounds are masked so that a stale 1 does not
   // come back. presetn sets clear_pending, so it clears the sticky bit too.
   //
-  // presetn forces request to 0. The bclk side may then see one extra round
-  // with the last word, which it already holds, and acknowledge drops back to
-  // 0 within about five bclk cycles, before the APB side leaves reset and
-  // reads it through its own synchronizer.
+  // The rounds and the status copies on pclk are reset with the block, by
+  // brst_n through a synchronizer on pclk, not by presetn. So presetn keeps
+  // the copies of the counters on bclk, and rounds carry the defaults on
+  // while it is asserted. While brst_n is asserted, the copies read the reset
+  // state of the bclk side.
 
   localparam logic [3:0] DEFAULT_BUNDLE_SIZE = 4'd4;
   localparam logic [7:0] DEFAULT_CHAN_ENABLE = 8'hFF;
@@ -71,7 +73,7 @@ module dqb_cfg_sync (
   // Synchronize the acknowledge to pclk
   dqb_sync u_acknowledge_sync (
     .clk   (pclk),
-    .rst_n (prst_n),
+    .rst_n (block_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
@@ -80,7 +82,7 @@ module dqb_cfg_sync (
 
   // Open a round whenever the last one has closed
   always_ff @(posedge pclk) begin
-    if (!prst_n) begin
+    if (!block_rst_n) begin
       request    <= 1'b0;
       round_open <= 1'b0;
     end else if (round_idle) begin
@@ -91,7 +93,7 @@ module dqb_cfg_sync (
 
   // Load the word with the round, so it holds still while bclk takes it
   always_ff @(posedge pclk) begin
-    if (prst_n && round_idle) begin
+    if (round_idle) begin
       word_bundle_size <= ctrl_bundle_size;
       word_chan_enable <= ctrl_chan_enable;
       word_bank_map    <= ctrl_bank_map;
@@ -112,9 +114,9 @@ module dqb_cfg_sync (
 
   // Copy the status snapshot when a round closes
   always_ff @(posedge pclk) begin
-    if (!prst_n) begin
+    if (!block_rst_n) begin
       status_ready          <= 1'b0;
-      status_chan_down      <= 8'd0;
+      status_chan_down      <= 8'hFF;
       status_grants_ignored <= 32'd0;
       status_drops          <= 128'd0;
     end else if (round_idle && round_open) begin
@@ -126,7 +128,7 @@ module dqb_cfg_sync (
   end
 
   always_ff @(posedge pclk) begin
-    if (!prst_n) begin
+    if (!prst_n || !block_rst_n) begin
       status_saturated <= 1'b0;
     end else if (clear_saturated) begin
       status_saturated <= 1'b0;
@@ -174,7 +176,7 @@ module dqb_cfg_sync (
   // Snapshot the status with the answer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      snapshot <= '0;
+      snapshot <= {128'd0, 32'd0, 8'hFF, 1'b0, 1'b0};
     end else if (capture) begin
       snapshot <= {sts_drop_count, sts_grants_ignored, sts_chan_down, saturated_next, sts_ready};
     end

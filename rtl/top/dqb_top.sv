@@ -115,6 +115,7 @@ module dqb_top (
   logic [7:0]        cclk_root;
   logic              brst_sync_n;
   logic              prst_n;
+  logic              brst_pclk_n;
   logic [LEAVES-1:0] rst_leaf;
   logic [LEAVES-1:0] rst_hold_n;
   logic              grant_open;
@@ -273,6 +274,14 @@ module dqb_top (
     .rst_out_n (prst_n)
   );
 
+  // Reset the crossing's rounds and status copies on pclk with the block
+  dqb_reset_sync u_brst_pclk_sync (
+    .clk       (pclk_root),
+    .rst_in_n  (brst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (brst_pclk_n)
+  );
+
   // Distribute the block reset
   dqb_reset_tree #(
     .LEAVES (LEAVES)
@@ -315,6 +324,7 @@ module dqb_top (
   dqb_cfg_sync u_cfg_sync (
     .pclk                  (pclk_root),
     .prst_n                (prst_n),
+    .block_rst_n           (brst_pclk_n),
     .ctrl_bundle_size      (ctrl_bundle_size),
     .ctrl_chan_enable      (ctrl_chan_enable),
     .ctrl_bank_map         (ctrl_bank_map),
