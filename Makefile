@@ -439,7 +439,7 @@ signoff: final-chan final-top
 	$(MAKE) --no-print-directory scan-shift-top NETLIST=$(TOP)/9_final.v CHAN_NETLIST=$(CHAN)/9_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_CHAN_NETLIST=$(CHAN)/9_final.v XCHECK_TOP_NETLIST=$(TOP)/9_final.v || status=1; \
 	for check in flat-timing clock-report hold-report counter-saturation counter-saturation-netlist equivalence \
-		spare-report floorplan-check floorplan-check-top; do \
+		spare-report floorplan-check floorplan-check-top macro-derate; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed; see above and signoff/pending"; fi; \
@@ -450,8 +450,8 @@ signoff: final-chan final-top
 ## Checks
 
 # Continuous integration: sign-off's quick groups, the benches, the partition's flow and proof, early sign-off and
-# the floorplan check
-ci: ci-signoff model-test bench ci-flow ci-eq early floorplan-check
+# the floorplan check, and the macros' check derate
+ci: ci-signoff model-test bench ci-flow ci-eq early floorplan-check macro-derate
 
 ci-signoff:
 	@signoff run signoff/dqb_chan.toml --only lock,design,bench,mutants,coverage
@@ -697,5 +697,29 @@ clock-report:
 		$(TIMING_SESSIONS) --out $(FLAT)/clocks --report $(REPORT) $(CLOCK_REPORT_OPTIONS)
 
 .PHONY: flat-timing clock-report
+
+# The macros' setup and hold checks carry the 10% derate of their typical-only views, at both levels in both modes.
+# Each session reads a level's synthesized netlist; a partition under the top stays a black box, since only the
+# macros' own pins are judged
+DERATE := build/derate
+
+macro-derate: $(CHAN)/1_synth.v $(TOP)/1_synth.v
+	@mkdir -p $(DERATE); status=0; \
+	for mode in func scan; do \
+		for level in dqb_chan dqb_top; do \
+			if [ $$level = dqb_chan ]; then netlist=$(CHAN)/1_synth.v; libs="$(CHAN_LIBS)"; macros="fakeregfile_128x64"; \
+			else netlist=$(TOP)/1_synth.v; libs="$(TOP_LIBS)"; macros="fakeram_256x128 fakeram7_256x34 fakeregfile_128x64"; fi; \
+			echo "macro derate: $$level $$mode"; \
+			TIMING_LIBS="$$libs" TIMING_NETLIST=$$netlist TIMING_DESIGN=$$level TIMING_SDC=constraints/$$level.$$mode.sdc \
+			CHECK_DERATE=1.10 CHECK_MACROS="$$macros" $(call TIMER_RUN,2) checks/macro_derate.tcl \
+				> $(DERATE)/$$level.$$mode.log 2>&1 || true; \
+			grep "^macro derate:" $(DERATE)/$$level.$$mode.log || true; \
+			grep -q "^MACRO DERATE PASS" $(DERATE)/$$level.$$mode.log || { echo "macro derate: FAIL, see $(DERATE)/$$level.$$mode.log"; status=1; }; \
+		done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "MACRO DERATE PASS (both levels, both modes)"; else echo "MACRO DERATE FAIL"; fi; \
+	exit $$status
+
+.PHONY: macro-derate
 
 .PHONY: top-script cts-top route-top final-top chan-script cts-chan route-chan final-chan synth-chan place-chan synth-top place-top floorplan-check-top early-top-placed ci ci-signoff early floorplan-check ci-flow ci-eq model model-test cases bench

@@ -22,6 +22,10 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 # Late side of the same typical-only derate
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+# Setup and hold checks are check arcs, which -cell_delay leaves alone: the 50 ps become 55 ps
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_128x64]
+# Late side of the same check derate
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -6,9 +6,9 @@ set scan_period 10000
 # The top muxes bclk and every channel clock with scan_clk, so in scan mode both clock pins carry scan_clk
 create_clock -name scan_clk -period $scan_period [get_ports {bclk cclk}]
 # Both pins take scan_clk at one arrival here. The top feeds each channel clock mux's scan input from the leaf of
-# this partition's bclk pin through a delay chain, so the cclk pin sees it later, but by less than this partition's
-# bclk tree is longer than its cclk tree; cclk to bclk paths then have more hold slack than here, and bclk to cclk
-# paths keep theirs (Clocks in the specification).
+# this partition's bclk pin through a delay chain, so at the top the cclk pin sees scan_clk later, by about as much
+# as this partition's bclk tree is longer than its cclk tree. There cclk to bclk paths gain that much hold slack and
+# bclk to cclk paths lose it, and flat timing over the hierarchy judges both (Clocks in the specification).
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -23,6 +23,10 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 # Late side of the same typical-only derate
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+# Setup and hold checks are check arcs, which -cell_delay leaves alone: the 50 ps become 55 ps
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_128x64]
+# Late side of the same check derate
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

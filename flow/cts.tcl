@@ -191,8 +191,8 @@ if {[info exists ::env(HAND_TREE_PORT)]} {
 # Channel clock muxes of the top: the builder may not buffer between a cclk<N> port, its mux and the partition's
 # pin, since the partition's own tree starts at the pin and the port budgets count this stretch as the top's.
 # Each mux's scan input hangs on the leaf of its partition's bclk pin behind a chain of delay cells, so that in
-# scan mode the partition's short cclk tree comes out level with its bclk tree; the partition's scan constraints
-# allow that pin 60 to 160 ps after the bclk pin.
+# scan mode the partition's short cclk tree comes out level with its bclk tree. The partition's scan constraints
+# time both pins at one arrival, and flat timing over the hierarchy judges the difference.
 if {[info exists ::env(DIRECT_CLOCK_MUXES)]} {
     set delay_master [[ord::get_db] findMaster $::env(SCAN_CLOCK_DELAY_CELL)_ASAP7_75t_$flavour]
     set muxes {}
