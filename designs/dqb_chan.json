@@ -45,7 +45,8 @@
       "+test=bank_map +seed=8",
       "+test=first_access +seed=9",
       "+test=random +seed=1",
-      "+test=random +seed=2 +cclk_ratio=0.993"
+      "+test=random +seed=2 +cclk_ratio=0.993",
+      "+test=owed_reads +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

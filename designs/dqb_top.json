@@ -81,7 +81,9 @@
       "+test=crst_pulse",
       "+test=bundle_change",
       "+test=resets",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=brst_output",
+      "+test=status_copy"
     ]
   },
   "spec": "doc/specification.rst",

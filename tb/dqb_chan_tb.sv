@@ -263,6 +263,7 @@ module dqb_chan_tb;
   logic [33:0] cmd_held_data    = '0;
   realtime     cmd_present_time = 0.0;
   int          cmd_count        = 0;
+  int          owed_peak        = 0;
   logic [33:0] last_cmd_addr    = '0;
   longint      measure_start    = 0;
   bit          figure_done      = 1'b0;
@@ -533,6 +534,15 @@ module dqb_chan_tb;
       fail($sformatf("command %h with an address never requested", addr));
     end
     ctrl_q.push_back(entry);
+
+    // Count every read owed at the controller, those from before a block reset included
+    if (ctrl_q.size() > owed_peak) begin
+      owed_peak = ctrl_q.size();
+    end
+    if (ctrl_q.size() > RETURN_READS) begin
+      fail($sformatf("%0d reads owed at the controller, %0d of them from before brst_n, more than the return FIFO holds",
+                     ctrl_q.size(), ctrl_q.size() - ctrl_current));
+    end
   endtask
 
   // Channel reset edges
@@ -1512,6 +1522,64 @@ module dqb_chan_tb;
     quiesce("back to back resets");
   endtask
 
+  task automatic test_owed_reads();
+    int count_before;
+    int completed_before;
+    longint start;
+
+    // Return every read 1500 cclk cycles after its command
+    ctrl_lat_min = 1500;
+    ctrl_lat_max = 1500;
+    fast_first   = 1'b0;
+
+    // Fill the tag FIFO and let the controller take every read
+    count_before = cmd_count;
+    for (int i = 0; i < RETURN_READS; i++) begin
+      push_bank(prog_range(0, 15));
+    end
+    wait_sent();
+    while (cmd_count - count_before < RETURN_READS) begin
+      @(posedge bclk);
+    end
+    $display("[%0d] %0d reads owed at the controller", bclk_cycle, ctrl_q.size());
+
+    // Reset the block with every read still owed, then send 32 more from the first req_ready
+    pulse_brst(4);
+    fast_first = 1'b0;
+    wait_up();
+    for (int i = 0; i < RETURN_READS; i++) begin
+      push_bank(prog_range(0, 15));
+    end
+    wait_sent();
+
+    // Reset again while reads are owed, first with old and new reads mixed, then with every new read issued
+    for (int round = 1; round <= 2; round++) begin
+      start = bclk_cycle;
+      while (ctrl_current < round * RETURN_READS / 2) begin
+        @(posedge bclk);
+        if (bclk_cycle - start > 4000) begin
+          fail($sformatf("%0d of %0d reads issued 4000 bclk cycles after brst_n", ctrl_current, RETURN_READS));
+        end
+      end
+      $display("[%0d] %0d reads owed at the controller, %0d from before brst_n, peak %0d", bclk_cycle,
+               ctrl_q.size(), ctrl_q.size() - ctrl_current, owed_peak);
+      pulse_brst(3);
+      fast_first = 1'b0;
+      completed_before = completed;
+      wait_up();
+      for (int i = 0; i < RETURN_READS; i++) begin
+        push_bank(prog_range(0, 15));
+      end
+      wait_sent();
+    end
+    quiesce("reads owed across brst_n");
+    $display("  reads owed across brst_n: at most %0d reads owed at the controller", owed_peak);
+    if (completed - completed_before != RETURN_READS) begin
+      fail($sformatf("%0d reads returned after the last block reset, %0d were sent",
+                     completed - completed_before, RETURN_READS));
+    end
+  endtask
+
   task automatic test_random();
     int choice;
     for (int step = 0; step < 14; step++) begin
@@ -1571,6 +1639,7 @@ module dqb_chan_tb;
       "bank_map":     test_bank_map();
       "first_access": test_first_access();
       "random":       test_random();
+      "owed_reads":   test_owed_reads();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     if (!failed) begin

@@ -683,24 +683,35 @@ module dqb_top_tb;
     scoreboard_on = 1'b1;
   endtask
 
+  // Count a queue's next read as dropped. No later granule reveals a drop
+  // that ends a queue's reads, so the checks below count those once traffic
+  // has stopped, and DROPS<N> must then show them.
+  function automatic void skip_next(input int q);
+    logic [33:0] address;
+    address = next_address[q];
+    if (commanded.exists(address) && commanded[address] == crst_count[channel_of(address)])
+      fail($sformatf("queue %0d read %h was taken by channel %0d and returned, but gave no granule",
+                     q, address, channel_of(address)));
+    if (trace)
+      $display("trace cycle %0d skip %h at the end of queue %0d", cycle, address, q);
+    skipped[q]++;
+    channel_skipped[channel_of(address)]++;
+    next_address[q] = advance(address);
+  endfunction
+
   // Check per-queue counts once traffic has stopped
   function automatic void check_reads_rule(input int size);
     int reads;
     int expected;
-    logic [33:0] address;
     for (int q = 0; q < QUEUES; q++) begin
       if (saturated_queue[q])
         continue;
       expected = size * int'(credit[q] / (size * 64));
       reads = granules[q] + skipped[q];
-      address = next_address[q];
-      while (reads < expected && drop_channels[channel_of(address)]) begin
-        skipped[q]++;
-        channel_skipped[channel_of(address)]++;
+      while (reads < expected && drop_channels[channel_of(next_address[q])]) begin
+        skip_next(q);
         reads++;
-        address = advance(address);
       end
-      next_address[q] = address;
       if (reads != expected)
         fail($sformatf("queue %0d: %0d reads (%0d granules), expected %0d from %0d bytes at bundle_size %0d",
                        q, reads, granules[q], expected, credit[q], size));
@@ -712,6 +723,9 @@ module dqb_top_tb;
     for (int q = 0; q < QUEUES; q++) begin
       if (saturated_queue[q])
         continue;
+      while (credit[q] - longint'(granules[q] + skipped[q]) * 64 >= size * 64 &&
+             drop_channels[channel_of(next_address[q])])
+        skip_next(q);
       remaining = credit[q] - longint'(granules[q] + skipped[q]) * 64;
       if (remaining < 0 || remaining >= size * 64)
         fail($sformatf("queue %0d: %0d reads against %0d bytes leave %0d at bundle_size %0d",
@@ -1442,6 +1456,367 @@ module dqb_top_tb;
     check_status_idle("resets");
   endtask
 
+  // Count bclk edges from a brst_n assertion and from its release. From the
+  // second edge of the assertion out_valid and every partition's req_ready
+  // must be 0, and after the release out_valid stays 0 until reads are
+  // issued again.
+  bit brst_watch = 1'b0;
+  bit quiet_watch = 1'b0;
+  bit old_watch = 1'b0;
+  int brst_edge = 0;
+  int release_edge = 0;
+  int valid_low_edge = 0;
+  int ready_low_edge = 0;
+  int ready_back_first = 0;
+  int ready_back_last = 0;
+  logic [7:0] ready_back = '0;
+
+  function automatic logic [7:0] partition_req_ready();
+    return {dut.u_chan7.req_ready, dut.u_chan6.req_ready, dut.u_chan5.req_ready, dut.u_chan4.req_ready,
+            dut.u_chan3.req_ready, dut.u_chan2.req_ready, dut.u_chan1.req_ready, dut.u_chan0.req_ready};
+  endfunction
+
+  always @(posedge bclk) begin
+    if (brst_watch) begin
+      logic [7:0] req_ready;
+      logic [33:0] address;
+      req_ready = partition_req_ready();
+      address = {out_data[31:4], 6'd0};
+      brst_edge++;
+      if (brst_n)
+        release_edge++;
+      if (!out_valid && valid_low_edge == 0)
+        valid_low_edge = brst_edge;
+      if (req_ready == 8'h00 && ready_low_edge == 0)
+        ready_low_edge = brst_edge;
+
+      // Check the outputs while brst_n is asserted
+      if (!brst_n && brst_edge >= 2) begin
+        if (out_valid)
+          fail($sformatf("out_valid is 1 at edge %0d of brst_n (granule %h, %s)", brst_edge, address,
+                         out_ready ? "taken" : "not taken"));
+        if (req_ready != 8'h00)
+          fail($sformatf("req_ready of partitions %b is 1 at edge %0d of brst_n", req_ready, brst_edge));
+      end
+
+      // Check that nothing leaves after the release before reads are issued again
+      if (brst_n && brst_edge >= 2 && quiet_watch && out_valid)
+        fail($sformatf("out_valid at bclk cycle %0d after brst_n release with no read issued since (granule %h, %s)",
+                       release_edge, address, out_ready ? "taken" : "not taken"));
+
+      // Record when each partition takes requests again
+      if (brst_n) begin
+        for (int n = 0; n < CHANNELS; n++) begin
+          if (req_ready[n] && !ready_back[n]) begin
+            ready_back[n] = 1'b1;
+            if (ready_back_first == 0)
+              ready_back_first = release_edge;
+            ready_back_last = release_edge;
+          end
+        end
+      end
+    end
+
+    // Check that no granule of a read issued before the reset leaves after it
+    if (old_watch && out_valid && out_ready && (int'(out_data[31:22]) inside {[1:40]}))
+      fail($sformatf("granule %h of queue %0d, whose reads were issued before brst_n", {out_data[31:4], 6'd0},
+                     int'(out_data[31:22])));
+  end
+
+  // Pulse brst_n for a number of bclk cycles in mid-traffic, with grants
+  // from its second edge to 100 cycles after its release
+  task automatic brst_output_round(input int pulse, input bit output_held, output int counted_from);
+    localparam int GRANT_CYCLES = 100;
+    logic [31:0] count;
+    longint start;
+
+    // Start traffic on queues 1 to 40, with the output held or taking every granule
+    out_ready_mode = output_held ? 3 : 0;
+    spread_heads(1, 40, 1, 4);
+    for (int q = 1; q <= 40; q++)
+      send_grant(q, 1024);
+    idle_cycles(100);
+    start = cycle;
+    while (!out_valid && cycle - start < 2000)
+      tick();
+    if (!out_valid) begin
+      fail("brst_output: no granule presented when brst_n is to be asserted");
+      return;
+    end
+
+    // Assert brst_n between two edges and follow the edges from there
+    #0.3;
+    brst_n = 1'b0;
+    brst_watch = 1'b1;
+    quiet_watch = 1'b1;
+    brst_edge = 0;
+    release_edge = 0;
+    valid_low_edge = 0;
+    ready_low_edge = 0;
+    ready_back = '0;
+    ready_back_first = 0;
+    ready_back_last = 0;
+    out_ready_mode = 0;
+
+    // Check a granule taken at edge 1 against the traffic before the reset.
+    // The reset may then withdraw a granule that the output held.
+    tick();
+    scoreboard_on = 1'b0;
+    holding = 1'b0;
+    clear_scoreboard();
+
+    // Present a grant at every edge from edge 2, and release after the pulse
+    for (int edge_index = 2; edge_index <= pulse + GRANT_CYCLES; edge_index++) begin
+      if (edge_index - 1 == pulse) begin
+        #0.3;
+        brst_n = 1'b1;
+        scoreboard_on = 1'b1;
+      end
+      grant_valid = 1'b1;
+      grant_queue = 10'd900;
+      grant_amount = 16'd256;
+      tick();
+    end
+    grant_valid = 1'b0;
+
+    // Check that the grants count only from after the release
+    repeat (9) @(posedge pclk);
+    wait_ready(60);
+    repeat (9) @(posedge pclk);
+    apb_read(GRANTS_IGNORED, count);
+    counted_from = GRANT_CYCLES - int'(count) + 1;
+    $display("brst_output: pulse of %0d bclk cycles, out_ready %0d: out_valid 0 from edge %0d, req_ready 0 from edge %0d",
+             pulse, !output_held, valid_low_edge, ready_low_edge);
+    $display("brst_output: req_ready back %0d to %0d bclk cycles after release, %0d grants of %0d counted",
+             ready_back_first, ready_back_last, count, pulse - 1 + GRANT_CYCLES);
+    $display("brst_output: grants counted from bclk cycle %0d after release", counted_from);
+    if (int'(count) > GRANT_CYCLES)
+      fail($sformatf("GRANTS_IGNORED is %0d, so grants presented while brst_n was asserted were counted", count));
+    if (count == 0)
+      fail("GRANTS_IGNORED is 0 after grants in every cycle of the memory clear");
+
+    // Send traffic on other queues after the reset, and less than one bundle to queue 900
+    quiet_watch = 1'b0;
+    brst_watch = 1'b0;
+    old_watch = 1'b1;
+    send_grant(900, 192);
+    spread_heads(600, 32, 1, 4);
+    for (int i = 0; i < 32; i++)
+      send_grant(600 + i, 256 + 64 * (i % 3));
+    wait_quiet(100, 20000);
+    old_watch = 1'b0;
+    check_reads_rule(4);
+    if (granules[900] != 0)
+      fail($sformatf("queue 900 read %0d times after grants presented during the reset", granules[900]));
+  endtask
+
+  task automatic run_brst_output();
+    int counted_from;
+    int first_counted;
+    int last_counted;
+    first_counted = 1000;
+    last_counted = 0;
+
+    // Pulse for one to three cycles with the output taking granules, then held
+    for (int held = 0; held < 2; held++) begin
+      for (int pulse = 1; pulse <= 3; pulse++) begin
+        brst_output_round(pulse, held[0], counted_from);
+        first_counted = counted_from < first_counted ? counted_from : first_counted;
+        last_counted = counted_from > last_counted ? counted_from : last_counted;
+      end
+    end
+
+    // Add a longer pulse for the req_ready and grant checks
+    brst_output_round(8, 1'b0, counted_from);
+    first_counted = counted_from < first_counted ? counted_from : first_counted;
+    last_counted = counted_from > last_counted ? counted_from : last_counted;
+    $display("brst_output: over 7 pulses grants counted from bclk cycle %0d to %0d after release",
+             first_counted, last_counted);
+    check_drops("brst_output");
+    check_status_idle("brst_output");
+  endtask
+
+  // Pulse presetn for a number of pclk cycles with an APB read in its setup
+  // phase at the release, and give the rising pclk edge after the release
+  // at which the read completes
+  task automatic read_at_presetn(input logic [11:0] address, input int hold, output logic [31:0] rdata,
+                                 output int complete_edge);
+    @(posedge pclk);
+    #1.3;
+    presetn = 1'b0;
+    repeat (hold) @(posedge pclk);
+    #0.1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    apb_pwdata = 32'd0;
+    #1.0;
+    presetn = 1'b1;
+
+    // Close the setup phase at edge 1, then sample just ahead of each later edge
+    @(posedge pclk);
+    #0.1;
+    apb_penable = 1'b1;
+    #(PCLK_PERIOD - 0.4);
+    complete_edge = 2;
+    while (!apb_pready && complete_edge < 12) begin
+      #(PCLK_PERIOD);
+      complete_edge++;
+    end
+    if (!apb_pready)
+      fail($sformatf("read of %h at the release of presetn not complete by pclk edge 12", address));
+    if (apb_pslverr)
+      fail($sformatf("apb_pslverr on the read of %h at the release of presetn", address));
+    rdata = apb_prdata;
+    @(posedge pclk);
+    #0.1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // Present grants to one queue in every bclk cycle, without credit, for
+  // cycles that the block must ignore and count
+  task automatic ignored_grants(input int q, input int count);
+    for (int i = 0; i < count; i++) begin
+      grant_valid = 1'b1;
+      grant_queue = 10'(q);
+      grant_amount = 16'd256;
+      tick();
+    end
+    grant_valid = 1'b0;
+  endtask
+
+  // Run traffic with channel 3 disabled, so that DROPS3 counts
+  task automatic drops_on_channel3(input int size);
+    drop_channels[3] = 1'b1;
+    spread_heads(200, 16, 1, size);
+    for (int i = 0; i < 16; i++)
+      send_grant(200 + i, 512);
+    wait_quiet(100, 20000);
+    check_reads_rule(size);
+    check_drops("status_copy");
+    if (channel_skipped[3] == 0)
+      fail("status_copy: no read of channel 3 dropped, so DROPS3 cannot be checked");
+  endtask
+
+  task automatic run_status_copy();
+    logic [11:0] registers [3] = '{GRANTS_IGNORED, STATUS, DROPS_BASE + 12'd12};
+    int holds [4] = '{20, 41, 67, 90};
+    logic [31:0] kept [3];
+    logic [31:0] rdata;
+    int complete_edge;
+    int first_edge;
+    int last_edge;
+    int while_asserted;
+    int asserted_accesses;
+
+    // Count 100 grants during the memory clear after a short brst_n
+    brst_n = 1'b0;
+    idle_cycles(4);
+    scoreboard_on = 1'b0;
+    clear_scoreboard();
+    scoreboard_on = 1'b1;
+    brst_n = 1'b1;
+    idle_cycles(30);
+    ignored_grants(901, 100);
+    repeat (9) @(posedge pclk);
+    wait_ready(60);
+    apb_expect(GRANTS_IGNORED, 32'hFFFF_FFFF, 32'd100, "GRANTS_IGNORED after 100 grants in the memory clear");
+
+    // Disable channel 3 and drop some of its reads
+    apb_write(CTRL, 32'h0000_F704);
+    repeat (10) @(posedge pclk);
+    drops_on_channel3(4);
+    kept[0] = 32'd100;
+    kept[1] = 32'h0000_0001;
+    kept[2] = 32'(channel_skipped[3]);
+    $display("status_copy: GRANTS_IGNORED 100 and DROPS3 %0d before presetn", channel_skipped[3]);
+
+    // Pulse presetn alone for 1 to 4 pclk cycles, reading each register at the release and once more
+    first_edge = 100;
+    last_edge = 0;
+    for (int hold = 1; hold <= 4; hold++) begin
+      for (int r = 0; r < 3; r++) begin
+        read_at_presetn(registers[r], hold, rdata, complete_edge);
+        $display("status_copy: presetn for %0d pclk cycles, read of %h completes at pclk edge %0d after release, %h",
+                 hold, registers[r], complete_edge, rdata);
+        first_edge = complete_edge < first_edge ? complete_edge : first_edge;
+        last_edge = complete_edge > last_edge ? complete_edge : last_edge;
+        if (rdata != kept[r])
+          fail($sformatf("register %h reads %h in the first access after presetn, %h was kept on bclk",
+                         registers[r], rdata, kept[r]));
+        apb_expect(registers[r], 32'hFFFF_FFFF, kept[r], "second read after presetn");
+      end
+    end
+    $display("status_copy: first APB access after presetn completes at pclk edge %0d to %0d after release",
+             first_edge, last_edge);
+
+    // Hold brst_n for 20 to 90 pclk cycles, with status reads and a CTRL write while it is asserted
+    drop_channels = 8'h00;
+    while_asserted = 0;
+    asserted_accesses = 0;
+    foreach (holds[i]) begin
+      logic [31:0] control;
+      control = {16'd0, 8'hF7, 4'd0, 4'(2 + i % 2)};
+      apb_expect(STATUS, 32'h0000_0001, 32'h0000_0001, "STATUS.ready before brst_n");
+      apb_read(GRANTS_IGNORED, rdata);
+      if (rdata == 0)
+        fail("status_copy: GRANTS_IGNORED is 0 before brst_n, so its clear cannot be checked");
+      apb_read(DROPS_BASE + 12'd12, rdata);
+      if (rdata == 0)
+        fail("status_copy: DROPS3 is 0 before brst_n, so its clear cannot be checked");
+      $display("status_copy: brst_n for %0d pclk cycles", holds[i]);
+      @(posedge bclk);
+      #0.3;
+      brst_n = 1'b0;
+      fork
+        begin
+          idle_cycles(3);
+          scoreboard_on = 1'b0;
+          idle_cycles(5);
+          clear_scoreboard();
+          drop_channels = 8'h00;
+          scoreboard_on = 1'b1;
+          repeat (holds[i]) @(posedge pclk);
+          #1.7;
+          brst_n = 1'b1;
+
+          // Send grants in the memory clear for the next round's GRANTS_IGNORED
+          idle_cycles(30);
+          ignored_grants(901, 40);
+        end
+        begin
+          repeat (9) @(posedge pclk);
+          apb_expect(STATUS, 32'h0000_0003, 32'h0000_0000, "STATUS while brst_n is asserted");
+          while_asserted += !brst_n;
+          apb_expect(GRANTS_IGNORED, 32'hFFFF_FFFF, 32'd0, "GRANTS_IGNORED while brst_n is asserted");
+          while_asserted += !brst_n;
+          apb_expect(DROPS_BASE + 12'd12, 32'hFFFF_FFFF, 32'd0, "DROPS3 while brst_n is asserted");
+          while_asserted += !brst_n;
+          apb_write(CTRL, control);
+          while_asserted += !brst_n;
+          asserted_accesses += 4;
+        end
+      join
+      repeat (9) @(posedge pclk);
+      wait_ready(60);
+      repeat (9) @(posedge pclk);
+      apb_expect(GRANTS_IGNORED, 32'hFFFF_FFFF, 32'd40, "GRANTS_IGNORED after 40 grants in the memory clear");
+      apb_expect(CTRL, 32'hFFFF_FFFF, control, "CTRL written while brst_n was asserted");
+      bundle_size = int'(control[3:0]);
+      drops_on_channel3(bundle_size);
+    end
+    $display("status_copy: %0d of %0d APB accesses completed while brst_n was asserted", while_asserted,
+             asserted_accesses);
+    if (while_asserted < 12)
+      fail($sformatf("only %0d APB accesses completed while brst_n was asserted", while_asserted));
+    apb_write(CTRL, 32'h0000_FF04);
+    bundle_size = 4;
+    repeat (10) @(posedge pclk);
+    check_status_idle("status_copy");
+  endtask
+
   task automatic run_bundle_change();
     logic [31:0] rdata;
     logic slverr;
@@ -1658,6 +2033,8 @@ module dqb_top_tb;
       "crst_pulse": run_crst_pulse();
       "bundle_change": run_bundle_change();
       "resets": run_resets();
+      "brst_output": run_brst_output();
+      "status_copy": run_status_copy();
       "scan_clock": run_scan_clock();
       default: fail($sformatf("unknown test %s", test));
     endcase
