@@ -129,6 +129,16 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
      - medium
      - None needed: the bank queues drop their reads while ``cfg_enable`` is 0, and commands already in the command FIFO are issued and return. The benches check each outcome, and ``DROPS<N>`` against the reads that gave no granule.
      - ``chan test=disable`` and ``top test=crst_pulse``, where the scoreboard fails on any dropped read whose command the controller took with no channel reset since
+   * - R24
+     - A partition's controller takes every command at once and returns each read 1,500 cclk cycles after its command. 32 reads are issued and taken, so the controller owes 32, and ``brst_n`` is pulsed for 4 bclk cycles. The bclk side comes up about 20 ns after the release with an empty tag FIFO and issues 32 more reads at once, so the controller owes 64, beyond the 32 that the return FIFO holds. The 6-bit count of reads owed then reads 0, a second ``brst_n`` discards nothing, and the first read after it returns the data of the very first read.
+     - high
+     - The cclk side lets the next command out of the command FIFO only while the controller owes fewer than 32 reads, counting the reads from before a ``brst_n``, which are discarded as they return. New commands wait in the command FIFO, so the controller never owes more than 32 reads and a second ``brst_n`` discards exactly the reads still owed.
+     - ``chan test=owed_reads``
+   * - R25
+     - ``brst_n`` is asserted between two bclk edges while granules are presented and ``out_ready`` is 1. The reorder buffer and its output stage take their reset from a leaf of the reset tree, three flops behind the synchronizer, so ``out_valid`` stays 1 up to the fourth edge and the packer takes a granule at each edge. After a pulse of one to three cycles the granule taken at the fourth edge, of a read issued before the reset, leaves after the release. Grants and every partition's ``req_ready`` lag the reset the same way.
+     - high
+     - The tree gives each destination a hold, the AND of its root, branch and leaf flops, which falls at the first bclk edge after the synchronizer asserts and rises with the leaf. It gates ``out_valid``, the reorder buffer's take of ``out_ready`` and the credit accumulator's grant input, and drives each partition's ``brst_n`` pin, and the partition gates ``req_ready`` with that pin directly. From the second edge after the assertion no granule, request or grant is taken until the block's reset is released, and a grant taken at the first edge is cleared by the reset.
+     - ``top test=brst_output``
 
 The review also recomputed these figures and found no fault:
 

@@ -219,7 +219,7 @@ The partition's 16 chains hold 219 to 393 flops and the block's 152 chains 219 t
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own domain. Functional flops take the synchronized reset synchronously, so a reset acts within two edges of its domain's clock. No port accepts a transfer while the logic behind it is in reset.
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. Functional flops take the synchronized reset synchronously, and every port acts on a reset within two edges of its domain's clock (see Resets in :doc:`interface`). No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -227,16 +227,16 @@ Each reset is asserted asynchronously and released through a synchronizer in its
    * - reset
      - what it does alone
    * - ``brst_n``
-     - Clears every bclk flop of the top and of all partitions (balances, head pointers, pending work, reorder buffer, counters). It reaches each partition's cclk side through a synchronizer, where a command already presented completes its handshake before the FIFO pointers are reset. Channel port registers and the count of reads outstanding at the controller are not cleared. After release the top clears its memories in 256 bclk cycles, and grants are ignored and counted until ``STATUS.ready`` is 1.
+     - Clears every bclk flop of the top and of all partitions (balances, head pointers, pending work, reorder buffer, counters). It reaches each partition's cclk side through a synchronizer, where a command already presented completes its handshake before the FIFO pointers are reset. Channel port registers and the count of reads outstanding at the controller are not cleared, and the reads still owed count against the limit under Channel ports in :doc:`interface`, so new commands wait until enough of them have returned. After release the top clears its memories in 256 bclk cycles, and grants are lost until ``STATUS.ready`` is 1. Status reads give the reset state while ``brst_n`` is asserted.
    * - ``crst<N>_n``
      - Resets channel N's cclk side, port registers and outstanding count included. ``ch<N>_cmd_valid`` falls at once, without waiting for a cclk edge. However short the pulse, the bclk side then takes the channel down and drops its reads until the drain is done and the release is seen on bclk. Other channels are not affected.
    * - ``presetn``
-     - Returns the APB registers to their defaults, which reach bclk through the configuration handshake, and traffic goes on under them. Counters on bclk keep their values.
+     - Returns ``CTRL`` to its defaults, which reach bclk through the configuration handshake, and traffic goes on under them. Clears ``STATUS.saturated``. Counters on bclk keep their values, and status reads after the release return them.
 
 To bring the block up:
 
 #. Start ``bclk``, every ``cclk<N>`` and ``pclk`` with ``brst_n``, every ``crst<N>_n`` and ``presetn`` asserted, and ``scan_mode`` and ``scan_en`` at 0.
-#. Release ``presetn`` and write ``CTRL`` (``bundle_size``, ``chan_enable``, ``bank_map``). A write takes effect on bclk within 8 pclk cycles.
+#. Release ``presetn`` and write ``CTRL`` (``bundle_size``, ``chan_enable``, ``bank_map``). APB accesses complete while ``brst_n`` is asserted, and the bclk side takes the written ``CTRL`` after the release of ``brst_n``, before ``STATUS.ready`` rises.
 #. Release ``crst<N>_n`` of each channel whose controller is ready, and ``brst_n``, in either order.
 #. Keep every ``cclk<N>`` running until ``STATUS.chan_down`` is 0 for that channel and ``STATUS.ready`` is 1.
 #. Start granting.
@@ -247,7 +247,7 @@ The block relies on you for these:
 - Keep ``cclk<N>`` running through a ``brst_n`` until partition N has acknowledged it. A partition whose cclk side has not acknowledged keeps its request port closed, and reads to that channel then hold up the dispatcher for every channel. To stop a channel's clock, assert ``crst<N>_n`` first. The channel then goes down and its reads are dropped.
 - Let controller N take a command that is presented on its port, also while ``brst_n`` is asserted, because the partition finishes that handshake before it resets its FIFO pointers. If the controller cannot take it, assert ``crst<N>_n``.
 - Return exactly four beats for every command taken, in command order, and none for a command not taken. Returns have no back-pressure.
-- Configure ``CTRL`` before you grant. Grants sent while ``STATUS.ready`` is 0 are ignored and counted in ``GRANTS_IGNORED``. A change of ``bundle_size`` under traffic is allowed.
+- Configure ``CTRL`` before you grant. Grants sent while ``STATUS.ready`` is 0 are lost, and ``GRANTS_IGNORED`` counts those that Grant port in :doc:`interface` names. A change of ``bundle_size`` under traffic is allowed.
 - Write ``CTRL`` again after a ``presetn`` alone, because it returns the defaults (``bundle_size`` 4, every channel enabled, ``bank_map`` 0). After a ``brst_n`` alone the bclk side takes the written ``CTRL`` again before ``STATUS.ready`` rises.
 - Expect no granule for a dropped read. A channel reset or a disabled channel drops reads, and ``DROPS<N>`` counts them.
 - Read all ones in ``DROPS<N>`` or ``GRANTS_IGNORED`` as at least that many events. Both counters stop there until ``brst_n``. Blocks of release 1.0 wrap to 0 instead.

@@ -81,7 +81,7 @@ Grant port (bclk, west edge)
      - 16
      - Credit in bytes. 0 is legal and changes nothing.
 
-There is no ready. A grant is accepted in every cycle while the block is out of reset, grants to one queue on consecutive cycles included. While the block is in reset (see Resets) a grant is ignored and counts in ``GRANTS_IGNORED``.
+There is no ready. A grant is accepted in every cycle while the block is out of reset, grants to one queue on consecutive cycles included. ``GRANTS_IGNORED`` counts the grants from the 6th bclk cycle after ``brst_n`` is released until ``STATUS.ready`` is 1. Grants while ``brst_n`` is asserted, and before that cycle, are lost and not counted.
 
 Output port (bclk, north edge)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -111,7 +111,7 @@ Granules leave in the order in which their reads were issued (the order of ROB s
 APB port (pclk, west edge)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out, following AMBA APB without ``pprot`` and ``pstrb``. Once the APB side is out of reset, ``apb_pready`` is 1 in every access phase (no wait states). An access to an address not in the register map, or with ``apb_paddr[1:0]`` not 0, completes with ``apb_pslverr`` = 1, reads 0 and writes nothing. A write to a read-only register is ignored without an error. ``apb_pready`` is 0 while ``presetn`` is asserted and for two pclk cycles after its release, while the reset synchronizer releases, so an access started then completes with wait states.
+``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out, following AMBA APB without ``pprot`` and ``pstrb``. Once the APB side is out of reset, ``apb_pready`` is 1 in every access phase (no wait states). An access to an address not in the register map, or with ``apb_paddr[1:0]`` not 0, completes with ``apb_pslverr`` = 1, reads 0 and writes nothing. A write to a read-only register is ignored without an error. ``apb_pready`` is 0 while ``presetn`` is asserted and at the first three rising pclk edges after its release, while the reset synchronizer releases, so the first access after ``presetn`` completes at the fourth rising edge at the earliest. Accesses complete while ``brst_n`` is asserted.
 
 Channel ports (cclk<N>, south edge)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -162,7 +162,7 @@ One per pseudo-channel N = 0 to 7, under partition N. The pins are placed from w
      - 128
      - Return beat, bit 0 first.
 
-The controller returns every accepted command as exactly four beats, beats 0 to 3 in order, and the reads in the order of their commands. Beats may have gaps between them. There is no back-pressure on the return: the partition never has more reads outstanding than its return FIFO can hold (32 reads, 128 beats). A partition presents at most one command every four cclk cycles: after a command transfer, ``cmd_valid`` stays 0 for at least three cclk cycles.
+The controller returns every accepted command as exactly four beats, beats 0 to 3 in order, and the reads in the order of their commands. Beats may have gaps between them. There is no back-pressure on the return. The partition presents the next command only while the controller owes it fewer than 32 reads, which is what its return FIFO can hold (128 beats). Reads taken before a ``brst_n`` count until they have returned, so the controller never owes more than 32 reads, old and new together. A partition presents at most one command every four cclk cycles: after a command transfer, ``cmd_valid`` stays 0 for at least three cclk cycles.
 
 Register map
 ^^^^^^^^^^^^
@@ -181,11 +181,11 @@ Register map
    * - 0x004
      - ``STATUS``
      - RO, W1C
-     - [0] ``ready``: the block is out of reset and its memories are cleared. [1] ``saturated``: a balance reached 2^24 - 1 (sticky, write 1 to clear). [15:8] ``chan_down``, one bit a channel that is down.
+     - [0] ``ready``: the block is out of reset and its memories are cleared. [1] ``saturated``: a grant would have taken a balance past 2^24 - 1, and its excess was lost (sticky, write 1 to clear). [15:8] ``chan_down``, one bit a channel that is down.
    * - 0x008
      - ``GRANTS_IGNORED``
      - RO
-     - [31:0] grants seen while the block was in reset. Holds at 0xFFFF_FFFF. Cleared by ``brst_n`` only.
+     - [31:0] grants lost after ``brst_n``, counted as given under Grant port. Holds at 0xFFFF_FFFF. Cleared by ``brst_n`` only.
    * - 0x010 + 4N
      - ``DROPS<N>``
      - RO
@@ -193,7 +193,9 @@ Register map
 
 ``GRANTS_IGNORED`` and ``DROPS<N>`` count every event exactly up to all ones and then stop there until ``brst_n``, so a counter that reads all ones means at least that many events. Release 1.0 let both wrap to 0, where a channel that had dropped 65,536 reads read as healthy again.
 
-Fields not named read as 0 and ignore writes. Registers are held on pclk. ``CTRL`` reaches bclk, and ``STATUS``, ``GRANTS_IGNORED`` and ``DROPS<N>`` come back from it, through a request and acknowledge handshake that carries each as one word. A ``CTRL`` write takes effect on bclk within 8 pclk cycles of the write's last APB cycle. A status register read gives a copy taken on bclk at most 8 pclk cycles before the read. A write of ``CTRL`` while the handshake is busy is carried in its next round, and the last value written wins.
+Fields not named read as 0 and ignore writes. Registers are held on pclk. ``CTRL`` reaches bclk, and ``STATUS``, ``GRANTS_IGNORED`` and ``DROPS<N>`` come back from it, through a request and acknowledge handshake that carries each as one word. A ``CTRL`` write, and a write of 1 to ``saturated``, take effect on bclk within 8 pclk cycles of the write's last APB cycle. A saturation after a clear has taken effect sets ``saturated`` again. A status register read gives a copy taken on bclk at most 8 pclk cycles before the read. A write of ``CTRL`` while the handshake is busy is carried in its next round, and the last value written wins.
+
+The handshake and its copies of the status are reset with the block, by ``brst_n``, and not by ``presetn``. While ``brst_n`` is asserted a status read gives the bclk side's reset state: ``ready`` 0, ``saturated`` 0, ``chan_down`` all ones, and ``GRANTS_IGNORED`` and ``DROPS<N>`` 0. A ``CTRL`` write made then takes effect after the release, before ``STATUS.ready`` rises.
 
 Bank mapping
 ^^^^^^^^^^^^
@@ -222,7 +224,7 @@ Each queue q has a byte balance of 24 bits and a head pointer. After ``brst_n`` 
 - A grant adds its amount to the queue's balance. A balance that would pass 2^24 - 1 stays at 2^24 - 1 and sets ``saturated``. The excess credit is lost.
 - A queue is eligible when its balance is at least ``bundle_size`` x 64 bytes. The bundle former picks eligible queues in round-robin order, over groups of 32 queues and within each group, and never picks a queue again before the debit of its last pick has been applied.
 - A pick issues ``bundle_size`` reads (the size is taken at the pick) at consecutive 64-byte addresses from the head pointer, and lowers the balance by ``bundle_size`` x 64. The head pointer advances by that much. Address bits 23:6 wrap within the queue's region, and bits 33:24 never change.
-- Each read takes the next ROB slot, 0 to 1,023 in turn, as its tag. Reads are not issued while all 1,024 slots are in use.
+- Each read takes the next ROB slot, 0 to 1,023 in turn, as its tag. Reads are not issued while all 1,024 slots are in use. A slot is free again once its granule has left its bank for the output stages, which hold up to six granules.
 - No debit takes a balance below 0. Credit is conserved: once traffic stops, every queue's balance equals the sum of its grants less 64 bytes per read issued to it, unless ``saturated`` was set.
 - A change of ``bundle_size`` applies to picks made after it takes effect. A queue whose balance no longer covers the new size is not picked. Reads already issued are not affected.
 
@@ -238,7 +240,7 @@ A read is dropped, completing its ROB slot without data, when its channel is dis
 Resets
 ^^^^^^
 
-All functional flip-flops take their reset synchronously from a per-domain synchronizer, whose assertion is asynchronous, so a reset acts within two edges of its domain's clock. The reset handshake between a partition's bclk and cclk sides assumes that cclk runs at more than a third of the bclk frequency (above about 400 MHz).
+All functional flip-flops take their reset synchronously from a per-domain synchronizer, whose assertion is asynchronous, so every port acts on a reset within two edges of its domain's clock. The reset handshake between a partition's bclk and cclk sides assumes that cclk runs at more than a third of the bclk frequency (above about 400 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -246,13 +248,13 @@ All functional flip-flops take their reset synchronously from a per-domain synch
    * - reset
      - what it does alone
    * - ``brst_n``
-     - Clears every bclk flip-flop of the top and of all partitions: balances, head pointers, pending work, ROB, counters. ``out_valid`` goes to 0. Each partition's cclk side sees it through a synchronizer: a command already presented on the channel port stays presented until the controller takes it, and is counted as outstanding. Then the cclk side resets its FIFO pointers and acknowledges. From the moment it sees the reset it discards every beat still owed for the reads that were outstanding at the controller (four beats a read, less those already received), and only then writes the return FIFO again. The bclk side of a partition keeps ``req_ready`` at 0 until that acknowledge arrives, unless ``crst_n`` has taken the channel down. After release the top clears its balance and head-pointer memories in 256 bclk cycles. Until the clear is done the block is in reset: ``STATUS.ready`` is 0 and grants are ignored and counted.
+     - Clears every bclk flip-flop of the top and of all partitions: balances, head pointers, pending work, ROB, counters. Call the first rising bclk edge after the assertion edge 1. From edge 2 on, ``out_valid`` and every partition's ``req_ready`` are 0 and no grant is taken, until the block's reset is released. A grant at edge 1 may still be taken, and the reset then clears it. Each partition's cclk side sees ``brst_n`` through a synchronizer: a command already presented on the channel port stays presented until the controller takes it, and is counted as outstanding. Then the cclk side resets its FIFO pointers and acknowledges. The count of reads owed by the controller is kept. The cclk side discards every beat still owed for those reads as it arrives (four beats a read, less those already received), and writes only the beats of later reads into the return FIFO, so a second ``brst_n`` discards exactly the reads still owed. The bclk side of a partition keeps ``req_ready`` at 0 until that acknowledge arrives, unless ``crst_n`` has taken the channel down, and then issues again while reads from before the reset may still be owed. Its new commands wait in the command FIFO until the controller owes fewer reads than the limit under Channel ports. After release the top clears its balance and head-pointer memories in 256 bclk cycles. Until the clear is done the block is in reset and ``STATUS.ready`` is 0.
    * - ``crst<N>_n``
      - Resets channel N's cclk side, port registers and outstanding count included, and must also reset the channel's controller, so that no command issued before the reset returns after it. The cclk side stays in reset from the assertion until the bclk side has drained and come up again after that same reset. ``ch<N>_cmd_valid`` falls as soon as ``crst<N>_n`` is asserted, without waiting for a cclk edge, so the controller never takes a command that the partition no longer counts. However short the pulse, the bclk side then takes the channel down: every read in its tag FIFO, its bank queues and every read that arrives complete as dropped, and both FIFOs stay in reset until that drain is done and ``crst<N>_n`` has been released and seen on bclk. Then the channel comes up and issues again. While it is down ``cmd_valid`` is 0, ``rd_valid`` is ignored, and ``STATUS.chan_down`` bit N is 1. Other channels are not affected. A read whose return the reset cuts short may have delivered some of its beats before its drop. Those beats carry the read's tag, and the ROB discards them when the drop completes the slot. A ``crst<N>_n`` pulse that lies wholly inside a ``brst_n`` pulse is not seen on bclk, which is harmless because the reset handshake follows ``brst_n`` anyway.
    * - ``presetn``
-     - Returns the APB registers to their defaults. The defaults reach bclk through the handshake, and traffic goes on under them. Counters on bclk are not cleared.
+     - Returns ``CTRL`` to its defaults, which the next rounds of the handshake carry to bclk, and traffic goes on under them. Clears ``STATUS.saturated``. Counters on bclk are not cleared, and their copies on pclk are kept, so a status read in the first access after the release returns the current counts, with ``ready`` as it is on bclk.
 
-A transfer in the first cycle after a reset ends is accepted, on every port, as soon as the logic behind the port is out of reset: grants once ``STATUS.ready`` is 1, commands on the channel port once the channel is up, APB accesses once ``apb_pready`` is 1 (the third pclk cycle after ``presetn`` is released).
+A transfer in the first cycle after a reset ends is accepted, on every port, as soon as the logic behind the port is out of reset: grants once ``STATUS.ready`` is 1, commands on the channel port once the channel is up and the controller owes fewer reads than the limit under Channel ports, APB accesses once ``apb_pready`` is 1 (see APB port).
 
 Where requests meet
 ^^^^^^^^^^^^^^^^^^^
@@ -346,4 +348,4 @@ The partition's ports are those of one channel and the links to the top. All por
      - 16
      - The partition's 16 chains.
 
-Returns of issued reads leave in issue order, four beats each, except a read whose return a channel reset cuts short, which can leave fewer beats and then its drop. Drops may come before, between or after them in any order. ``req_ready`` is 0 while ``brst_n`` is asserted and until the cclk side has acknowledged its reset, unless ``crst_n`` has taken the channel down. ``cfg_enable`` and ``cfg_bank_map`` may change at any time and act on requests that arrive after the change.
+Returns of issued reads leave in issue order, four beats each, except a read whose return a channel reset cuts short, which can leave fewer beats and then its drop. Drops may come before, between or after them in any order. ``req_ready`` is 0 while ``brst_n`` is asserted and until the cclk side has acknowledged its reset, unless ``crst_n`` has taken the channel down. ``req_ready`` is also 0 while the two-entry request buffer is full. The buffer passes reads to their bank queues in arrival order, and its oldest read waits there while its bank queue is full. ``cfg_enable`` and ``cfg_bank_map`` may change at any time and act on requests that arrive after the change.

@@ -109,6 +109,8 @@ What the model leaves out
 
 The model has no clock. Synchronizer delays are not modelled, and a pointer moved by one side is seen by the other at the next step. The model therefore takes the order of the two reset paths as given (see the rules below) and does not check Gray coding. It leaves out bank timers and the oldest-first choice (any bank with a read may issue, which covers the RTL's choice), the gap of four cclk cycles between commands, the data bits (the ghost identity stands in for them), the return handshake and ROB write arbitration (a labelled beat is written in the same step), the dispatcher's skid buffers, ``cfg_enable``, the bank mapping, the drop counters and the memory clear after ``brst_n``.
 
+The model's controller holds at most two reads, as many as the tag FIFO, so it never owes more reads than the return FIFO holds, even after a ``brst_n``. The model therefore leaves out the rule that the command FIFO lets a command out only while the controller owes fewer reads than that, counting reads from before a ``brst_n``. The partition bench's ``owed_reads`` run covers it.
+
 While both sides of a channel are up, the model moves both pointers of each FIFO back to entry 0 to keep one state for every rotation. The correct design touches neither FIFO between the reset of one side and that of the other, so this removes only duplicate states. The flaw variants keep the rotation, since some of them reset one side alone.
 
 A run with two resets, which covers ``crst_n`` during the recovery from ``brst_n`` and the reverse, takes 12,776,094 states and about 5 minutes on 2 threads for the safety properties alone, without the liveness check. It found no error, but it is over the limit and is not part of ``make model``.

@@ -86,7 +86,7 @@ Top units:
      - APB slave with the configuration (bank mapping, channel enables, bundle size), status and counters
    * - ``dqb_cfg_sync``
      - pclk and bclk
-     - Carries the configuration to bclk as one word by request and acknowledge, and the status back
+     - Carries the configuration to bclk as one word by request and acknowledge, and the status back. Its rounds and its pclk copies of the status are reset by ``brst_n`` through a synchronizer on pclk, not by ``presetn``
    * - ``dqb_credit``
      - bclk
      - Grant register, balance pipeline (read, add with forwarding, write), eligibility bitmap of 1,024 bits
@@ -110,7 +110,7 @@ Partition units:
      - function
    * - ``chan_req``
      - bclk
-     - Request port, bank number from the configured bank mapping
+     - Request port with a two-entry in-order buffer, bank number from the configured bank mapping
    * - ``chan_bank_queues``
      - bclk
      - 16 per-bank FIFOs of ``BANK_QUEUE_DEPTH`` entries, each holding a 34-bit address and a 10-bit tag
@@ -122,10 +122,10 @@ Partition units:
      - Issue-order tag FIFO of 32 entries
    * - ``chan_cmd_fifo``
      - bclk to cclk
-     - 8-entry flop FIFO with Gray pointers, command port register, at most one command in 4 cclk cycles
+     - 8-entry flop FIFO with Gray pointers, command port register, at most one command in 4 cclk cycles, and the next command only while the controller owes fewer than 32 reads
    * - ``chan_ret_fifo``
      - cclk to bclk
-     - Return port register, 128-entry FIFO with Gray pointers, count of reads outstanding at the controller, discard after a bclk reset
+     - Return port register, 128-entry FIFO with Gray pointers, count of reads outstanding at the controller (reset only by ``crst_n``), which bounds the command FIFO, and discard of the reads still owed after a bclk reset
    * - ``chan_ret_out``
      - bclk
      - Reads beats from the return FIFO and attaches tag, beat number and drop flag
@@ -282,7 +282,7 @@ Every chain stays inside one clock tree: the chains are shared out over the cloc
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a reset synchronizer in its domain. Functional flops take the synchronized reset synchronously, because the kit's scan flops have no asynchronous reset, so a reset acts within two edges of its domain's clock.
+Each reset is asserted asynchronously and released through a reset synchronizer in its domain. Functional flops take the synchronized reset synchronously, because the kit's scan flops have no asynchronous reset. Every port acts on a reset within two edges of its domain's clock. For ``brst_n`` the holds of the reset tree, described below, see to that.
 
 .. list-table::
    :header-rows: 1
@@ -292,23 +292,24 @@ Each reset is asserted asynchronously and released through a reset synchronizer 
      - what it does alone
    * - ``brst_n``
      - bclk, whole block
-     - Clears every bclk flop of the top and of all partitions, distributed to the partitions as a synchronous reset through a pipelined tree. It reaches each partition's cclk side through a synchronizer and acts there on a cclk edge (see the sequence below). Channel port registers and the count of reads outstanding at the controller are not cleared.
+     - Clears every bclk flop of the top and of all partitions, distributed as a synchronous reset through a pipelined tree. After the synchronizer each destination has a root, a branch and a leaf flop, and the top's units are reset by their leaf. Each destination also gets a hold, the AND of its root, branch and leaf, which falls at the first bclk edge after the synchronizer asserts and rises with the leaf. The holds gate ``out_valid``, the reorder buffer's take of ``out_ready`` and the credit accumulator's grant input, and each drives a partition's ``brst_n`` pin. Inside the partition ``req_ready`` is also gated by that pin directly. Every leaf and hold releases on the same edge. ``brst_n`` reaches each partition's cclk side through a synchronizer and acts there on a cclk edge (see the sequence below), and it resets the configuration crossing's rounds and pclk status copies through a synchronizer on pclk. Channel port registers and the count of reads outstanding at the controller are not cleared.
    * - ``crst0_n`` to ``crst7_n``
      - one channel
      - Resets that partition's cclk side, port registers and outstanding count included. However short the pulse, the bclk side then takes the channel down (see below). Other channels are not affected.
    * - ``presetn``
      - pclk
-     - Returns the APB registers to their defaults. The configuration handshake carries the defaults to bclk and traffic goes on under them. Counters on bclk keep their values.
+     - Returns ``CTRL`` to its defaults. The configuration handshake carries them to bclk in its next rounds and traffic goes on under them. It clears ``STATUS.saturated``. Counters on bclk keep their values, and so do their copies on pclk, because ``presetn`` does not reset the handshake.
 
 After ``brst_n`` the block comes up in this order:
 
-#. While ``brst_n`` is asserted, ``out_valid`` and all ``req_ready`` outputs are 0 and grants are ignored and counted.
+#. The holds of the reset tree keep ``out_valid`` and every ``req_ready`` at 0 and take no grant, from the edge that Resets in :doc:`interface` gives until the leaves release. Grants are lost, and ``GRANTS_IGNORED`` counts only those that Grant port in :doc:`interface` names.
 #. Each partition's cclk side sees the reset through its synchronizer. A command already presented on the channel port stays presented until the controller takes it, and is counted as outstanding. Then the cclk side resets its FIFO pointers and returns an acknowledge to bclk through a synchronizer.
 #. The partition's bclk side keeps ``req_ready`` at 0 until that acknowledge arrives, unless ``crst_n`` has taken the channel down. This keeps the bclk side from restarting while the cclk pointers still hold old values, which would send stale beats with tag 0.
-#. Before it writes the return FIFO again, the cclk side discards four beats for each read that was outstanding.
-#. After release the top clears its memories in 256 bclk cycles. All balances become 0, and queue q's head pointer becomes ``(q << 24) | (q[6:0] << 6)``, so each queue reads only the 16 MB region whose address bits 33:24 equal q. The pointer advances in bits 23:6 and wraps inside that region. Until the clear is done ``STATUS.ready`` is 0 and grants are ignored and counted in ``GRANTS_IGNORED``.
+#. The cclk side keeps its count of reads owed by the controller and discards their beats as they return (four beats a read, less those already received). Only the beats of later reads are written into the return FIFO.
+#. The bclk side issues again as soon as it has the acknowledge, while reads from before the reset may still be owed. The command FIFO lets the next command out onto the channel port only while the controller owes fewer than 32 reads, so new commands wait there until enough old reads have returned. The controller never owes more than 32 reads, old and new together, and a second ``brst_n`` discards exactly the reads still owed.
+#. After release the top clears its memories in 256 bclk cycles. All balances become 0, and queue q's head pointer becomes ``(q << 24) | (q[6:0] << 6)``, so each queue reads only the 16 MB region whose address bits 33:24 equal q. The pointer advances in bits 23:6 and wraps inside that region. Until the clear is done ``STATUS.ready`` is 0.
 
-A channel reset takes its channel down. The bclk side completes as dropped all tags up to the tag FIFO's write pointer, all bank-queue entries and any request that arrives, and holds both FIFOs in reset until that drain is done and the released ``crst_n`` has been seen on bclk. Only then does the channel come up and issue again. While it is down ``cmd_valid`` is 0, ``rd_valid`` is ignored and ``STATUS.chan_down`` shows the channel.
+A channel reset takes its channel down. The bclk side completes as dropped all tags up to the tag FIFO's write pointer, all bank-queue entries and any request that arrives, and holds both FIFOs in reset until that drain is done and the released ``crst_n`` has been seen on bclk. Only then does the channel come up and issue again. The drop messages of the drained reads may still leave after that, among the returns of new reads. While it is down ``cmd_valid`` is 0, ``rd_valid`` is ignored and ``STATUS.chan_down`` shows the channel.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -319,23 +320,23 @@ No port accepts a transfer while the logic behind it is in reset:
      - refused while
      - first transfer accepted
    * - grants
-     - ``brst_n`` asserted or memories clearing (``STATUS.ready`` 0), grants counted
+     - ``brst_n`` asserted or memories clearing (``STATUS.ready`` 0). These grants are lost, and ``GRANTS_IGNORED`` counts them as Grant port in :doc:`interface` gives
      - the first cycle with ``STATUS.ready`` 1
    * - partition request
      - ``brst_n`` asserted, or waiting for the cclk side's acknowledge unless ``crst_n`` has taken the channel down
      - the first cycle with ``req_ready`` 1
    * - channel command
-     - ``crst_n`` asserted or the channel down
+     - ``crst_n`` asserted, the channel down, or the controller owing 32 reads
      - the first command after the channel comes up
    * - channel return
      - the channel down (beats ignored)
      - the first beat of a command issued after it came up
    * - output
-     - ``brst_n`` asserted (``out_valid`` 0)
+     - ``brst_n`` asserted (``out_valid`` 0 from the edge that Resets in :doc:`interface` gives)
      - the first granule of a read issued after the reset
    * - APB
-     - ``presetn`` asserted (``apb_pready`` 0)
-     - the first pclk cycle after release
+     - ``presetn`` asserted, and after its release until ``apb_pready`` rises (APB port in :doc:`interface`)
+     - the first access with ``apb_pready`` 1
 
 At the limits
 -------------
@@ -350,11 +351,13 @@ At the limits
    * - Tag FIFO full (32 reads)
      - The scheduler issues no command. Its occupancy reserves the return space, because 32 reads fill the 128 beats of the return FIFO, so a return never overflows.
    * - A bank queue full
-     - ``req_ready`` is 0 while the request at the port is for that bank. Later reads to all channels wait in the dispatcher behind it.
+     - The read waits in the request buffer, and later reads wait behind it there and in the dispatcher.
+   * - Controller owes 32 reads
+     - The command FIFO holds its next command until a read has returned. Outside the recovery from ``brst_n`` the tag FIFO's limit is reached first.
    * - Debit FIFO full (16 picks)
      - Picks wait.
-   * - Balance at 2^24 - 1
-     - It stays there, the excess credit is lost, and ``STATUS.saturated`` is set until cleared.
+   * - A grant would take a balance past 2^24 - 1
+     - The balance stays at 2^24 - 1, the grant's excess is lost, and ``STATUS.saturated`` is set (sticky, write 1 to clear).
    * - ``out_ready`` held at 0
      - The ROB fills, then reads stop, then the partitions' queues and FIFOs fill and commands stop. Returns of commands already issued still have their slots. Nothing is lost, and grants still add to balances up to saturation.
    * - Channel disabled (``chan_enable`` bit 0)
@@ -377,7 +380,7 @@ One pseudo-channel carries 32 bits at 4.8 Gb/s, which is 19.2 GB/s, or 153.6 GB/
      - holds when
    * - ``cclk_per_read`` (partition)
      - at most 4.0
-     - Requests spread over at least four banks, so that a bank is ready within its 16-cycle bank cycle.
+     - Requests spread over at least four banks, so that a bank is ready within its 16-cycle bank cycle, and cclk is no faster than bclk, since the return port carries one beat per bclk cycle.
    * - ``granules_per_cycle`` (top)
      - at least 0.99
      - Reads use at most half of the channel bandwidth, ``bundle_size`` is 2 or more, and the queues that are eligible within one re-pick time have bundles adding up to 8 or more.
