@@ -86,9 +86,9 @@ set_output_delay {*}$outside -max [expr {0.50 * $pclk_period}] $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
 # Asynchronous resets
-# brst_n is asynchronous and reaches only the bclk reset synchronizer: bound its wire to one cycle, no hold
+# brst_n is asynchronous and reaches only its reset synchronizers on bclk and pclk: bound its wire to one bclk cycle, no hold
 set_max_delay -ignore_clock_latency $bclk_period -from [get_ports brst_n]
-# Hold of the asynchronous block reset is covered by its synchronizer
+# Hold of the asynchronous block reset is covered by its synchronizers
 set_false_path -hold -from [get_ports brst_n]
 # presetn is asynchronous and reaches only the pclk reset synchronizer: bound its wire to one bclk cycle, no hold
 set_max_delay -ignore_clock_latency $bclk_period -from [get_ports presetn]

@@ -324,7 +324,7 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 if {[info exists ::env(OUTPUT_REPAIR_MARGIN)]} {
     set_output_margin 0
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ESTIMATE_HOLD_MARGIN)
 detailed_placement
 check_placement
 estimate_parasitics -placement

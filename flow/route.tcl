@@ -25,7 +25,7 @@ if {[info exists ::env(OUTPUT_REPAIR_MARGIN)]} {
     set_output_margin 1
 }
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ESTIMATE_HOLD_MARGIN)
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -33,7 +33,10 @@ global_route -end_incremental
 
 # Detailed route, then repair on extracted wires and route again
 detailed_route -output_drc $reports.drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT)
-repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -design_args $margins -repair_args -skip_buffer_removal
+# Sign-off's extraction reads some paths worse than the router's own, by up to 11 ps at the partition's channel
+# inputs (run chan-w1), so the repair on extracted wires keeps a setup margin of its own
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -design_args $margins \
+    -repair_args -skip_buffer_removal
 if {[info exists ::env(OUTPUT_REPAIR_MARGIN)]} {
     set_output_margin 0
 }

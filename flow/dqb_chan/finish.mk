@@ -20,6 +20,10 @@ HAND_TREE_DIRECT =
 # 20 ps worse than the router's (run chan-q3)
 CTS_SETUP_MARGIN = 30
 HOLD_MARGIN = 5
+# Hold slack that the repairs on estimated wires aim for, ps. Routed wires make each hold buffer slower than its
+# estimate, so padding to the full margin before routing left the channel inputs 30 to 40 ps over their hold need at
+# the fast corner, and 6 ps short of setup at the slow one (run chan-w2); the repair on extracted wires adds the rest
+ESTIMATE_HOLD_MARGIN = -10
 # Hold slack kept in hand by the scan-mode repair, which no later stage repeats
 SCAN_HOLD_MARGIN = 12
 # Setup slack kept in hand by the scan-mode repair, ps
@@ -30,6 +34,8 @@ ELECTRICAL_MARGIN = 10
 # Routing
 ROUTING_ADJUSTMENT = 0.25
 ROUTE_SETUP_MARGIN = 25
+# Setup slack that the repair on extracted wires aims for, ps
+ROUTED_SETUP_MARGIN = 12
 ROUTE_TIME_LIMIT = 3600
 # Rows take the implant of their cells, so each flavour brings its own fillers
 FILL_CELLS = FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_SL

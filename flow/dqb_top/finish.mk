@@ -25,6 +25,8 @@ CTS_SETUP_MARGIN = 10
 # Cell-packer outputs: ports, clock, share of the period in the constraints, margin in ps
 OUTPUT_REPAIR_MARGIN = out_* bclk 0.45 70
 HOLD_MARGIN = 5
+# Hold slack that the repairs on estimated wires aim for, ps
+ESTIMATE_HOLD_MARGIN = 5
 # Hold slack kept in hand by the scan-mode repair; the top's scan-mode hold came out of routing at +6.3 ps at
 # sign-off with it (run release-1.0)
 SCAN_HOLD_MARGIN = 5
@@ -36,6 +38,8 @@ ELECTRICAL_MARGIN = 10
 # Routing
 ROUTING_ADJUSTMENT = 0.25
 ROUTE_SETUP_MARGIN = 5
+# Setup slack that the repair on extracted wires aims for, ps
+ROUTED_SETUP_MARGIN = 0
 ROUTE_TIME_LIMIT = 3600
 # Rows take the implant of their cells, so each flavour brings its own fillers
 FILL_CELLS = FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_SL
