@@ -36,17 +36,12 @@ source /opt/signoff/sdc.tcl
 
 # Every data port on scan_clk
 set outside [at_mean_arrival scan_clk]
-set timed_inputs [get_ports {scan_in[*]
+set timed_inputs [get_ports {scan_in[*] brst_n
     req_valid req_addr[*] req_tag[*] ret_ready cfg_enable cfg_bank_map[*]
     cmd_ready rd_valid rd_data[*]}]
 set timed_outputs [all_outputs]
 set_input_delay {*}$outside -max [expr {0.50 * $scan_period}] $timed_inputs
 set_input_delay {*}$outside -min 0 $timed_inputs
-
-# brst_n refuses req_ready through one gate, so a split of 50% outside each way would leave that path nothing. It
-# comes from the reset tree's flops beside this partition, and takes 40% of the cycle as in mode func.
-set_input_delay {*}$outside -max [expr {0.40 * $scan_period}] [get_ports brst_n]
-set_input_delay {*}$outside -min 0 [get_ports brst_n]
 
 # scan_en crosses the top from its east edge to every partition: the tester takes 50% of the cycle and the top's
 # buffer tree 25%, which leaves this partition the last 25% to its flops and clock gates

@@ -58,7 +58,7 @@ reason = "scan mode bypasses the reset synchronizers, and the tester holds the r
 scheme = "reset"
 modes = ["func"]
 from = ["brst_n", "presetn"]
-to = ["u_brst_sync.stage", "u_prst_sync.stage", "u_brst_pclk_sync.stage"]
+to = ["u_brst_sync.stage", "u_prst_sync.stage", "u_brst_pclk_sync.stage", "u_reset_tree.g_local*.u_sync.stage"]
 reason = "the block and APB resets are asserted asynchronously and released through a synchronizer in each domain that they reach"
 
 # The channel resets go straight to the partitions, whose own sign-off checks their synchronizers

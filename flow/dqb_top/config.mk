@@ -30,7 +30,7 @@ ROB_WRITE_PINS = wd_in addr_in we_in ce_in
 STAGE_REGION_WIDTH = 40
 RESET_REGION_HEIGHT = 10
 DISPATCH_UNITS = u_dispatch u_cfg_sync
-LINK_UNITS = gen_return[{n}].u_link u_dispatch.gen_link[{n}].u_far gen_span[{n}].u_leaf u_reset_tree.root[{n}] u_reset_tree.branch[{n}] u_reset_tree.leaf[{n}]
+LINK_UNITS = gen_return[{n}].u_link u_dispatch.gen_link[{n}].u_far gen_span[{n}].u_leaf u_reset_tree.g_local[{n}] u_reset_tree.root[{n}] u_reset_tree.branch[{n}] u_reset_tree.leaf[{n}]
 # Middle stages of channel n; stage k counts from the dispatcher, r from the partition
 REQUEST_CHAIN = u_dispatch.gen_link[{n}].gen_middle.u_mid.gen_stage[{k}] gen_span[{n}].gen_middle.u_config.stage[{k}] gen_span[{n}].gen_middle.u_status.stage[{r}]
 RETURN_CHAIN = gen_return[{n}].gen_middle.u_mid.gen_stage[{k}]

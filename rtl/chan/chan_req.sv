@@ -47,8 +47,7 @@ module chan_req (
   assign arriving.tag  = req_tag;
   assign arriving.addr = req_addr;
 
-  // Refuse at once while brst_n is asserted, ahead of the registers that it clears
-  assign req_ready = accept && !slot_valid[1] && rst_n;
+  assign req_ready = accept && !slot_valid[1];
   assign take      = req_valid && req_ready;
 
   assign push      = slot_valid[0] && !bank_full[slot[0].bank];

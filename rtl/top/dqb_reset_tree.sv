@@ -1,10 +1,13 @@
 // Pipelined reset distribution
 
 module dqb_reset_tree #(
-  parameter int LEAVES = 13
+  parameter int LEAVES = 13,
+  parameter int LOCAL  = 8
 ) (
   input  logic              clk,
   input  logic              rst_in_n,
+  input  logic              rst_raw_n,
+  input  logic              scan_mode,
   output logic [LEAVES-1:0] rst_out_n,
   output logic [LEAVES-1:0] hold_n
 );
@@ -15,6 +18,7 @@ module dqb_reset_tree #(
   logic [LEAVES-1:0] root;
   logic [LEAVES-1:0] branch;
   logic [LEAVES-1:0] leaf;
+  logic [LEAVES-1:0] local_n;
 
   // Root stage, one flop per destination
   always_ff @(posedge clk) begin
@@ -33,8 +37,23 @@ module dqb_reset_tree #(
 
   assign rst_out_n = leaf;
 
-  // Hold each destination's handshakes from the first edge after the
-  // assertion until its leaf releases. The leaf alone acts three edges late.
-  assign hold_n = root & branch & leaf;
+  // Give the first LOCAL destinations a synchronizer of their own beside
+  // them. It asserts with the reset pin, and releases before the leaf does.
+  for (genvar i = 0; i < LEAVES; i++) begin : g_local
+    if (i < LOCAL) begin : g_sync
+      dqb_reset_sync u_sync (
+        .clk       (clk),
+        .rst_in_n  (rst_raw_n),
+        .scan_mode (scan_mode),
+        .rst_out_n (local_n[i])
+      );
+    end else begin : g_none
+      assign local_n[i] = 1'b1;
+    end
+  end
+
+  // Hold each destination from the assertion, or from the first edge after
+  // it, until its leaf releases. The leaf alone acts three edges late.
+  assign hold_n = local_n & root & branch & leaf;
 
 endmodule

@@ -284,10 +284,13 @@ module dqb_top (
 
   // Distribute the block reset
   dqb_reset_tree #(
-    .LEAVES (LEAVES)
+    .LEAVES (LEAVES),
+    .LOCAL  (CHANNELS)
   ) u_reset_tree (
     .clk       (bclk_root),
     .rst_in_n  (brst_sync_n),
+    .rst_raw_n (brst_n),
+    .scan_mode (scan_mode),
     .rst_out_n (rst_leaf),
     .hold_n    (rst_hold_n)
   );
