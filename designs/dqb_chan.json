@@ -39,14 +39,13 @@
       "+test=backpressure +seed=3 +cclk_ratio=0.99",
       "+test=crst_pulse +seed=4",
       "+test=crst_long +seed=5",
-      "+test=brst_returns +seed=6",
+      "+test=owed_reads,brst_returns +seed=6",
       "+test=brst_wait +cclk_ratio=2.5",
       "+test=disable +seed=7",
       "+test=bank_map +seed=8",
       "+test=first_access +seed=9",
       "+test=random +seed=1",
-      "+test=random +seed=2 +cclk_ratio=0.993",
-      "+test=owed_reads +seed=10"
+      "+test=random +seed=2 +cclk_ratio=0.993"
     ]
   },
   "spec": "doc/specification.rst",

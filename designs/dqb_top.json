@@ -76,14 +76,12 @@
       "+test=single_queue",
       "+test=same_macro",
       "+test=hot_queue",
-      "+test=apb",
-      "+test=brst_wait",
+      "+test=apb,status_copy",
+      "+test=brst_wait,brst_output",
       "+test=crst_pulse",
       "+test=bundle_change",
       "+test=resets",
-      "+test=scan_clock",
-      "+test=brst_output",
-      "+test=status_copy"
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1578,6 +1578,10 @@ module dqb_chan_tb;
       fail($sformatf("%0d reads returned after the last block reset, %0d were sent",
                      completed - completed_before, RETURN_READS));
     end
+
+    // Restore the controller's usual latency for a test that follows
+    ctrl_lat_min = 20;
+    ctrl_lat_max = 60;
   endtask
 
   task automatic test_random();
@@ -1619,29 +1623,46 @@ module dqb_chan_tb;
     quiesce("random");
   endtask
 
+  // Split a comma-separated list of tests, which one run takes in turn
+  function automatic void split_tests(input string list, ref string names[$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   // Program
   initial begin
+    string names[$];
     for (int b = 0; b < 16; b++) begin
       last_bank_seq[b] = -1;
     end
     #0.001;
     $display("dqb_chan_tb: test %s, seed %0d, bclk %0.4f ns, cclk %0.4f ns", test_name, seed, bclk_period, cclk_period);
     initial_reset();
-    case (test_name)
-      "workload":     test_workload();
-      "conflict":     test_conflict();
-      "backpressure": test_backpressure();
-      "crst_pulse":   test_crst_pulse();
-      "crst_long":    test_crst_long();
-      "brst_returns": test_brst_returns();
-      "brst_wait":    test_brst_wait();
-      "disable":      test_disable();
-      "bank_map":     test_bank_map();
-      "first_access": test_first_access();
-      "random":       test_random();
-      "owed_reads":   test_owed_reads();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_tests(test_name, names);
+    foreach (names[k]) begin
+      $display("dqb_chan_tb: running %s", names[k]);
+      case (names[k])
+        "workload":     test_workload();
+        "conflict":     test_conflict();
+        "backpressure": test_backpressure();
+        "crst_pulse":   test_crst_pulse();
+        "crst_long":    test_crst_long();
+        "brst_returns": test_brst_returns();
+        "brst_wait":    test_brst_wait();
+        "disable":      test_disable();
+        "bank_map":     test_bank_map();
+        "first_access": test_first_access();
+        "random":       test_random();
+        "owed_reads":   test_owed_reads();
+        default:        fail($sformatf("unknown test %s", names[k]));
+      endcase
+    end
     if (!failed) begin
       $display("dqb_chan_tb: %0d requests, %0d returned, %0d dropped, %0d issued, %0d channel resets, %0d block resets",
                accepted, completed, drops_total, issued_total, crst_events, brst_seq);

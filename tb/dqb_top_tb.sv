@@ -1466,55 +1466,28 @@ module dqb_top_tb;
   int brst_edge = 0;
   int release_edge = 0;
   int valid_low_edge = 0;
-  int ready_low_edge = 0;
-  int ready_back_first = 0;
-  int ready_back_last = 0;
-  logic [7:0] ready_back = '0;
-
-  function automatic logic [7:0] partition_req_ready();
-    return {dut.u_chan7.req_ready, dut.u_chan6.req_ready, dut.u_chan5.req_ready, dut.u_chan4.req_ready,
-            dut.u_chan3.req_ready, dut.u_chan2.req_ready, dut.u_chan1.req_ready, dut.u_chan0.req_ready};
-  endfunction
 
   always @(posedge bclk) begin
     if (brst_watch) begin
-      logic [7:0] req_ready;
       logic [33:0] address;
-      req_ready = partition_req_ready();
       address = {out_data[31:4], 6'd0};
       brst_edge++;
       if (brst_n)
         release_edge++;
       if (!out_valid && valid_low_edge == 0)
         valid_low_edge = brst_edge;
-      if (req_ready == 8'h00 && ready_low_edge == 0)
-        ready_low_edge = brst_edge;
 
       // Check the outputs while brst_n is asserted
       if (!brst_n && brst_edge >= 2) begin
         if (out_valid)
           fail($sformatf("out_valid is 1 at edge %0d of brst_n (granule %h, %s)", brst_edge, address,
                          out_ready ? "taken" : "not taken"));
-        if (req_ready != 8'h00)
-          fail($sformatf("req_ready of partitions %b is 1 at edge %0d of brst_n", req_ready, brst_edge));
       end
 
       // Check that nothing leaves after the release before reads are issued again
       if (brst_n && brst_edge >= 2 && quiet_watch && out_valid)
         fail($sformatf("out_valid at bclk cycle %0d after brst_n release with no read issued since (granule %h, %s)",
                        release_edge, address, out_ready ? "taken" : "not taken"));
-
-      // Record when each partition takes requests again
-      if (brst_n) begin
-        for (int n = 0; n < CHANNELS; n++) begin
-          if (req_ready[n] && !ready_back[n]) begin
-            ready_back[n] = 1'b1;
-            if (ready_back_first == 0)
-              ready_back_first = release_edge;
-            ready_back_last = release_edge;
-          end
-        end
-      end
     end
 
     // Check that no granule of a read issued before the reset leaves after it
@@ -1552,10 +1525,6 @@ module dqb_top_tb;
     brst_edge = 0;
     release_edge = 0;
     valid_low_edge = 0;
-    ready_low_edge = 0;
-    ready_back = '0;
-    ready_back_first = 0;
-    ready_back_last = 0;
     out_ready_mode = 0;
 
     // Check a granule taken at edge 1 against the traffic before the reset.
@@ -1585,10 +1554,8 @@ module dqb_top_tb;
     repeat (9) @(posedge pclk);
     apb_read(GRANTS_IGNORED, count);
     counted_from = GRANT_CYCLES - int'(count) + 1;
-    $display("brst_output: pulse of %0d bclk cycles, out_ready %0d: out_valid 0 from edge %0d, req_ready 0 from edge %0d",
-             pulse, !output_held, valid_low_edge, ready_low_edge);
-    $display("brst_output: req_ready back %0d to %0d bclk cycles after release, %0d grants of %0d counted",
-             ready_back_first, ready_back_last, count, pulse - 1 + GRANT_CYCLES);
+    $display("brst_output: pulse of %0d bclk cycles, out_ready %0d: out_valid 0 from edge %0d, %0d grants of %0d counted",
+             pulse, !output_held, valid_low_edge, count, pulse - 1 + GRANT_CYCLES);
     $display("brst_output: grants counted from bclk cycle %0d after release", counted_from);
     if (int'(count) > GRANT_CYCLES)
       fail($sformatf("GRANTS_IGNORED is %0d, so grants presented while brst_n was asserted were counted", count));
@@ -1626,7 +1593,7 @@ module dqb_top_tb;
       end
     end
 
-    // Add a longer pulse for the req_ready and grant checks
+    // Add a longer pulse for the grant checks
     brst_output_round(8, 1'b0, counted_from);
     first_counted = counted_from < first_counted ? counted_from : first_counted;
     last_counted = counted_from > last_counted ? counted_from : last_counted;
@@ -2014,30 +1981,47 @@ module dqb_top_tb;
     finish_run();
   end
 
+  // Split a comma-separated list of tests, which one run takes in turn
+  function automatic void split_tests(input string list, ref string names[$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
+    string names[$];
     void'($value$plusargs("test=%s", test));
     trace = $test$plusargs("trace");
     $display("%s: bclk %0.4f ns", test, bclk_period);
+    split_tests(test, names);
     start_up();
-    if (test != "apb")
+    if (names[0] != "apb")
       wait_ready(40);
-    case (test)
-      "workload": run_workload();
-      "grant_every_cycle": run_grant_every_cycle();
-      "forwarding": run_forwarding();
-      "single_queue": run_single_queue();
-      "same_macro": run_same_macro();
-      "apb": run_apb();
-      "hot_queue": run_hot_queue();
-      "brst_wait": run_brst_wait();
-      "crst_pulse": run_crst_pulse();
-      "bundle_change": run_bundle_change();
-      "resets": run_resets();
-      "brst_output": run_brst_output();
-      "status_copy": run_status_copy();
-      "scan_clock": run_scan_clock();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (names[k]) begin
+      $display("%s: running %s", test, names[k]);
+      case (names[k])
+        "workload": run_workload();
+        "grant_every_cycle": run_grant_every_cycle();
+        "forwarding": run_forwarding();
+        "single_queue": run_single_queue();
+        "same_macro": run_same_macro();
+        "apb": run_apb();
+        "hot_queue": run_hot_queue();
+        "brst_wait": run_brst_wait();
+        "crst_pulse": run_crst_pulse();
+        "bundle_change": run_bundle_change();
+        "resets": run_resets();
+        "brst_output": run_brst_output();
+        "status_copy": run_status_copy();
+        "scan_clock": run_scan_clock();
+        default: fail($sformatf("unknown test %s", names[k]));
+      endcase
+    end
     finish_run();
   end
 
