@@ -33,8 +33,8 @@ global_route -end_incremental
 
 # Detailed route, then repair on extracted wires and route again
 detailed_route -output_drc $reports.drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT)
-# Sign-off's extraction reads some paths worse than the router's own, by up to 11 ps at the partition's channel
-# inputs (run chan-w1), so the repair on extracted wires keeps a setup margin of its own
+# Sign-off's extraction reads some paths worse than the router's own, by up to 17 ps at the partition's channel
+# inputs (runs chan-w1, chan-w5), so the repair on extracted wires keeps a setup margin of its own
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -design_args $margins \
     -repair_args -skip_buffer_removal
 if {[info exists ::env(OUTPUT_REPAIR_MARGIN)]} {

@@ -35,7 +35,7 @@ ELECTRICAL_MARGIN = 10
 ROUTING_ADJUSTMENT = 0.25
 ROUTE_SETUP_MARGIN = 25
 # Setup slack that the repair on extracted wires aims for, ps
-ROUTED_SETUP_MARGIN = 12
+ROUTED_SETUP_MARGIN = 20
 ROUTE_TIME_LIMIT = 3600
 # Rows take the implant of their cells, so each flavour brings its own fillers
 FILL_CELLS = FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_SL
