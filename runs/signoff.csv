@@ -1,18 +1,18 @@
 name,figure,value
 dqb_chan,bench_cclk_per_read,4
-dqb_chan,cell_area_um2,4308.96
+dqb_chan,cell_area_um2,4311.25
 dqb_chan,core_area_um2,7562.65
 dqb_chan,die_area_um2,7965.64
 dqb_chan,excepted_endpoints,124
 dqb_chan,exceptions,11
-dqb_chan,hold_slack_ns,0.008128
+dqb_chan,hold_slack_ns,0.011429
 dqb_chan,max_delays_ns,0.8333
 dqb_chan,period_ns,0.8333
-dqb_chan,power_mw,21.2449
-dqb_chan,setup_slack_ns,0.01483
-dqb_chan,synth_cells,23115
+dqb_chan,power_mw,21.414
+dqb_chan,setup_slack_ns,0.009333
+dqb_chan,synth_cells,23098
 dqb_chan,timed_endpoints,31305
-dqb_chan,wire_length_um,161805
+dqb_chan,wire_length_um,160047
 dqb_top,bench_grant_every_cycle_granules_per_cycle,0.9992
 dqb_top,bench_granules_per_cycle,0.9985
 dqb_top,bench_hot_queue_granules_per_cycle,0.993

@@ -93,8 +93,9 @@ PLACE_REPAIR_TIMING = 1
 # Spare cells (see Spare cells in the specification's floorplan section)
 SPARE_PITCH = 34
 SPARE_MIN_CELLS = 40
-# Every logic cell within this distance of a cluster, 4 um inside the 36 um bound for legalization and later cells
-SPARE_REACH = 32
+# Every logic cell within this distance of a cluster, 3 um inside the 36 um bound for legalization and later cells.
+# At 32 um the clusters added for reach took the spares to 2.0005% of the placed cell area (run top-w2)
+SPARE_REACH = 33
 SPARE_LOGIC = INVx1:2 BUFx4:1 NAND2x1:2 NOR2x1:2 AND2x2:1 OR2x2:1 AOI22x1:1 OAI22x1:1 AO22x1:1 XOR2x1:1 AND4x1:1 OR4x1:1
 SPARE_FLOP = SDFHx1
 SPARE_DOMAINS = bclk pclk
