@@ -864,3 +864,36 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - not run
      - not recorded
      - :doc:`ci`
+   * - chan-w1
+     - dqb_chan
+     - ac3ee51
+     - sign-off; slack fails at channel inputs and on a scan feedthrough
+     - -3.4
+     - -13.1
+     - +4.1
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`reset-2.1`
+   * - chan-w6
+     - dqb_chan
+     - 1071a44
+     - SIGNOFF PASS on the repaired RTL, recorded
+     - +9.3
+     - 0
+     - +11.4
+     - not recorded
+     - 0
+     - 4,311
+     - :doc:`reset-2.1`
+   * - top-w3
+     - dqb_top
+     - 8acd06d
+     - routing on chan-w6; sign-off not run
+     - +14.4 (router)
+     - not recorded
+     - +7.9 (router)
+     - not recorded
+     - not run
+     - not recorded
+     - :doc:`reset-2.1`
