@@ -897,3 +897,14 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - not run
      - not recorded
      - :doc:`reset-2.1`
+   * - CI (local clone)
+     - both
+     - a3f665c
+     - ``.ci/run`` (``make ci``) from a clean clone with an empty HOME passes in 13.9 minutes, with the new bench runs and the macro derate check
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`reset-2.1`
