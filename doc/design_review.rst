@@ -137,7 +137,7 @@ Bench runs are named by their plusarg. ``top`` is ``dqb_top_tb`` and ``chan`` is
    * - R25
      - ``brst_n`` is asserted between two bclk edges while granules are presented and ``out_ready`` is 1. The reorder buffer and its output stage take their reset from a leaf of the reset tree, three flops behind the synchronizer, so ``out_valid`` stays 1 up to the fourth edge and the packer takes a granule at each edge. After a pulse of one to three cycles the granule taken at the fourth edge, of a read issued before the reset, leaves after the release. Grants and every partition's ``req_ready`` lag the reset the same way.
      - high
-     - The tree gives each destination a hold, the AND of its root, branch and leaf flops, which falls at the first bclk edge after the synchronizer asserts and rises with the leaf. It gates ``out_valid``, the reorder buffer's take of ``out_ready`` and the credit accumulator's grant input, and drives each partition's ``brst_n`` pin, and the partition gates ``req_ready`` with that pin directly. From the second edge after the assertion no granule, request or grant is taken until the block's reset is released, and a grant taken at the first edge is cleared by the reset.
+     - The tree gives each destination a hold, the AND of its root, branch and leaf flops, which falls at the first bclk edge after the synchronizer asserts and rises with the leaf. It gates ``out_valid``, the reorder buffer's take of ``out_ready`` and the credit accumulator's grant input, and drives each partition's ``brst_n`` pin. A partition's hold also takes a reset synchronizer of its own beside the partition, which asserts with ``brst_n``, so the pin falls at once and the partition's registered ``req_ready`` is 0 from the first edge. From the second edge after the assertion no granule, request or grant is taken until the block's reset is released, and a grant taken at the first edge is cleared by the reset.
      - ``top test=brst_output``
 
 The review also recomputed these figures and found no fault:

@@ -292,7 +292,7 @@ Each reset is asserted asynchronously and released through a reset synchronizer 
      - what it does alone
    * - ``brst_n``
      - bclk, whole block
-     - Clears every bclk flop of the top and of all partitions, distributed as a synchronous reset through a pipelined tree. After the synchronizer each destination has a root, a branch and a leaf flop, and the top's units are reset by their leaf. Each destination also gets a hold, the AND of its root, branch and leaf, which falls at the first bclk edge after the synchronizer asserts and rises with the leaf. The holds gate ``out_valid``, the reorder buffer's take of ``out_ready`` and the credit accumulator's grant input, and each drives a partition's ``brst_n`` pin. Inside the partition ``req_ready`` is also gated by that pin directly. Every leaf and hold releases on the same edge. ``brst_n`` reaches each partition's cclk side through a synchronizer and acts there on a cclk edge (see the sequence below), and it resets the configuration crossing's rounds and pclk status copies through a synchronizer on pclk. Channel port registers and the count of reads outstanding at the controller are not cleared.
+     - Clears every bclk flop of the top and of all partitions, distributed as a synchronous reset through a pipelined tree. After the synchronizer each destination has a root, a branch and a leaf flop, and the top's units are reset by their leaf. Each destination also gets a hold, the AND of its root, branch and leaf, which falls at the first bclk edge after the synchronizer asserts and rises with the leaf. The holds gate ``out_valid``, the reorder buffer's take of ``out_ready`` and the credit accumulator's grant input, and each drives a partition's ``brst_n`` pin. A partition's hold also takes a reset synchronizer of its own, placed in the link strip beside the partition, which asserts with ``brst_n``. The pin therefore falls at the assertion, and the partition's ``req_ready``, which comes from registers, is 0 from the first edge. Every leaf and hold releases on the same edge. ``brst_n`` reaches each partition's cclk side through a synchronizer and acts there on a cclk edge (see the sequence below), and it resets the configuration crossing's rounds and pclk status copies through a synchronizer on pclk. Channel port registers and the count of reads outstanding at the controller are not cleared.
    * - ``crst0_n`` to ``crst7_n``
      - one channel
      - Resets that partition's cclk side, port registers and outstanding count included. However short the pulse, the bclk side then takes the channel down (see below). Other channels are not affected.
