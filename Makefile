@@ -278,7 +278,7 @@ $(1)/7_scan_hold.odb: $(1)/7_scan_hold.stamp
 	@echo "scan-mode hold: WHS $$$$(awk '{print $$$$NF}' $(1)/7_scan_hold.whs.rpt) ps (scan)"
 
 $(1)/8_route.stamp: $(1)/7_scan_hold.odb FORCE
-	@$$(call stamp,$$@,$$($(4)),$$< flow/route.tcl flow/output_margin.tcl flow/open_corners.tcl $(5) $$($(6)))
+	@$$(call stamp,$$@,$$($(4)),$$< flow/route.tcl flow/output_margin.tcl flow/open_corners.tcl flow/scan_port_eco.tcl $(7) $(5) $$($(6)))
 
 $(1)/8_route.odb: $(1)/8_route.stamp
 	@echo "routing: $(2)"
@@ -286,6 +286,9 @@ $(1)/8_route.odb: $(1)/8_route.stamp
 		$$(ROUTER_RUN) flow/route.tcl 2>&1 | tee $(1)/8_route.log
 	@$$(ROUTER_LOG_CHECK) $(1)/8_route.log
 	@echo "routing: WNS $$$$(awk '{print $$$$NF}' $(1)/8_route.wns.rpt) ps, TNS $$$$(awk '{print $$$$NF}' $(1)/8_route.tns.rpt) ps, WHS $$$$(awk '{print $$$$NF}' $(1)/8_route.whs.rpt) ps (func, extracted)"
+	@env $$($(3)) SDC_FILE=$(7) TREES_BUILT=1 STAGE_INPUT=$(1)/8_route.odb STAGE_OUTPUT=$(1)/8_route \
+		$$(ROUTER_RUN) flow/scan_port_eco.tcl 2>&1 | tee $(1)/8_route.eco.log
+	@$$(ROUTER_LOG_CHECK) $(1)/8_route.eco.log
 
 $(1)/9_final.stamp: $(1)/8_route.odb FORCE
 	@$$(call stamp,$$@,$$(EMPTY_CELLS),$$< $(8) flow/final.tcl)

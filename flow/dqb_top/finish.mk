@@ -41,5 +41,11 @@ ROUTE_SETUP_MARGIN = 5
 # Setup slack that the repair on extracted wires aims for, ps
 ROUTED_SETUP_MARGIN = 0
 ROUTE_TIME_LIMIT = 3600
+# Scan input ports whose buffers the ECO on the routed database may slow down, the hold slack that it aims for on
+# extracted wires in ps, and the flavour that it swaps to. Sign-off read the path from scan_in[151] 10 ps worse
+# than the router's extraction (run top-w3).
+SCAN_PORT_PATTERN = scan_in*
+SCAN_PORT_HOLD_MARGIN = 12
+SCAN_PORT_SLOW_FLAVOUR = R
 # Rows take the implant of their cells, so each flavour brings its own fillers
 FILL_CELLS = FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_SL
