@@ -441,6 +441,8 @@ Hold
 
 At FF a DFFHQNx1 flop of the kit has a clock-to-output of about 35 ps (33 ps after the early derate). Against a derated SRAM pin hold of 55 ps plus 10 ps uncertainty, a flop and a macro clocked at the same moment fall about 32 ps short, which is one HB4xp67 (about 35 ps at FF) per input pin. The top has about 2,700 SRAM input pins (ROB 16 x 138, head pointers 4 x 44, balances 4 x 80 with the write masks driven from two flops per macro), and a buffer for each would take about 276 um2, more than the top's hold-buffer budget of about 216 um2. Most of that margin must therefore come without a buffer per pin, from macro clock pins placed early within the skew budget or from hold delay shared ahead of the fanout of the ROB's lane buses. The read-data paths can afford an early macro clock, because they have about 500 ps of slack. A partition's 288 macro input pins need about 29 um2 at worst, well inside its budget.
 
+Functional hold is repaired after the clock trees and again on the router's extraction. Scan-mode hold is repaired in a stage of its own before routing, on placement estimates, which read long wires as slower than extraction does, so that stage keeps a margin (12 ps in a partition, 5 ps at the top). The scan input ports of the top run long wires to the partitions' pins, so the routing stage ends with an ECO that times each port's buffer chain in scan mode on extracted wires and, where it ends under 12 ps of hold, swaps its buffers for the RVT flavour of the same footprint. Those buffers are timed in scan mode alone, and the swap needs no new routing. Sign-off read one such path 10 ps worse than the router (run top-w4).
+
 Return latency
 ^^^^^^^^^^^^^^
 
@@ -785,7 +787,7 @@ The status counters are tested at their limit by the top's saturation bench (``m
 Mutants that survive
 ^^^^^^^^^^^^^^^^^^^^
 
-The sign-off command draws 30 mutants from all of a level's logic and 20 from its control logic, and runs the level's bench against each. The partition's bench catches 28 and 17 of them, and the top's 28 and 15, against bars of 26 and 14 (runs chan-s14, top-s7 and release-1.0, on the patched RTL of release 1.1 runs chan-e1 and top-es1, and on the RTL of release 2.0, which holds the same change, run release-2.0). Every survivor changes only what this specification and :doc:`interface` leave free, or acts where no legal stimulus reaches, as the table below shows. They are weaknesses of the benches that no better legal run can remove, and the README lists them as such. The numbers are those of the command's draw (``mutants/mutants.csv`` in its output folder) on the RTL of releases 1.1 and 2.0, which is the same at every run of an unchanged design. The draw on the RTL of 1.0 gave the same survivors, with the top's control mutants 101, 106 and 109 numbered 100, 105 and 108.
+The sign-off command draws 30 mutants from all of a level's logic and 20 from its control logic, and runs the level's bench against each. On the RTL of release 2.1 the partition's bench catches 28 and 17 of them, and the top's 27 and 16, against bars of 26 and 14 (runs chan-w6 and top-w4). Every survivor changes only what this specification and :doc:`interface` leave free, or acts where no legal stimulus reaches, as the table below shows. They are weaknesses of the benches that no better legal run can remove, and the README lists them as such. The numbers are those of the command's draw (``mutants/mutants.csv`` in its output folder), which is the same at every run of an unchanged design. The draw on the RTL of release 2.0 gave the same partition survivors. At the top it gave the others numbered one lower from 29 on, did not hold mutant 20, whose reset that release took from ``presetn``, and held one more survivor, a status snapshot taken in every bclk cycle, which the draw on 2.1 does not hold.
 
 .. list-table::
    :header-rows: 1
@@ -818,29 +820,29 @@ The sign-off command draws 30 mutants from all of a level's logic and 20 from it
      - ``chan_sched`` in partition 5, issued address
      - Bit 0 of the issued command's address is stuck at 0.
      - A read is 64-byte aligned, so bits 5:0 of every legal address are 0.
-   * - ``dqb_top``, 28 (drawn)
+   * - ``dqb_top``, 20 (drawn)
+     - ``dqb_cfg_sync``, round state on pclk
+     - ``round_open`` is not reset by ``brst_n``, so the first round after the release copies the status to pclk one round early.
+     - That copy takes the bclk side's snapshot before any round has reached it since the reset, so the snapshot still holds its reset value, which is the value that the copies were reset to.
+   * - ``dqb_top``, 29 (drawn)
      - SRAM model of ROB bank 12
      - The model's read register loads while the macro is not enabled.
      - The ROB uses a bank's read data only in the cycle after an enabled read, so a load while disabled is never sampled.
-   * - ``dqb_top``, 93 (control)
+   * - ``dqb_top``, 94 (control)
      - ``dqb_reg_slice`` at the near end of the request link to partition 5
      - The output entry counts as free only when the next stage is ready, even while the entry is empty.
      - A request waits one more cycle in the skid entry, and only while the partition refuses requests. The interface bounds no latency from a grant to its channel command. A cycle-exact check of that latency in an idle block would not see it either, because the next stage is always ready then.
-   * - ``dqb_top``, 96 (control)
+   * - ``dqb_top``, 97 (control)
      - ``dqb_cfg_sync``, configuration copy on bclk
      - ``bundle_size`` is copied from the configuration word in every bclk cycle, not only when a round is captured.
      - The word holds still during a round and changes only when a new round opens, so ``bundle_size`` takes its new value a few cycles early, still within the 8 pclk cycles that the interface allows for a ``CTRL`` write.
-   * - ``dqb_top``, 101 (control)
+   * - ``dqb_top``, 102 (control)
      - ``chan_sched`` in partition 1, bank busy timers
      - The timers reset to 15 instead of 0.
      - As for the partition's mutant 100, the reset handshake after ``brst_n`` outlasts the 15 cycles.
-   * - ``dqb_top``, 106 (control)
+   * - ``dqb_top``, 107 (control)
      - ``dqb_cfg_sync``, round request on pclk
      - While a round is open, the request toggles again in the next pclk cycle instead of waiting for the acknowledge.
      - Rounds then follow each other about every pclk cycle. bclk takes each request within a few of its own cycles, far inside one pclk cycle, so each round still carries a word that holds still, and a ``CTRL`` write and a status copy arrive sooner, within the 8 pclk cycles.
-   * - ``dqb_top``, 109 (control)
-     - ``dqb_cfg_sync``, status snapshot on bclk
-     - The status snapshot is taken in every bclk cycle, not only when a round is captured.
-     - A status read then returns a copy taken later, still at most 8 pclk cycles before the read, as the interface states.
 
 The return port's ``ret_data``, ``ret_tag`` and ``ret_beat`` could be held while ``ret_valid`` is 0, which would let a bench catch the first two mutants. The RTL does not hold them: the output buffer moves its entries without regard to their valid bits, so when the last waiting beat leaves the port shows a stale entry. That costs at most one transition of the return bus per idle gap, and the top samples the port only with ``ret_valid`` and ``ret_ready`` both 1, so the interface leaves these fields free.
