@@ -897,6 +897,28 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - not run
      - not recorded
      - :doc:`reset-2.1`
+   * - top-w4
+     - dqb_top
+     - 3802064
+     - sign-off of top-w3's layout; fails hold in scan mode at one scan input, recorded
+     - +14.5
+     - 0
+     - -0.6
+     - not recorded
+     - 0
+     - 17,187
+     - :doc:`top-w4`
+   * - top-w5
+     - dqb_top
+     - 079f948
+     - scan input hold ECO on top-w3; sign-off slack passes
+     - +14.5
+     - 0
+     - +2.7
+     - not recorded
+     - not run
+     - 17,187
+     - :doc:`top-w4`
    * - CI (local clone)
      - both
      - a3f665c

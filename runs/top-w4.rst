@@ -57,3 +57,29 @@ Run top-w5 is the layout with the ECO (commit 079f948). It swapped one cell:
    scan_in[151]     scan_in_151_port61181                BUFx4_ASAP7_75t_L -> BUFx4_ASAP7_75t_R
    scan_in[151]     hold 9.4 -> 12.7 ps
    swapped 1 cells; 0 ports still under 12 ps
+
+``signoff run signoff/dqb_top.toml --only slack`` on that layout, with an output folder of its own, then passed:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   figures: period_ns=0.8333 setup_slack_ns=0.014517 hold_slack_ns=0.002663
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off
+     - top-w4
+     - top-w5
+   * - hold, scan mode, fast corner, scan_in[151] to u_chan7/scan_in[15]
+     - -0.6 ps
+     - +2.7 ps
+   * - worst hold, every mode and corner
+     - -0.6 ps
+     - +2.7 ps (that path; the next +7.7 ps)
+   * - worst setup
+     - +14.5 ps
+     - +14.5 ps
+
+Not run on top-w5 in the working checkout: the other checks of sign-off and the project checks. They ran in the
+release run (``runs/release-2.1.rst``).
