@@ -3,7 +3,7 @@ Integration
 
 The dequeue batcher is handed over as one hard block, ``dqb_top``, with its eight channel partitions (``dqb_chan``, instances ``u_chan0`` to ``u_chan7``) placed and routed inside it. The chip carries eight copies. The die is 1,110.402 x 216.0 um and each partition 125.01 x 63.72 um, as derived in the Floorplan section of :doc:`specification`. The LEF abstract of the hand-off is the final word on the outline and on every pin's place and layer. The block's function and budgets are given in :doc:`specification`, and its ports, registers and reset behaviour in :doc:`interface`.
 
-The block is released as 2.1, a new layout of both levels. Against release 2.0 it changes the behaviour around ``brst_n`` and ``presetn`` that :doc:`interface` states: a controller never owes more than 32 reads, counting those from before a ``brst_n``; ``out_valid``, every partition's ``req_ready`` and grant taking are 0 from the second bclk edge after ``brst_n`` is asserted; and the status copies on pclk are reset by ``brst_n``, not by ``presetn``, so a read after ``presetn`` returns the kept counts. The macros' setup and hold checks now carry the specification's 10% derate in every constraint file, the handed-over ones included. Release 2.0 had taken the saturating status counters of release 1.1 into its RTL and added placed spare cells at both levels for later changes in metal alone (Spare cells, in the Floorplan section of :doc:`specification`), and 2.1 keeps both. Outline, pins and the partition's abstract keep the places and layers of 1.x. The release run (run release-2.1), ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, gave SIGNOFF PASS at both levels with every project check passing, and ``make handoff`` built the views that you receive, with a list of each level's spare cells. The measured figures below name the run that gave them (``runs/README.rst``). The test weaknesses that remain are listed under Mutants that survive in :doc:`specification`. The views that you receive from ``make handoff`` describe the sources they were built from, so read timing and pin positions from them.
+The block is released as 2.0, a new layout of both levels. Its RTL is that of release 1.0 with one change, which release 1.1 had made by ECO on the routed layouts of 1.0: ``DROPS<N>`` and ``GRANTS_IGNORED`` hold at all ones instead of wrapping (see Registers in :doc:`interface`). Release 2.0 also carries placed spare cells at both levels for later changes in metal alone (Spare cells, in the Floorplan section of :doc:`specification`). Outline, pins and the partition's abstract keep the places and layers of 1.x. The release run (run release-2.0), ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, gave SIGNOFF PASS at both levels with every project check passing, and ``make handoff`` built the views that you receive, with a list of each level's spare cells. The measured figures below name the run that gave them (``runs/README.rst``). The test weaknesses that remain are listed under Mutants that survive in :doc:`specification`. The views that you receive from ``make handoff`` describe the sources they were built from, so read timing and pin positions from them. The sources after release 2.0 change the behaviour around ``brst_n`` and ``presetn`` that :doc:`interface` states, for a release 2.1: a controller never owes more than 32 reads, counting those from before a ``brst_n``; ``out_valid``, every partition's ``req_ready`` and grant taking are 0 from the second bclk edge after ``brst_n`` is asserted; and the status copies on pclk are reset by ``brst_n``, not by ``presetn``. The macros' setup and hold checks there carry the specification's 10% derate in every constraint file. Release 2.1 is not made yet (see the README), so :doc:`interface` describes the sources, and the views of 2.0 keep the behaviour of 2.0.
 
 Placement
 ---------

@@ -919,6 +919,17 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - not run
      - 17,187
      - :doc:`top-w4`
+   * - release-2.1
+     - both
+     - 8d69de0
+     - clean clone, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS at both levels; hold report and top spare reach fail
+     - +9.3, +14.5
+     - 0
+     - +11.4, +2.7
+     - not recorded
+     - 0
+     - 4,311, 17,187
+     - :doc:`release-2.1`
    * - CI (local clone)
      - both
      - a3f665c

@@ -70,8 +70,8 @@ equivalence proofs and the macro derate check, and failed the floorplan check: t
 placed cell area, over the plan's 2%. The top's spare reach is now 33 um. Run top-w3 (commit 8acd06d) routed the
 top on the partition of chan-w6: router setup +14.4 ps, hold +7.9 ps.
 
-Not run: the top's sign-off on top-w3, the project checks on it, a release run from a clean clone and the hand-off.
-The session ended before them, so the top level of these mends is not signed off.
+The top's sign-off on top-w3 is run top-w4 (``runs/top-w4.rst``), and the release run of these mends is run
+release-2.1 (``runs/release-2.1.rst``).
 
 ``.ci/run`` from a clean clone of a3f665c with an empty HOME ended with exit 0 after 13.9 minutes, the last
 line ``MACRO DERATE PASS (both levels, both modes)``.
