@@ -178,3 +178,7 @@ The reference model's tests (9 passed), both benches in the four-state simulator
    figures: exceptions=21 excepted_endpoints=424 max_delays_ns=0.8333
 
 At the top the partitions have no timing view in the early run, so paths into and out of them are not judged there. Not run in CI: every check after placement.
+
+``.ci/run`` from a clean clone of a324619 (the code of bfe599d) with an empty HOME started at 20:31 UTC on
+2026-12-22 and ended with exit 0 at 20:54, after 23 minutes, over the 20-minute aim: the top's mutants check took
+772 s of it. Its last line was ``MACRO DERATE PASS (both levels, both modes)``.
