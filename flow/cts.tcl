@@ -320,7 +320,8 @@ if {[info exists ::env(OUTPUT_REPAIR_MARGIN)]} {
     source $::env(FLOW_DIR)/output_margin.tcl
     set_output_margin 1
 }
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+# Setup repair runs verbose, since only then does its log count the hold buffers that its finishing rounds add
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 if {[info exists ::env(OUTPUT_REPAIR_MARGIN)]} {
     set_output_margin 0
 }

@@ -24,7 +24,9 @@ if {[info exists ::env(OUTPUT_REPAIR_MARGIN)]} {
     source $::env(FLOW_DIR)/output_margin.tcl
     set_output_margin 1
 }
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffer_removal
+# Setup repair runs verbose, since only then does its log count the hold buffers that its finishing rounds add.
+# Without it the partition's log reported 214 of the 216 that this stage inserted (run release-2.1).
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ESTIMATE_HOLD_MARGIN)
 detailed_placement
 check_placement
@@ -36,7 +38,7 @@ detailed_route -output_drc $reports.drc.rpt -droute_time_limit $::env(ROUTE_TIME
 # Sign-off's extraction reads some paths worse than the router's own, by up to 17 ps at the partition's channel
 # inputs (runs chan-w1, chan-w5), so the repair on extracted wires keeps a setup margin of its own
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -design_args $margins \
-    -repair_args -skip_buffer_removal
+    -repair_args {-skip_buffer_removal -verbose}
 if {[info exists ::env(OUTPUT_REPAIR_MARGIN)]} {
     set_output_margin 0
 }

@@ -15,8 +15,9 @@ repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRIC
 
 # Repair setup on the paths that only this mode times, scan_en to the flops and clock gates above all: placement
 # buffered its net for fanout alone, and the chain left the top's flops 295 ps short of their 10 ns (run top-r16).
-# Every other path meets the scan cycle by far, so few cells change.
-repair_timing -setup -setup_margin $::env(SCAN_SETUP_MARGIN) -few_cells
+# Every other path meets the scan cycle by far, so few cells change. The repair runs verbose, so that its log
+# counts every hold buffer that it adds.
+repair_timing -setup -setup_margin $::env(SCAN_SETUP_MARGIN) -few_cells -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # Scan-mode hold is repaired only here, on placement parasitics, so this pass keeps a margin of its own for what
