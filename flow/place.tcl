@@ -25,15 +25,16 @@ global_connect
 estimate_parasitics -placement
 repair_design
 
-# Spare cells, once the chains are stitched and the repeaters are in, then legalize
+# Repair setup on legal places where the level asks for it
+if {[info exists ::env(PLACE_REPAIR_TIMING)] && $::env(PLACE_REPAIR_TIMING)} {
+    detailed_placement
+    repair_timing -setup
+}
+
+# Spare cells, once the chains are stitched and the repairs are in, then legalize. Placed ahead of the setup
+# repair, the top's clusters missed its new repeaters in the link strip by up to 39.8 um (run release-2.1).
 source $::env(FLOW_DIR)/spares.tcl
 detailed_placement
-
-# Repair setup where the level asks for it, then legalize again
-if {[info exists ::env(PLACE_REPAIR_TIMING)] && $::env(PLACE_REPAIR_TIMING)} {
-    repair_timing -setup
-    detailed_placement
-}
 check_placement
 estimate_parasitics -placement
 
