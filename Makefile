@@ -278,7 +278,7 @@ $(1)/7_scan_hold.odb: $(1)/7_scan_hold.stamp
 	@echo "scan-mode hold: WHS $$$$(awk '{print $$$$NF}' $(1)/7_scan_hold.whs.rpt) ps (scan)"
 
 $(1)/8_route.stamp: $(1)/7_scan_hold.odb FORCE
-	@$$(call stamp,$$@,$$($(4)),$$< flow/route.tcl flow/output_margin.tcl flow/open_corners.tcl flow/scan_port_eco.tcl $(7) $(5) $$($(6)))
+	@$$(call stamp,$$@,$$($(4)),$$< flow/route.tcl flow/spares.tcl flow/output_margin.tcl flow/open_corners.tcl flow/scan_port_eco.tcl $(7) $(5) $$($(6)))
 
 $(1)/8_route.odb: $(1)/8_route.stamp
 	@echo "routing: $(2)"
@@ -535,14 +535,16 @@ SPARE_DISTANCE_UM := 36
 $(SPARES)/dqb_chan.figures.csv: $(CHAN)/9_final.def checks/spare_report.py
 	@mkdir -p $(SPARES)
 	@$(PYTHON) checks/spare_report.py --level dqb_chan --def $(CHAN)/9_final.def --lef $(TECH_LEF) $(CELL_LEFS) $(CHAN_MACRO_LEFS) \
-		--plan $(CHAN)/5_place.spares.json --clock-ports bclk cclk --scan-clock scan_clk --max-distance-um $(SPARE_DISTANCE_UM) \
+		--plan $(CHAN)/5_place.spares.json --more-plans $(CHAN)/8_route.spares.json \
+		--clock-ports bclk cclk --scan-clock scan_clk --max-distance-um $(SPARE_DISTANCE_UM) \
 		--keepout-halo-um $(call setting,$(CHAN_SETTINGS),MACRO_HALO) \
 		--csv $@ --list $(SPARES)/dqb_chan.spares.csv --report $(SPARES)/dqb_chan.txt
 
 $(SPARES)/dqb_top.figures.csv: $(TOP)/9_final.def checks/spare_report.py
 	@mkdir -p $(SPARES)
 	@$(PYTHON) checks/spare_report.py --level dqb_top --def $(TOP)/9_final.def --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_STAGE_LEFS) \
-		--plan $(TOP)/5_place.spares.json --clock-ports bclk pclk --scan-clock scan_clk --max-distance-um $(SPARE_DISTANCE_UM) \
+		--plan $(TOP)/5_place.spares.json --more-plans $(TOP)/8_route.spares.json \
+		--clock-ports bclk pclk --scan-clock scan_clk --max-distance-um $(SPARE_DISTANCE_UM) \
 		--keepout-halo-um $(call setting,$(TOP_SETTINGS),MACRO_HALO) \
 		--csv $@ --list $(SPARES)/dqb_top.spares.csv --report $(SPARES)/dqb_top.txt
 

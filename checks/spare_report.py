@@ -253,7 +253,7 @@ def centre(box):
 
 
 def read_inputs(options):
-    for path in [options.def_file, options.plan] + options.lef:
+    for path in [options.def_file, options.plan] + options.more_plans + options.lef:
         if not Path(path).is_file():
             raise SpareError(f"no file {path}")
     log(f"reading {len(options.lef)} LEF files")
@@ -262,9 +262,17 @@ def read_inputs(options):
     log(f"reading {options.plan}")
     try:
         plan = json.loads(Path(options.plan).read_text())
+        for path in options.more_plans:
+            log(f"reading {path}")
+            more = json.loads(Path(path).read_text())
+            plan["clusters"] += more["clusters"]
         planned = spare_plan_cells(plan)
     except (ValueError, KeyError, TypeError) as error:
-        raise SpareError(f"{options.plan} is not a spare plan: {error}")
+        raise SpareError(f"{', '.join([options.plan] + options.more_plans)} do not make a spare plan: {error}")
+    names = [cluster["name"] for cluster in plan["clusters"]]
+    twice = sorted({name for name in names if names.count(name) > 1})
+    if twice:
+        raise SpareError(f"clusters planned twice: {', '.join(twice[:REPORTED])}")
     log(f"reading {options.def_file}")
     try:
         placed = Def(options.def_file, shapes=False)
@@ -311,6 +319,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the level")
     parser.add_argument("--lef", nargs="+", required=True, help="cell, macro and partition LEFs")
     parser.add_argument("--plan", required=True, help="spare plan of the placement stage")
+    parser.add_argument("--more-plans", nargs="*", default=[],
+                        help="plans of clusters that later stages added, such as the routing stage's for reach")
     parser.add_argument("--clock-ports", nargs="+", required=True)
     parser.add_argument("--scan-clock", default="scan_clk")
     parser.add_argument("--level", required=True)
@@ -547,7 +557,7 @@ def report(options, started):
                                  cell["domain"] if cell["role"] == "flop" else "none"])
         log(f"wrote {options.list}")
     lines = [f"Spare cells of {options.level}", "",
-             f"DEF {options.def_file}, plan {options.plan}",
+             f"DEF {options.def_file}, plans {', '.join([options.plan] + options.more_plans)}",
              f"Clock ports {' '.join(options.clock_ports)}; the scan clock {options.scan_clock} and every other port "
              "are ignored.", "",
              f"Spares: {len(planned)} in {len(plan['clusters'])} clusters",

@@ -703,7 +703,7 @@ A cluster's logic takes 1.60 um2, and each flop with its tie 0.41 um2. The flop 
 
 The pitch follows from the longest wire that a change can add and still close at SS. A spare joins a path by a detour out to its cluster and back. The detour may take 100 ps at SS, which is about the slack that the counter paths changed by release 1.1 had (71 to 137 ps). A path with less slack than that needs a new layout, not a metal change. With the kit's wire figures averaged over M2 to M4 (34.3 ohm and 0.176 fF a um), a 1x gate's drive at SS (5.1 ps a fF, from the NAND2x1 tables) and 0.6 fF of pin load, each leg of length d takes 5.1 (0.176 d + 0.6) + 0.0343 d (0.088 d + 0.6) ps, and the spare gate itself about 20 ps. Two legs and the gate reach 100 ps at d = 36 um. With ``BUFx4`` driving the way back (1.28 ps a fF and 30 ps of its own) the limit is 34 um, so the buffer pays only beyond 41 um. A cluster at the centre of a square of side p lies within p of every cell in it, measured along the wires, so the squares may be at most 36 um wide, and no cell of the level's own domains may lie further than 36 um from its nearest cluster.
 
-The total follows from the area. About 1.5% of the standard-cell area is set aside (release 1.1 had 4,234 um2 in a partition and 16,968 um2 at the top, so about 64 and 255 um2). A square that holds at least 40 of the level's logic cells after the placement's repairs gets one cluster, at the centre of that logic, so spares stand where there is logic to change, and none stand over the partitions or in empty parts of the top. Where logic still lies further than 32 um (33 um at the top) from every cluster, more clusters are added, each at the centre of the uncovered logic of the square that holds most of it, until none is left. The 3 to 4 um under the bound leave room for legalization and for the cells that later stages add. A square with registers of a domain gets a flop of that domain beside them. Cells that belong to no domain of the level are measured but not held to the bound, and so are two more kinds: the port buffers, which the clock tree stage adds at every port after the spares are placed and which carry no logic, and at the top the cells in the rows under the partitions (the channel ports' buffers and clock muxes, and repair buffers), where no spare may stand because the rows lie in the partitions' keep-out.
+The total follows from the area. About 1.5% of the standard-cell area is set aside (release 1.1 had 4,234 um2 in a partition and 16,968 um2 at the top, so about 64 and 255 um2). A square that holds at least 40 of the level's logic cells after the placement's repairs gets one cluster, at the centre of that logic, so spares stand where there is logic to change, and none stand over the partitions or in empty parts of the top. Where logic still lies further than 32 um (33 um at the top) from every cluster, more clusters are added, each at the centre of the uncovered logic of the square that holds most of it, until none is left. The later stages' repairs add cells and move others off sagging rails and along late paths, by up to 21 um at the top's clock tree stage, so the routing stage, before it routes, adds clusters by the same rule for every cell that then lies beyond that reach, port buffers left out. These clusters have no flop. The 3 to 4 um under the bound leave room for legalization and for the cells that the repairs on routed wires add. A square with registers of a domain gets a flop of that domain beside them. Cells that belong to no domain of the level are measured but not held to the bound, and so are two more kinds: the port buffers, which the clock tree stage adds at every port after the spares are placed and which carry no logic, and at the top the cells in the rows under the partitions (the channel ports' buffers and clock muxes, and repair buffers), where no spare may stand because the rows lie in the partitions' keep-out.
 
 .. list-table::
    :header-rows: 1

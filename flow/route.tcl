@@ -30,6 +30,16 @@ repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffer_remov
 repair_timing -hold -hold_margin $::env(ESTIMATE_HOLD_MARGIN)
 detailed_placement
 check_placement
+
+# Add spare clusters for the cells that the clock tree, scan hold and repair steps moved or added beyond the spares'
+# reach. The clock tree stage's repair moved cells up to 21 um off the sagging rails and along late paths, and left
+# one of the top's buffers 38.3 um from every cluster (run top-w6).
+set ::spare_step reach
+source $::env(FLOW_DIR)/spares.tcl
+if {[llength $plan]} {
+    detailed_placement
+    check_placement
+}
 global_route -start_incremental
 global_route -end_incremental
 

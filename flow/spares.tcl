@@ -3,6 +3,9 @@
 # The logic spares and their ties are dont_touch. The flops are not, because the tree builder stops on a dont_touch
 # sink, and their clock pins join their domain's clock net here, so that the trees built later serve them. The
 # chains are stitched before this step, so no spare joins a chain.
+# The routing stage sources this again with spare_step set to reach: it then only adds clusters for the cells that
+# later stages added or moved beyond SPARE_REACH, with no flops
+set reach_step [expr {[info exists ::spare_step] && $::spare_step eq "reach"}]
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 set flavour $::env(PRIMARY_VT_TAG)
@@ -81,11 +84,41 @@ proc square_of {x y} {
     return "$row $column"
 }
 
+# Port buffers: the buffers and inverters that chain from a port to its first logic cell. The clock tree stage
+# adds them after the spares, and they carry no logic to change, so the reach step leaves them out.
+set port_buffers [dict create]
+if {$reach_step} {
+    set pending [lmap term [$block getBTerms] {$term getNet}]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[dict exists $port_buffers [$inst getName]] || [[$inst getMaster] getType] ne "CORE" ||
+                ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            dict set port_buffers [$inst getName] 1
+            foreach other [$inst getITerms] {
+                if {[$other isInputSignal] || [$other isOutputSignal]} {
+                    lappend pending [$other getNet]
+                }
+            }
+        }
+    }
+}
+
 # Logic cells of the level by square, and registers by square and domain
 set logic [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [$inst getPlacementStatus] eq "NONE"} {
+        continue
+    }
+    if {$reach_step && ([string match spare_* [$inst getName]] || [dict exists $port_buffers [$inst getName]])} {
         continue
     }
     set box [$inst getBBox]
@@ -108,7 +141,7 @@ foreach inst [$block getInsts] {
 }
 set registers [dict create]
 set clock_nets [dict create]
-foreach domain $::env(SPARE_DOMAINS) {
+foreach domain [expr {$reach_step ? {} : $::env(SPARE_DOMAINS)}] {
     set counts [dict create]
     foreach cell [all_registers -clock [get_clocks $domain] -cells] {
         set inst [$block findInst [get_full_name $cell]]
@@ -171,9 +204,30 @@ proc spare_net {name} {
     return $net
 }
 
-# One cluster in each square with enough logic, at the centre of that logic
+# In the reach step the clusters already placed are the anchors, each at the centre of its logic spares
 set anchors {}
-for {set row 0} {$row < $rows} {incr row} {
+if {$reach_step} {
+    set boxes [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_r(\d+)c(\d+)[a-z]?)_(\w+)_\d+$} [$inst getName] - cluster row column name]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set old [expr {[dict exists $boxes $cluster] ? [dict get $boxes $cluster] : [list $row $column 1e12 1e12 -1e12 -1e12]}]
+        lassign $old - - x0 y0 x1 y1
+        dict set boxes $cluster [list $row $column [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict for {cluster box} $boxes {
+        lassign $box row column x0 y0 x1 y1
+        lappend anchors [list $cluster $row $column [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}]]
+    }
+    puts "spares: [llength $anchors] clusters in place"
+}
+set first_new [llength $anchors]
+
+# One cluster in each square with enough logic, at the centre of that logic
+for {set row 0} {$row < $rows && !$reach_step} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
         set points [expr {[dict exists $logic "$row $column"] ? [dict get $logic "$row $column"] : {}}]
         if {[llength $points] >= $::env(SPARE_MIN_CELLS)} {
@@ -219,6 +273,12 @@ dict for {square points} $logic {
 }
 
 set unreachable 0
+proc name_taken {name} {
+    if {[$::block findInst ${name}_tielo] ne "NULL"} {
+        return 1
+    }
+    return [expr {[lsearch -exact -index 0 $::anchors $name] >= 0}]
+}
 set suffixes {b c d e f g h}
 while {[dict size $uncovered]} {
     set square ""
@@ -235,8 +295,20 @@ while {[dict size $uncovered]} {
         dict unset uncovered $square
         continue
     }
-    set anchor [list [format "spare_r%dc%d%s" $row $column [expr {$count ? [lindex $suffixes [expr {$count - 1}]] : ""}]] \
-        $row $column {*}[clear_of_keepouts {*}[centre [dict get $uncovered $square]]]]
+    set name [format "spare_r%dc%d%s" $row $column [expr {$count ? [lindex $suffixes [expr {$count - 1}]] : ""}]]
+    # A square may hold clusters of the placement stage that are not counted here: take the next free letter
+    foreach suffix $suffixes {
+        if {![name_taken $name]} {
+            break
+        }
+        set name [format "spare_r%dc%d%s" $row $column $suffix]
+    }
+    if {[name_taken $name]} {
+        incr unreachable $taken
+        dict unset uncovered $square
+        continue
+    }
+    set anchor [list $name $row $column {*}[clear_of_keepouts {*}[centre [dict get $uncovered $square]]]]
     add_anchor $anchor
 
     # Drop what the new cluster covers; if it covers nothing of its own square, that logic is out of reach
@@ -277,7 +349,7 @@ set flop_master [spare_master $::env(SPARE_FLOP)]
 set plan {}
 set added 0
 set area 0
-foreach anchor $anchors {
+foreach anchor [lrange $anchors $first_new end] {
     lassign $anchor cluster row column x y
 
     # Logic spares, all inputs on one tie cell, and a spare high tie for a later change
@@ -311,7 +383,7 @@ foreach anchor $anchors {
     incr added [llength $members]
 
     # Flops, each with its own tie cell
-    set grid_cluster [string equal $cluster [format "spare_r%dc%d" $row $column]]
+    set grid_cluster [expr {!$reach_step && [string equal $cluster [format "spare_r%dc%d" $row $column]]}]
     foreach domain $::env(SPARE_DOMAINS) {
         set key [list $domain $row $column]
         if {!$grid_cluster || ![dict exists $registers $key]} {
@@ -337,10 +409,12 @@ foreach anchor $anchors {
     }
     lappend plan [list $cluster $row $column [expr {$x / double($units)}] [expr {$y / double($units)}] $records]
 }
-if {![llength $plan]} {
+if {![llength $plan] && !$reach_step} {
     error "spares: no square holds $::env(SPARE_MIN_CELLS) logic cells"
 }
-global_connect
+if {[llength $plan]} {
+    global_connect
+}
 
 # Plan of the clusters for the floorplan check and the spare figures, in JSON
 set file [open $::env(STAGE_OUTPUT).spares.json w]
