@@ -161,6 +161,13 @@ def repair_history(build, eco=None):
             if not path.is_file():
                 raise InputError(f"{path} is missing")
         text = log_path.read_text()
+
+        # The routing stage ends with the scan port ECO, whose hold repair logs its buffers in a log of its own
+        if stage == "8_route":
+            eco_log = build / f"{stage}.eco.log"
+            if not eco_log.is_file():
+                raise InputError(f"{eco_log} is missing")
+            text += eco_log.read_text()
         inserted = sum(int(value) for value in INSERTED.findall(text))
         if not inserted and not NO_VIOLATION.search(text):
             raise InputError(f"{log_path} shows no hold repair")

@@ -441,7 +441,7 @@ Hold
 
 At FF a DFFHQNx1 flop of the kit has a clock-to-output of about 35 ps (33 ps after the early derate). Against a derated SRAM pin hold of 55 ps plus 10 ps uncertainty, a flop and a macro clocked at the same moment fall about 32 ps short, which is one HB4xp67 (about 35 ps at FF) per input pin. The top has about 2,700 SRAM input pins (ROB 16 x 138, head pointers 4 x 44, balances 4 x 80 with the write masks driven from two flops per macro), and a buffer for each would take about 276 um2, more than the top's hold-buffer budget of about 216 um2. Most of that margin must therefore come without a buffer per pin, from macro clock pins placed early within the skew budget or from hold delay shared ahead of the fanout of the ROB's lane buses. The read-data paths can afford an early macro clock, because they have about 500 ps of slack. A partition's 288 macro input pins need about 29 um2 at worst, well inside its budget.
 
-Functional hold is repaired after the clock trees and again on the router's extraction. Scan-mode hold is repaired in a stage of its own before routing, on placement estimates, which read long wires as slower than extraction does, so that stage keeps a margin (12 ps in a partition, 5 ps at the top). The scan input ports of the top run long wires to the partitions' pins, so the routing stage ends with an ECO that times each port's buffer chain in scan mode on extracted wires and, where it ends under 12 ps of hold, swaps its buffers for the RVT flavour of the same footprint. Those buffers are timed in scan mode alone, and the swap needs no new routing. Sign-off read one such path 10 ps worse than the router (run top-w4).
+Functional hold is repaired after the clock trees and again on the router's extraction. Scan-mode hold is repaired in a stage of its own before routing, on placement estimates, which read long wires as slower than extraction does, so that stage keeps a margin (12 ps in a partition, 5 ps at the top). The scan input ports of the top run long wires to the partitions' pins, so the routing stage ends with an ECO that times each port's buffer chain in scan mode on extracted wires and, where it ends under 12 ps of hold, swaps its buffers for the RVT flavour of the same footprint. Those buffers are timed in scan mode alone, and the swap needs no new routing. Where the swap is not enough, the router's hold repair adds buffers in scan mode to the ends under 5 ps, aims them at 12 ps, and routes the change. Sign-off read one such path 10 ps worse than the router (run top-w4), and placement estimates read another 37 ps better than extraction (run top-w6).
 
 Return latency
 ^^^^^^^^^^^^^^

@@ -4,12 +4,13 @@
 # ports to the partitions' pins as slower than extraction does. At sign-off the path from scan_in[151] to the east
 # partition came out 0.6 ps short, where extraction here gave +9.4 ps (run top-w3). Each port's buffer chain is
 # timed only in scan mode, since functional mode holds scan_in at 0, so a faster buffer there is swapped for the
-# slower flavour of the same footprint, which needs no new routing.
+# slower flavour of the same footprint, which needs no new routing. Ports that stay short get hold buffers below.
 if {![info exists ::env(SCAN_PORT_HOLD_MARGIN)]} {
     puts "scan port ECO: not set for this level"
     exit
 }
 source $::env(FLOW_DIR)/open_corners.tcl
+file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT).pre_eco.odb
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
 
@@ -84,11 +85,59 @@ foreach port [get_ports $::env(SCAN_PORT_PATTERN)] {
     }
 }
 puts $log "swapped $swapped cells; $short ports still under $margin ps"
-close $log
 puts "scan port ECO: swapped $swapped cells; $short ports still under $margin ps"
 
-# Save the stage, and keep the routed database as it was
-file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT).pre_eco.odb
-write_db $::env(STAGE_OUTPUT).odb
-write_def $::env(STAGE_OUTPUT).def
-write_verilog $::env(STAGE_OUTPUT).v
+# Save the stage; the routed database as it was is kept as the pre_eco copy
+proc save_stage {} {
+    write_db $::env(STAGE_OUTPUT).odb
+    write_def $::env(STAGE_OUTPUT).def
+    write_verilog $::env(STAGE_OUTPUT).v
+}
+
+# Where swapping is not enough, the router's hold repair adds buffers on the routed database, for the ends under
+# SCAN_PORT_REPAIR_FLOOR alone, aimed at the port margin, and routes them. The paths that meet the floor are not
+# touched: without -hold_missed_only the repair also padded 23 of them, functional ones among them (run top-w7).
+# After a new layout the port from scan_in[151] came out of routing at -5.9 ps, and -2.5 ps after the swap, on
+# placement estimates of +34.4 ps (run top-w6).
+set routed 0
+if {$short} {
+    set routed 1
+    set floor $::env(SCAN_PORT_REPAIR_FLOOR)
+    set_dont_use $::env(DONT_USE)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $floor -hold_beyond [expr {$margin - $floor}] -hold_missed_only
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports.eco.drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    # Save before extraction, which drops the router's patches from the session
+    detailed_route -check_only -output_drc $reports.eco.drc.rpt
+    save_stage
+    extract_parasitics -for_timing
+
+    # Report each port again on the new wires
+    set short 0
+    foreach port [get_ports $::env(SCAN_PORT_PATTERN)] {
+        lassign [buffer_chain $port] chain ends
+        set slack [worst_hold $ends]
+        if {$slack < $margin} {
+            puts $log [format "%-16s hold %.1f ps after the repair" [get_name $port] $slack]
+            incr short
+        }
+    }
+    puts $log "after the repair $short ports under $margin ps"
+    puts "scan port ECO: after the repair $short ports under $margin ps"
+}
+close $log
+
+if {!$routed} {
+    save_stage
+}

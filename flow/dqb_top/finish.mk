@@ -47,5 +47,7 @@ ROUTE_TIME_LIMIT = 3600
 SCAN_PORT_PATTERN = scan_in*
 SCAN_PORT_HOLD_MARGIN = 12
 SCAN_PORT_SLOW_FLAVOUR = R
+# Ends under this hold slack in scan mode, ps, get buffers from the ECO's hold repair where swapping falls short
+SCAN_PORT_REPAIR_FLOOR = 5
 # Rows take the implant of their cells, so each flavour brings its own fillers
 FILL_CELLS = FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_SL
