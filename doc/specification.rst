@@ -716,15 +716,15 @@ The total follows from the area. About 1.5% of the standard-cell area is set asi
    * - partition, pitch at most 17.6 um
      - 7 x 4 of 17.55 x 15.39 um
      - 28
-     - 36: one in each cluster on bclk, and 8 on cclk along the south strip
-     - 59.6 um2, 1.38%
+     - 35: one in each cluster on bclk, and 7 on cclk along the south strip
+     - 59.2 um2, 1.37%
    * - top, pitch at most 34 um
      - 32 x 6 of 34.63 x 35.64 um
-     - 176, 49 of them added for reach
-     - 107: 102 on bclk, 5 on pclk
-     - 326.0 um2, 1.89%
+     - 169, 42 of them added for reach (3 in the routing stage)
+     - 108: 101 on bclk, 7 on pclk
+     - 315.1 um2, 1.81%
 
-The partition's logic is dense, so its squares are finer than the 36 um bound: at 17.6 um its 28 clusters spend about the 1.5%, and every cell lies within 17 um of one. The top's logic is spread thin over a large die, so its squares are close to the bound and 49 clusters are added for reach. Its clusters follow the credit accumulator, bundle former, dispatcher, link slices and their repeaters in the channels, ROB write and read logic, output stage and APB registers. The table gives the routed layouts of release 2.0 (run release-2.0). The distances measured on them are in the README and in each hand-off.
+The partition's logic is dense, so its squares are finer than the 36 um bound: at 17.6 um its 28 clusters spend about the 1.5%, and every cell lies within 17 um of one. The top's logic is spread thin over a large die, so its squares are close to the bound and 42 clusters are added for reach. Its clusters follow the credit accumulator, bundle former, dispatcher, link slices and their repeaters in the channels, ROB write and read logic, output stage and APB registers. The table gives the routed layouts of release 2.1 (run release-2.1b). The distances measured on them are in the README and in each hand-off.
 
 Power and IR drop
 -----------------

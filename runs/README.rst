@@ -941,3 +941,36 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - not run
      - not recorded
      - :doc:`reset-2.1`
+   * - top-w6
+     - dqb_top
+     - 6f83459
+     - GDS; spares after the placement's setup repair; one cell 38.3 um from a cluster, ``scan_in[151]`` at -2.5 ps after the ECO
+     - +14.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 17,448
+     - :doc:`top-w6`
+   * - top-w7
+     - dqb_top
+     - 6f83459 (working tree)
+     - GDS; spare reach step in routing, ECO hold repair padding 26 ends
+     - +8.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 17,458
+     - :doc:`top-w6`
+   * - top-w8
+     - both
+     - 67fe89c (built from the working tree before that commit)
+     - GDS; ECO hold repair on missed ends only; hold report and spare report pass
+     - +25.6, +8.6
+     - 0
+     - +2.7, +10.4
+     - 0
+     - 0
+     - 4,311, 17,456
+     - :doc:`top-w6`
