@@ -279,6 +279,8 @@ Every chain stays inside one clock tree: the chains are shared out over the cloc
 
 ``scan_en`` enters on the east edge beside ``scan_clk`` and passes one port buffer. From there a branch of its own drives the eight partitions' ``scan_en`` pins, which must see it within the top's quarter of the scan cycle, and a buffer tree drives the top's own scan flops and clock gates (about 19,400 pins). The tree is built by location after the clock trees: the pins are split at the median of the longer side of their box until each group has at most 24, every group gets a buffer at its centre, and the buffers are grouped the same way, at most 10 a group, up to one root. That gives five levels of buffers, which the scan stage's repairs then size and repeat on the long wires. Placement had buffered this net for fanout alone in functional mode, where it is constant, and left chains of over 60 buffers (run top-r18).
 
+Each scan output's port buffer stands at its port on the east edge, and the repairs buffer the wire from the chain's last flop to it. Left beside that flop, the port buffers drove up to 850 um of wire alone, where the repairs may not add buffers, and five of them broke the 320 ps slew limit at sign-off (run release-2.1b).
+
 Resets
 ------
 
@@ -733,7 +735,7 @@ The top's grid runs M8 and M9 over the die and joins each partition's M6 straps.
 
 The top's own cells and macros draw about 150 mW at the slow corner by the router's estimate with an activity of 0.1, about 240 mA at 0.63 V over a core of 1,108 x 214 um, and each partition about 21 mW of its own (its sign-off run). Three regions of the top are fed differently, and each got the straps that its current needs:
 
-- North of the partitions (about 1,108 x 144 um, nearly all of the top's current). M8 and M9 straps of 2 um every 12.48 um carry the current across the die with under 0.5% of lateral drop. M7 straps of 0.544 um (the widest that the kit's rules allow on M7 is 0.64 um) every 11.412 um, one pair over each partition's centre and one in every gap between side-by-side SRAMs that the pitch misses, take it down to M6 straps of 0.576 um every 10.8 um, and M5 strap pairs every 11.412 um reach the rails. With the M7, M6, M8 and M9 straps at the widths and pitches of the first layout, the router's estimate gave 4.5% at the worst cell and 1.1% on average; at these widths it gives 2.6% and 0.6%.
+- North of the partitions (about 1,108 x 144 um, nearly all of the top's current). M8 and M9 straps of 2 um every 12.48 um carry the current across the die with under 0.5% of lateral drop. M7 straps of 0.544 um (the widest that the kit's rules allow on M7 is 0.64 um) every 11.412 um, one pair over each partition's centre and one in every gap between side-by-side SRAMs that the pitch misses, take it down to M6 straps of 0.576 um every 10.8 um, and M5 strap pairs every 11.412 um reach the rails. Where a row ends beside an SRAM and no pair of that pitch lies within half a pitch of the end, an M5 pair stands 1 um inside it (17 pairs), so that no rail runs further from a strap than in the open rows. Without them the rows of the gap between two ROB pairs were fed from one end only, and the bclk trunk's buffers at their other end dropped 2.65% on VDD at sign-off (run release-2.1b). With the M7, M6, M8 and M9 straps at the widths and pitches of the first layout, the router's estimate gave 4.5% at the worst cell and 1.1% on average; at these widths it gives 2.6% and 0.6%.
 - The 12 um channels between the partitions (12 x 62 um each, a few hundred cells of link repeaters). Besides the cell straps at its centre, each channel has an M5 pair of 0.6 um, which the M6 straps meet at both of its ends, so that no row of the channel is more than 31 um of wide M5 from M6. The worst cell in a channel dropped 3.2% with the 0.12 um pair alone and 1.0% with the wide pair.
 - The four rows under the partitions (1.08 um high, the channel port buffers and the channel clock muxes). An M6 pair of 0.288 um runs along them, clear of the partitions' edge, and meets every M7 strap above it and the stub of every M5 strap below it, so that no rail runs more than half an M5 pitch from a strap. Without it these rows reached the grid only through the channels' M5 pairs, 66 um north, and dropped 10.7% at sign-off (run top-s2); with it, 0.8% by the router's estimate.
 

@@ -50,6 +50,19 @@ foreach port [$block getBTerms] {
     set buffer [insert_buffer -net [get_nets -of_objects [get_ports [$port getName]]] -buffer_cell BUFx4_ASAP7_75t_$flavour \
         -buffer_name ${name}port -net_name ${name}port]
     set_dont_touch $buffer
+
+    # Move an output's buffer to its port, so that the long wire lies ahead of it, where the repairs can buffer it.
+    # Left at the chain's last flop, a scan output's buffer drove up to 850 um of wire alone, and sign-off read
+    # 0.369 ns of slew against the 0.32 ns limit (run release-2.1b).
+    if {[info exists ::env(OUTPUT_BUFFER_AT_PORT)] && [$port getIoType] eq "OUTPUT"} {
+        set inst [$block findInst [get_full_name $buffer]]
+        set master [$inst getMaster]
+        set core [$block getCoreArea]
+        set pin [$port getBBox]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+    }
 }
 detailed_placement
 

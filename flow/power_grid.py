@@ -160,6 +160,31 @@ def top_grid(settings, plan):
             continue
         gap_lines.append(stripe(settings, "core", "M7", centre - core[0], count=1))
 
+    # An M5 pair just inside each row end beside an SRAM where no pair of the pitch lies within half a pitch of it,
+    # so that no rail runs further from a strap than in the open rows. The rows of a gap are otherwise fed from one
+    # side: between two ROB pairs the pitch's pair fell into the rows' keep-out, and the bclk trunk's buffers at the
+    # rows' west end dropped 2.65% (run release-2.1b).
+    m5_places = [core[0] + m5_offset + step * m5_pitch for step in range(int((core[2] - core[0]) // m5_pitch) + 1)]
+    keep_out = plan["macro_halo_um"]
+    inset = float(settings["SRAM_EDGE_M5_INSET"])
+    edge_lines = []
+    for sram in srams:
+        for side in (-1, 1):
+            edge = sram["x"] + sram["width"] + keep_out if side > 0 else sram["x"] - keep_out
+            gaps = [other["x"] - sram["x"] - sram["width"] if side > 0 else sram["x"] - other["x"] - other["width"]
+                    for other in srams if other is not sram and abs(other["y"] - sram["y"]) < 1e-3]
+            gaps = [gap for gap in gaps if gap >= 0]
+            if gaps and min(gaps) < 2 * keep_out + 2 * inset + m5_pair:
+                continue
+            if side > 0:
+                distances = [place - edge for place in m5_places if place >= edge]
+            else:
+                distances = [edge - place - m5_pair for place in m5_places if place + m5_pair <= edge]
+            if distances and min(distances) <= m5_pitch / 2:
+                continue
+            place = edge + inset if side > 0 else edge - inset - m5_pair
+            edge_lines.append(stripe(settings, "core", "M5", place - core[0], count=1))
+
     lines = [
         "# Power grid, written by flow/power_grid.py",
         "",
@@ -175,6 +200,7 @@ def top_grid(settings, plan):
         f"add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch {settings['RAIL_PITCH']} -offset 0 -followpins",
         stripe(settings, "core", "M5", m5_offset, pitch=m5_pitch),
         *channel_lines,
+        *edge_lines,
         stripe(settings, "core", "M6", m6_low, count=m6_count),
         stripe(dict(settings, M6_STRAP_WIDTH=strip_width), "core", "M6", strip_offset, count=1),
         stripe(settings, "core", "M7", m7_offset, pitch=m7_pitch),
@@ -206,7 +232,7 @@ def top_grid(settings, plan):
     ]
     print(f"power grid: M5 pairs every {m5_pitch:.3f} um, one in each partition channel; "
           f"{m6_count} M6 pairs north of the partitions and one under them; M7 pairs every {m7_pitch:.3f} um and "
-          f"{len(gap_lines)} more between SRAMs")
+          f"{len(gap_lines)} more between SRAMs; {len(edge_lines)} M5 pairs at row ends beside SRAMs")
     return lines
 
 

@@ -84,6 +84,8 @@ SRAM_MASTERS = fakeram_256x128 fakeram7_256x34 fakeregfile_128x64
 SRAM_M5_STRAP_PITCH = 2.7
 SRAM_GRID_HALO = 1.0
 SRAM_M5_STRAP_OFFSET = 0.6
+# Distance of the M5 pair at a row end beside an SRAM from the rows' edge
+SRAM_EDGE_M5_INSET = 1.0
 
 # Placement
 PLACE_DENSITY = 0.62

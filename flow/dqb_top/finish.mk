@@ -22,6 +22,8 @@ SCAN_ENABLE_LEAF_FANOUT = 24
 SCAN_ENABLE_FANOUT = 10
 SCAN_ENABLE_BUFFERS = x4 x8 x12f x16f
 CTS_SETUP_MARGIN = 10
+# Output ports buffered by hand get their buffer at the port, since the scan outputs run up to 850 um to the east edge
+OUTPUT_BUFFER_AT_PORT = 1
 # Cell-packer outputs: ports, clock, share of the period in the constraints, margin in ps
 OUTPUT_REPAIR_MARGIN = out_* bclk 0.45 70
 HOLD_MARGIN = 5
