@@ -974,3 +974,25 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - 0
      - 4,311, 17,456
      - :doc:`top-w6`
+   * - release-2.1b
+     - both
+     - 6b01057
+     - clean clone, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS for the partition; the top fails slew at five scan output buffers and IR drop (2.65%), run stopped
+     - +25.6, +8.6
+     - 0
+     - +2.7, +10.4
+     - 0
+     - 0
+     - 4,311, 17,456
+     - :doc:`release-2.1b`
+   * - top-w9
+     - dqb_top
+     - 4f27f3e
+     - GDS; scan output buffers at their ports, M5 pairs at row ends beside SRAMs; sign-off's electrical and IR groups pass (IR 1.56%, 1.77%)
+     - +14.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 17,092
+     - :doc:`release-2.1b`
