@@ -3,7 +3,7 @@ Integration
 
 The dequeue batcher is handed over as one hard block, ``dqb_top``, with its eight channel partitions (``dqb_chan``, instances ``u_chan0`` to ``u_chan7``) placed and routed inside it. The chip carries eight copies. The die is 1,110.402 x 216.0 um and each partition 125.01 x 63.72 um, as derived in the Floorplan section of :doc:`specification`. The LEF abstract of the hand-off is the final word on the outline and on every pin's place and layer. The block's function and budgets are given in :doc:`specification`, and its ports, registers and reset behaviour in :doc:`interface`.
 
-The block is released as 2.0, a new layout of both levels. Its RTL is that of release 1.0 with one change, which release 1.1 had made by ECO on the routed layouts of 1.0: ``DROPS<N>`` and ``GRANTS_IGNORED`` hold at all ones instead of wrapping (see Registers in :doc:`interface`). Release 2.0 also carries placed spare cells at both levels for later changes in metal alone (Spare cells, in the Floorplan section of :doc:`specification`). Outline, pins and the partition's abstract keep the places and layers of 1.x. The release run (run release-2.0), ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, gave SIGNOFF PASS at both levels with every project check passing, and ``make handoff`` built the views that you receive, with a list of each level's spare cells. The measured figures below name the run that gave them (``runs/README.rst``). The test weaknesses that remain are listed under Mutants that survive in :doc:`specification`. The views that you receive from ``make handoff`` describe the sources they were built from, so read timing and pin positions from them. The sources after release 2.0 change the behaviour around ``brst_n`` and ``presetn`` that :doc:`interface` states, for a release 2.1: a controller never owes more than 32 reads, counting those from before a ``brst_n``; ``out_valid``, every partition's ``req_ready`` and grant taking are 0 from the second bclk edge after ``brst_n`` is asserted; and the status copies on pclk are reset by ``brst_n``, not by ``presetn``. The macros' setup and hold checks there carry the specification's 10% derate in every constraint file. Release 2.1 is not made yet (see the README), so :doc:`interface` describes the sources, and the views of 2.0 keep the behaviour of 2.0.
+The block is released as 2.1, a new layout of both levels. Against release 2.0 it changes the behaviour around ``brst_n`` and ``presetn`` that :doc:`interface` states, in four places. A controller never owes more than 32 reads, counting those from before a ``brst_n``. ``out_valid``, every partition's ``req_ready`` and grant taking are 0 from the second bclk edge after ``brst_n`` is asserted. The status copies on pclk are reset by ``brst_n``, not by ``presetn``. The macros' setup and hold checks carry the specification's 10% derate in every constraint file, the handed-over ones included. Like 2.0, the release carries placed spare cells at both levels for later changes in metal alone (Spare cells, in the Floorplan section of :doc:`specification`), and ``DROPS<N>`` and ``GRANTS_IGNORED`` hold at all ones instead of wrapping (see Registers in :doc:`interface`). Outline, pins and the partition's abstract keep the places and layers of 1.x and 2.0. The release run (run release-2.1c), ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, gave SIGNOFF PASS at both levels with every project check passing, and ``make handoff`` built the views that you receive, with a list of each level's spare cells. The measured figures below name the run that gave them (``runs/README.rst``). The test weaknesses that remain are listed under Mutants that survive in :doc:`specification`. The views that you receive from ``make handoff`` describe the sources they were built from, so read timing and pin positions from them. Blocks of release 2.0 keep its behaviour at ``brst_n`` and ``presetn``, as the documents at tag ``v2.0`` describe it.
 
 Placement
 ---------
@@ -76,7 +76,7 @@ The 3% of each rail is shared between the levels, since their drops add:
      - 3%
      - 18.9 mV
 
-At sign-off of release 2.0 (run release-2.0, static, at the typical corner's 0.7 V) the partition drops 0.74% on VDD and 0.78% on VSS, worst between its two FIFO macros, and the top 1.57% (11.0 mV) on VDD and 1.80% (12.6 mV) on VSS, worst at the credit accumulator's lane-0 register file north of the partitions. Releases 1.0 and 1.1 dropped 0.61% and 0.63% in the partition and the same at the top. The top's grid carries an M6 pair along the rows below the partitions, a wide M5 pair in every channel between them, M7 straps of 0.544 um every 11.412 um and the M8 and M9 straps above. An earlier grid without those rows' pair and channel straps dropped 10.7% (run top-s2).
+At sign-off of release 2.1 (run release-2.1c, static, at the typical corner's 0.7 V) the partition drops 0.70% on VDD and 0.68% on VSS, worst between its two FIFO macros, and the top 1.56% (10.9 mV) on VDD and 1.77% (12.4 mV) on VSS, worst at the credit accumulator's lane-0 register file north of the partitions. Release 2.0 dropped 0.74% and 0.78% in the partition and 1.57% and 1.80% at the top. The top's grid carries an M6 pair along the rows below the partitions, a wide M5 pair in every channel between them, an M5 pair at each row end beside an SRAM that the pitch leaves far from a strap, M7 straps of 0.544 um every 11.412 um and the M8 and M9 straps above. An earlier grid without those rows' pair and channel straps dropped 10.7% (run top-s2).
 
 Clocks
 ------
@@ -174,7 +174,7 @@ The block keeps the rest of each cycle, less 25 ps of uncertainty. At a channel 
 
 ``brst_n``, ``presetn`` and ``crst<N>_n`` are asynchronous. The constraints bound their wires to one 833.3 ps cycle and check no hold on them, because they reach only reset synchronizers.
 
-Every port meets its budget at sign-off in runs top-s7, clean-1, release-1.0, release-1.1 and release-2.0. The channel command outputs have the least in hand: +2.3 ps at the slow corner in release 2.0 (``ch5_cmd_data[11]``), against +9.9 ps in 1.x, because the partition's new layout puts its command data out about 14 ps later. The Liberty views of your build give the arcs that apply.
+Every port meets its budget at sign-off in runs top-s7, clean-1, release-1.0, release-1.1, release-2.0 and release-2.1c. The channel command outputs have the least in hand: +14.4 ps at the slow corner in release 2.1 (``ch4_cmd_data[0]``), against +2.3 ps in release 2.0 and +9.9 ps in 1.x. The Liberty views of your build give the arcs that apply.
 
 Modes
 -----

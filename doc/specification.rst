@@ -722,11 +722,11 @@ The total follows from the area. About 1.5% of the standard-cell area is set asi
      - 59.2 um2, 1.37%
    * - top, pitch at most 34 um
      - 32 x 6 of 34.63 x 35.64 um
-     - 169, 42 of them added for reach (3 in the routing stage)
+     - 166, 39 of them added for reach (none in the routing stage)
      - 108: 101 on bclk, 7 on pclk
-     - 315.1 um2, 1.81%
+     - 310.3 um2, 1.82%
 
-The partition's logic is dense, so its squares are finer than the 36 um bound: at 17.6 um its 28 clusters spend about the 1.5%, and every cell lies within 17 um of one. The top's logic is spread thin over a large die, so its squares are close to the bound and 42 clusters are added for reach. Its clusters follow the credit accumulator, bundle former, dispatcher, link slices and their repeaters in the channels, ROB write and read logic, output stage and APB registers. The table gives the routed layouts of release 2.1 (run release-2.1b). The distances measured on them are in the README and in each hand-off.
+The partition's logic is dense, so its squares are finer than the 36 um bound: at 17.6 um its 28 clusters spend about the 1.5%, and every cell lies within 17 um of one. The top's logic is spread thin over a large die, so its squares are close to the bound and 39 clusters are added for reach. Its clusters follow the credit accumulator, bundle former, dispatcher, link slices and their repeaters in the channels, ROB write and read logic, output stage and APB registers. The table gives the routed layouts of release 2.1 (run release-2.1c). The distances measured on them are in the README and in each hand-off.
 
 Power and IR drop
 -----------------

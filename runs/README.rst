@@ -996,3 +996,25 @@ One row per run that decided something. Setup slack is at the slow corner (SS, 0
      - 0
      - 17,092
      - :doc:`release-2.1b`
+   * - release-2.1c
+     - both
+     - 4f27f3e
+     - clean clone, ``make signoff SIGNOFF_FLAGS=--release`` (run twice, the first top sign-off killed for memory): SIGNOFF PASS at both levels, every project check passes, ``make handoff`` passes; released as 2.1
+     - +9.3, +14.4
+     - 0
+     - +11.4, +5.7
+     - not recorded
+     - 0
+     - 4,311, 17,092
+     - :doc:`release-2.1c`
+   * - CI (local clone)
+     - both
+     - d91ee64
+     - ``.ci/run`` (``make ci``) from a clean clone with an empty HOME passes in 21 minutes, beside the release run
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`release-2.1c`
